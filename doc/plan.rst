@@ -1,0 +1,405 @@
+Mullein-MCS specification
+=========================
+
+Mullein-MCS is the meshlet-culling command splitter of a four-die graphics
+processor. It takes task groups of up to 32 meshlets from the front end, culls
+each meshlet against the draw's six frustum planes and its normal cone, and
+writes every survivor, in API order, into the queue of each die whose screen
+region the meshlet overlaps. It is one flat block (level ``mcs``, top module
+``mcs_top``) in ASAP7 at 1.45 GHz, with 18 SRAM macros.
+
+The ports, beat formats, queue entry and register map are given in the
+interface specification. This document gives the function to the bit, the
+units and their timing, the clocks and resets, and the floorplan.
+
+Data flow
+---------
+
+A draw header (two beats) sets the frustum planes, the two split planes, the
+camera position and the draw ID. A group header (one beat) gives the group's
+origin, a power-of-two quantization scale and its meshlet count (1 to 32). Up
+to eight descriptor beats follow, four descriptors each. The last beat can be
+partly filled, and descriptors past the count are ignored.
+
+.. table:: Units
+
+   ==================  ===============  ==================================================
+   Unit                Module           Job
+   ==================  ===============  ==================================================
+   Input stage         ``desc_input``   Two-beat skid, beat decoding, group tracking,
+                                        malformed-stream handling, error events
+   Descriptor buffer   ``desc_buffer``  64-beat FIFO in two 64x256 macros with a
+                                        cut-through path
+   Rebase unit         ``rebase``       Rebases the planes and camera for each group into
+                                        one of eight plane sets
+   Lane feeder         ``lane_feeder``  Reserves queue space and a retire entry, then
+                                        issues beats to the lanes in two phases
+   Culling lanes       ``cull_lane``    Four copies. Each tests one meshlet every two
+                                        cycles
+   Compactor           ``compactor``    Per-die prefix sums, writes to the die queues,
+                                        group completion
+   Die queues          ``die_queue``    Four copies, each four 256x64 banks, pointers
+                                        and the die port's output stage
+   Retire unit         ``retire``       Releases whole groups in API order against each
+                                        die's credits
+   Registers           ``csr``,         Control, credits, watermarks, errors and counters,
+                       ``reg_bridge``   reached through a handshake across the clocks
+   Wrappers            ``sram_64x256``, The only modules that instantiate kit cells or
+                       ``sram_256x64``, macros
+                       ``clock_gate``,
+                       ``sync_2ff``,
+                       ``reset_sync``
+   ==================  ===============  ==================================================
+
+Throughput is half a meshlet per lane per cycle. With four lanes that is two
+meshlets per cycle, or one full group every 16 cycles.
+
+Culling arithmetic
+------------------
+
+All values are two's complement integers unless marked unsigned. Positions
+(group origin ``O``, camera ``P``) are 32-bit fixed point with 16 fraction
+bits. A plane has a 16-bit normal ``N`` with 14 fraction bits and a 32-bit
+distance ``D`` in position units. A descriptor has a centre ``c`` (three signed
+12-bit values), an unsigned 12-bit radius ``r``, a cone axis ``A`` (three
+signed 8-bit values, scaled by 127) and a signed 8-bit cutoff ``K`` (scaled by
+127). The group scale ``e`` (0 to 15) places the meshlet at
+``C = O + c * 2^e`` with radius ``R = r * 2^e`` in position units.
+
+Exact definitions
+~~~~~~~~~~~~~~~~~
+
+These define what a meshlet is, in exact arithmetic on the values given. The
+hardware must never cull a meshlet that they keep, and must send a survivor to
+every die that they name.
+
+* The signed plane value of a point is ``s(X) = N . X + D * 2^14``.
+* Frustum plane ``p`` (0 to 5) rejects the meshlet when
+  ``s(C) + R * 2^14 < 0``.
+* Split plane ``q`` (0 or 1, planes 6 and 7) is touched on its positive side
+  when ``s(C) + R * 2^14 >= 0``, and on its negative side when
+  ``s(C) - R * 2^14 <= 0``. Every sphere touches at least one side.
+* The meshlet is back-facing when
+  ``A . (C - P) >= K * |C - P| + 127 * R``, with ``|.|`` the Euclidean norm.
+* The meshlet survives when no frustum plane rejects it and it is not
+  back-facing, each test counting only while its enable bit is set.
+* Its die mask has bit ``a + 2b`` set when it touches side ``a`` of split
+  plane 0 and side ``b`` of split plane 1 (side 1 is the positive side). The
+  mask is then ANDed with the die enables. A survivor with an empty mask goes
+  nowhere and counts as culled.
+
+Rebase
+~~~~~~
+
+For each group and each plane ``p`` the rebase unit computes, exactly,
+
+* ``G = N . O + D * 2^14`` (at most 50 bits),
+* ``F = floor(G / 2^e)`` (an arithmetic shift right by ``e``),
+* ``X = 1`` when ``G`` is not a multiple of ``2^e``, else 0 (kept for the two
+  split planes),
+* ``S = F`` limited to ``[-2^29, 2^29 - 1]`` (30 bits).
+
+For the camera it computes ``Q = floor((P - O) / 2^e)`` per component, from
+the 33-bit difference. When every component of ``Q`` lies in
+``[-2^23, 2^23 - 1]``, ``cone_in_range`` is set and ``Q`` is kept in 24 bits.
+Otherwise the cone test is skipped for the whole group.
+
+Lane tests
+~~~~~~~~~~
+
+For each plane the lane computes ``T = N . c`` (at most 29 bits) and
+``Rn = r * 2^14``. Then:
+
+* frustum plane ``p`` rejects when ``T + Rn + S < 0``;
+* split plane ``q`` is touched on its positive side when ``T + Rn + S >= 0``,
+  and on its negative side when ``T - Rn + S + X <= 0``.
+
+These are exact. ``s(C) + R * 2^14 = G + 2^e * (T + Rn)``, which is negative
+exactly when ``T + Rn < -G / 2^e``, that is when ``T + Rn + floor(G / 2^e) < 0``
+for integer ``T + Rn``. The negative side follows in the same way with the
+ceiling, ``F + X``. Because ``|T| + Rn < 2^29``, the limit on ``S`` never
+changes a result.
+
+The cone test works in group units, where ``(C - P) / 2^e = w`` and each
+component of ``w`` lies in ``(wi - 1, wi]`` for the integer ``wi = c - Q``
+(25 bits). The lane computes, per component,
+
+* ``u = wi`` when ``wi >= 1``, else ``1 - wi`` (an upper bound of ``|w|``),
+* ``l = wi - 1`` when ``wi >= 1``, else ``-wi`` (a lower bound of ``|w|``),
+
+and from them
+
+* ``Dlow = sum(A * wi - max(A, 0))``, a lower bound of ``A . w``,
+* ``B2 = 2 * max(u) + mid(u) + min(u)`` when ``K >= 0``, else
+  ``B2 = 2 * max(l)``.
+
+The meshlet is back-facing when ``cone_in_range`` is set and
+``2 * Dlow >= K * B2 + 254 * r``. Since ``sqrt(x^2 + y^2 + z^2)`` never exceeds
+``max + (mid + min) / 2`` nor falls below ``max``, ``B2 / 2`` bounds ``|w|`` on
+the side that makes the test harder to pass, so the hardware culls only
+meshlets that the exact test culls. It can keep a back-facing meshlet, by at
+most about 15% of ``|w|`` in the cutoff term.
+
+The entry's ``cone_skipped`` flag is set when the cone enable is set and
+``cone_in_range`` is clear.
+
+Units and timing
+----------------
+
+Cycle numbers below count rising edges of ``clk_core`` from the edge at which
+a group header transfers on the descriptor stream (edge 0). "Loads at edge
+``n``" means that a register takes the value at that edge. The unit budgets
+add up to the latency requirement with two cycles to spare.
+
+.. table:: Latency budget of a full group without backpressure
+
+   =====================================================  ==========
+   Step                                                   Edge
+   =====================================================  ==========
+   Group header transfers                                 0
+   Plane set complete, ``set_done`` high after this edge  4
+   First issue, lanes 0 and 1 load                        5
+   Last issue (beat 8, lanes 2 and 3)                     20
+   Last lane result loads                                 25
+   Compactor's writes and group completion load           27
+   Retire's release pointer loads                         28
+   Die port output register loads (``die<d>_valid``)      29
+   Sampled at the port                                    30
+   Requirement: 16 plus culling time of 16                32
+   =====================================================  ==========
+
+Latency is measured from edge 0 to the first edge at which the port shows the
+group's first entry for that die with ``die<d>_valid`` high. The culling time
+of a group of ``n`` meshlets is ``2 * ceil(n / 4)`` cycles at four lanes.
+
+Input stage
+~~~~~~~~~~~
+
+The skid holds two beats and takes a beat when ``desc_ready`` is high.
+``desc_ready`` depends only on registers. It is low while the core is in reset,
+while ``enable`` is clear, and while the skid is full. The head beat of the
+skid is handled in order:
+
+* A draw beat 0 is held until beat 1 arrives. The pair then passes to the
+  rebase unit, which takes it only once every earlier group has been rebased.
+* A group header passes to the rebase unit, which takes it when a plane set is
+  free.
+* A descriptor beat of an open group passes to the descriptor buffer with its
+  meshlet count (1 to 4) and a last flag on the group's last beat.
+
+Tracking rules:
+
+* A group opens on a valid group header and closes when it has had
+  ``ceil(count / 4)`` beats.
+* Every header beat, valid or rejected, closes an open group. A group closed
+  early gets a close marker, a buffer entry with a meshlet count of 0 and the
+  last flag, so that the group completes downstream. The marker takes one
+  buffer write slot before the header is handled.
+* A group header with a count of 0 or above 32 is rejected, and descriptor
+  beats are dropped until the next valid group header.
+* A draw beat 0 that is not followed by beat 1, and a beat 1 without beat 0,
+  leave the block without a draw header: every beat is then dropped until a
+  complete draw header arrives. The same holds after a core reset.
+* A group header that arrives without a draw header is dropped.
+
+.. table:: Error events
+
+   =====  ===============  ============================================================
+   Bit    Name             Set when
+   =====  ===============  ============================================================
+   0      ``ORPHAN``       a descriptor beat is dropped
+   1      ``EARLY_CLOSE``  a header beat closes a group before its last beat
+   2      ``BAD_COUNT``    a group header has a count of 0 or above 32
+   3      ``LONE_SECOND``  a draw beat 1 arrives without beat 0
+   4      ``SHORT_DRAW``   a draw beat 0 is followed by any beat other than beat 1
+   5      ``NO_DRAW``      a group header is dropped because no draw header is held
+   =====  ===============  ============================================================
+
+One beat can set several bits (a draw beat 0 that closes a group and is itself
+cut short, for example). The error counter counts beats that set at least one
+bit.
+
+Descriptor buffer
+~~~~~~~~~~~~~~~~~
+
+The buffer is a FIFO of 64 entries. Each entry holds a 512-bit beat in one row
+of the two 64x256 macros, which share their address, and a meshlet count and
+last flag in registers. The macros are single-port, so a cycle holds either one
+write or one read. When the FIFO is empty, a beat passes to the head register
+at the next edge without a macro access. Reads take priority, and the lanes
+take a beat at most every other cycle, so writes get at least every other
+cycle.
+
+Rebase unit
+~~~~~~~~~~~
+
+The rebase unit keeps the current draw header and eight plane sets. A group
+header is taken when a set is free, rebased as given under Culling arithmetic,
+and written to the next set in order with the draw ID, the enables of that
+moment (frustum, cone, die enables) and the count. Planes 0 to 3 are computed
+first and planes 4 to 7 one cycle later. The set is complete four edges after
+the header transferred, when the unit was idle. A set is freed by the lane
+feeder once the group's last slot has been issued. A draw header is taken only
+when no group is being rebased.
+
+Lane feeder
+~~~~~~~~~~~
+
+Each die queue ``d`` has a committed count ``Cd``: entries written and not
+sent, plus space reserved and not yet written. The feeder starts the oldest
+rebased group when
+
+* its plane set is complete,
+* ``Cd + count <= 1024`` for every die,
+* fewer than eight groups are started and not yet released.
+
+Starting adds the count to every ``Cd``. The compactor returns the unused part
+when the group completes, and each entry sent on a die port subtracts one. The
+lanes and the compactor therefore never stall once a group has started.
+
+Slots alternate between the lane pairs in every cycle: lanes 0 and 1 in one
+cycle, lanes 2 and 3 in the next. A descriptor beat takes two slots, meshlets
+0 and 1 then 2 and 3. A slot carries a tag with the group's count and draw ID,
+``group_first`` on the group's first slot and ``group_end`` on the slot that
+holds its last meshlet. A close marker is issued as an empty slot with
+``group_end``.
+
+Culling lane
+~~~~~~~~~~~~
+
+A lane takes a slot (descriptor, plane set and tag) and gives its result, with
+the same tag, exactly five cycles later. It uses its plane multipliers for
+planes 0 to 3 in the first cycle of a meshlet and planes 4 to 7 in the second.
+A slot without a meshlet still passes its tag.
+
+Compactor
+~~~~~~~~~
+
+Each cycle the compactor takes the results of one lane pair, in meshlet order.
+For each die it counts the survivors whose mask names the die (0, 1 or 2) and
+passes them, in order, to that die's queue. It sets ``group_first`` on a
+group's first entry to each die, ``multi_die`` when the mask has more than one
+bit, and ``cone_skipped`` from the lane. On ``group_end`` it gives the retire
+unit each die's survivor count, and gives the feeder the unused reservation
+(the count less the survivors to that die). Both outputs are registered two
+edges after the results load.
+
+Die queue
+~~~~~~~~~
+
+Entry ``i`` of a queue lies in bank ``i mod 4`` at row ``floor(i / 4) mod 256``.
+Pointers are 11 bits, counting modulo 2048. The queue keeps a write pointer,
+the release pointer (given by the retire unit) and a read pointer (entries
+sent). Two writes of one cycle always land in different banks. The output stage
+prefetches up to four entries, reading up to two banks a cycle. A read that
+meets a write in its bank waits. The port presents only entries below the
+release pointer, and the prefetch may read further entries but holds their
+valid low. The level is the write pointer less the read pointer.
+
+A released entry that was written at least two cycles earlier reaches the port
+register at the edge after the release pointer loads.
+
+Retire unit
+~~~~~~~~~~~
+
+The retire unit keeps the completed groups in API order (at most eight, since
+the feeder starts no more) with each die's survivor count. Each die has an
+available credit ``credit - (release pointer - read pointer)``, a signed count.
+The oldest completed group is released when its count to every die is at most
+that die's available credit. The release adds the counts to the release
+pointers in the same cycle, so that the next decision sees them. A lowered
+credit register therefore holds back every release until that die drains.
+
+Registers
+~~~~~~~~~
+
+The register block is reached from the register port through a four-phase
+handshake across the clocks. The register side holds the request's address,
+write flag and data, raises a request level and waits. The core side sees the
+request through a two-stage synchronizer, performs the access, loads the read
+data holding register and raises its acknowledge level. The register side sees
+the acknowledge through its own synchronizer, takes the read data, pulses
+``reg_ack`` and lowers its request. The core side then lowers its acknowledge.
+The register side starts a new request only after it sees the acknowledge low.
+The holding registers of the crossing have no reset, and each side loads its
+own only while its side of the handshake is idle.
+
+Clock gating
+~~~~~~~~~~~~
+
+A clock gate only saves power. Each gated register keeps its load enable in
+its D path. Each gate's enable is the unit's activity, or its reset, or the
+``gate_open`` register bit, so that every register sees its reset and the
+power-virus run can force every gate open without changing the function. The
+gates' test enable is ``scan_en``.
+
+Clocks, resets and test
+-----------------------
+
+.. table:: Clocks
+
+   =============  ===============  ========  ========================
+   Clock          ``func``         ``shift``  Domain
+   =============  ===============  ========  ========================
+   ``clk_core``   689.65 ps        10 ns     everything but the below
+   ``clk_reg``    10 ns            10 ns     ``reg_bridge``
+   =============  ===============  ========  ========================
+
+The clocks are asynchronous. The crossings are the register handshake (request
+and acknowledge through ``sync_2ff``, with address, write flag and data held
+stable while they cross) and the two reset pins.
+
+Both resets are active low. Each pin passes through its own two-stage
+``reset_sync`` in its domain, and every register resets synchronously, because
+no ASAP7 scan flop has an asynchronous reset. A reset takes effect two edges
+after the pin falls and ends two edges after it rises.
+
+.. table:: Resets
+
+   ===============  =========================================  ==================================
+   Reset            Clears                                     Minimum length
+   ===============  =========================================  ==================================
+   ``rst_core_n``   every core register: queues, groups in     50 ns (five ``clk_reg`` cycles)
+                    flight, plane sets, credits and registers
+   ``rst_reg_n``    the register side of the handshake         40 ns (four ``clk_reg`` cycles)
+   ===============  =========================================  ==================================
+
+A core reset alone drops everything in flight, leaves the die ports with
+``die<d>_valid`` low and ``desc_ready`` low until it ends, and returns every
+register to its reset value. A request that the core side had not acknowledged
+when the reset began is performed after the reset ends, because the register
+side still holds it. The minimum length of ``rst_core_n`` lets the register
+side take an acknowledge that was raised before the reset and lower its
+request, so that the core side never reloads read data that the register side
+is taking.
+
+A register reset alone ends any request on the register side and keeps
+``reg_ack`` low until it ends. The core side sees the request fall and lowers
+its acknowledge. Core traffic is not affected. A write that the core had
+already performed stays performed.
+
+Scan is full. Sixteen chains are stitched by location after placement, chains
+0 to 14 in the core domain and chain 15 in the register domain. ASAP7's scan
+flop has only an inverted output, so the chains invert. ``scan_out`` is tied
+low in the RTL until stitching. While ``scan_en`` is high, the SRAM wrappers
+hold chip enable low.
+
+Floorplan
+---------
+
+The outline is 4:1, wide in x. A starting utilization of 62% of the
+synthesized cell and macro area fixes it at RTL freeze. The macros take
+14,348 um2 (two 33.25 x 46.8 um and sixteen 16.72 x 42.0 um). At about
+0.12 um2 a cell, 85,000 cells take about 10,200 um2 more, which gives a core of
+about 400 um by 100 um.
+
+The two 64x256 macros sit side by side at the centre of the north edge, under
+the descriptor pins. The rebase unit and the lane feeder sit below them, and
+the lanes fill the middle band. The sixteen 256x64 banks stand along the south
+edge in four groups of four, one group under each die port's pins, each group
+as two mirrored pairs around a pin channel. The middle 80 um of the south edge
+holds the retire unit. The register block sits at the west end. No macro is
+rotated, because their pins are on M4, which runs east-west.
+
+Signals use M1 to M7. M8 and M9 carry power only, as dense meshes over the
+whole outline, fed by bumps at a 50 um pitch in a VDD and VSS checkerboard.

@@ -1,0 +1,58 @@
+# Mullein-MCS sign-off configuration
+
+include = "signoff/mcs.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/mcs/synth/mcs_top.v"
+def = "build/mcs/final/mcs_top.def"
+gds = "build/mcs/final/mcs_top.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Macros
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Power-virus workload
+[power]
+workload = "test=virus"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request*", "u_csr.acknowledge*"]
+reason = "request and acknowledge levels of the register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.request_address*", "u_reg_bridge.request_write*", "u_reg_bridge.request_wdata*", "u_csr.read_data*"]
+reason = "holding registers, loaded only while their side of the handshake is idle and stable while the handshake crosses"
+
+# Scan added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement; the RTL ties scan_out low"
