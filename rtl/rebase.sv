@@ -1,0 +1,323 @@
+// Plane rebase unit
+
+module rebase
+  import mcs_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     gate_open,
+  input  logic                     scan_en,
+  input  logic                     frustum_enable,
+  input  logic                     cone_enable,
+  input  logic [3:0]               die_enable,
+  input  logic                     draw_valid,
+  output logic                     draw_ready,
+  input  plane_t [7:0]             draw_planes,
+  input  logic signed [2:0][31:0]  draw_camera,
+  input  logic [23:0]              draw_id,
+  input  logic                     group_valid,
+  output logic                     group_ready,
+  input  logic signed [2:0][31:0]  group_origin,
+  input  logic [3:0]               group_scale,
+  input  logic [5:0]               group_count,
+  output logic                     set_done,
+  input  logic                     set_release,
+  input  logic [2:0]               read_index,
+  output plane_set_t               read_set,
+  output logic [3:0]               sets_in_use,
+  output logic                     busy
+);
+
+  localparam int UNITS = PLANES / 2;
+  localparam int DIGITS = 8;
+  localparam int SUM_WIDTH = 50;
+
+  // Booth digits of one normal, three components
+  typedef struct packed {
+    logic [2:0][DIGITS-1:0] negative;
+    logic [2:0][DIGITS-1:0] one;
+    logic [2:0][DIGITS-1:0] two;
+  } normal_digits_t;
+
+  // Control. Each plane takes three cycles: the low Booth digits, the high
+  // digits with D, then the limit. Planes 4 to 7 follow planes 0 to 3 by one
+  // cycle, so step[k] is high in cycle k after the take.
+  logic [3:0] step;
+  logic [2:0] write_pointer;
+  logic draw_take;
+  logic group_take;
+
+  assign busy = |step;
+  assign draw_ready = !busy;
+  assign group_ready = !step[0] && !step[1] && !step[2] && sets_in_use != 4'(PLANE_SETS);
+  assign draw_take = draw_valid && draw_ready;
+  assign group_take = group_valid && group_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step <= '0;
+      set_done <= 1'b0;
+      write_pointer <= '0;
+      sets_in_use <= '0;
+    end else begin
+      step <= {step[2:0], group_take};
+      set_done <= step[3];
+      if (group_take) begin
+        write_pointer <= write_pointer + 3'd1;
+      end
+      sets_in_use <= sets_in_use + 4'(group_take) - 4'(set_release);
+    end
+  end
+
+  // Draw header, with the normals kept as Booth digits
+  logic draw_clk;
+
+  clock_gate draw_gate (
+    .clk(clk),
+    .enable(draw_take | step[0] | step[1] | !rst_n | gate_open),
+    .test_enable(scan_en),
+    .gated_clk(draw_clk)
+  );
+
+  normal_digits_t [PLANES-1:0] digits_in;
+
+  for (genvar plane = 0; plane < PLANES; plane++) begin : recode_plane
+    logic [2:0][15:0] normal;
+    assign normal = {draw_planes[plane].normal_z, draw_planes[plane].normal_y, draw_planes[plane].normal_x};
+    for (genvar axis = 0; axis < 3; axis++) begin : recode_axis
+      booth_recoder #(
+        .WIDTH(16)
+      ) recoder (
+        .value(normal[axis]),
+        .negative(digits_in[plane].negative[axis]),
+        .one(digits_in[plane].one[axis]),
+        .two(digits_in[plane].two[axis])
+      );
+    end
+  end
+
+  // The two halves of the plane registers swap at the two edges after a take,
+  // so that the low digits are always read from the first half and the high
+  // digits and D from the second.
+  normal_digits_t [UNITS-1:0] digits_first;
+  normal_digits_t [UNITS-1:0] digits_second;
+  logic [UNITS-1:0][31:0] distance_first;
+  logic [UNITS-1:0][31:0] distance_second;
+  logic [2:0][31:0] camera;
+  logic [23:0] draw_identifier;
+
+  always_ff @(posedge draw_clk) begin
+    if (draw_take) begin
+      for (int unit = 0; unit < UNITS; unit++) begin
+        digits_first[unit] <= digits_in[unit];
+        digits_second[unit] <= digits_in[unit+UNITS];
+        distance_first[unit] <= draw_planes[unit].distance;
+        distance_second[unit] <= draw_planes[unit+UNITS].distance;
+      end
+      camera <= draw_camera;
+      draw_identifier <= draw_id;
+    end else if (step[0] | step[1]) begin
+      digits_first <= digits_second;
+      digits_second <= digits_first;
+      distance_first <= distance_second;
+      distance_second <= distance_first;
+    end
+  end
+
+  // Group header
+  logic rebase_clk;
+
+  clock_gate rebase_gate (
+    .clk(clk),
+    .enable(group_take | step[0] | step[1] | step[2] | !rst_n | gate_open),
+    .test_enable(scan_en),
+    .gated_clk(rebase_clk)
+  );
+
+  logic [2:0][31:0] origin;
+  logic [3:0] scale;
+  logic [5:0] count;
+  logic [2:0] target;
+  logic group_frustum_enable;
+  logic group_cone_enable;
+  logic [3:0] group_die_enable;
+
+  always_ff @(posedge rebase_clk) begin
+    if (group_take) begin
+      origin <= group_origin;
+      scale <= group_scale;
+      count <= group_count;
+      target <= write_pointer;
+      group_frustum_enable <= frustum_enable;
+      group_cone_enable <= cone_enable;
+      group_die_enable <= die_enable;
+    end
+  end
+
+  // G = N . O + D * 2^14 in carry-save form, three rows: first the low four
+  // Booth digits of N, then the high four with D and the rows of the first
+  logic [UNITS-1:0][2:0][SUM_WIDTH-1:0] low_next;
+  logic [UNITS-1:0][2:0][SUM_WIDTH-1:0] low;
+  logic [UNITS-1:0][2:0][SUM_WIDTH-1:0] product_next;
+  logic [UNITS-1:0][2:0][SUM_WIDTH-1:0] product;
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : plane_product
+    logic [2:0][DIGITS/2-1:0] low_negative;
+    logic [2:0][DIGITS/2-1:0] low_one;
+    logic [2:0][DIGITS/2-1:0] low_two;
+    logic [2:0][DIGITS/2-1:0] high_negative;
+    logic [2:0][DIGITS/2-1:0] high_one;
+    logic [2:0][DIGITS/2-1:0] high_two;
+
+    for (genvar axis = 0; axis < 3; axis++) begin : digit_split
+      assign low_negative[axis] = digits_first[unit].negative[axis][DIGITS/2-1:0];
+      assign low_one[axis] = digits_first[unit].one[axis][DIGITS/2-1:0];
+      assign low_two[axis] = digits_first[unit].two[axis][DIGITS/2-1:0];
+      assign high_negative[axis] = digits_second[unit].negative[axis][DIGITS-1:DIGITS/2];
+      assign high_one[axis] = digits_second[unit].one[axis][DIGITS-1:DIGITS/2];
+      assign high_two[axis] = digits_second[unit].two[axis][DIGITS-1:DIGITS/2];
+    end
+
+    booth_product_sum #(
+      .TERMS(3),
+      .MULTIPLICAND_WIDTH(32),
+      .DIGITS(DIGITS / 2),
+      .WIDTH(SUM_WIDTH),
+      .RESULT_ROWS(3)
+    ) low_tree (
+      .multiplicand(origin),
+      .negative(low_negative),
+      .one(low_one),
+      .two(low_two),
+      .addend('0),
+      .result(low_next[unit])
+    );
+
+    booth_product_sum #(
+      .TERMS(3),
+      .MULTIPLICAND_WIDTH(32),
+      .DIGITS(DIGITS / 2),
+      .SHIFT(DIGITS),
+      .ADDENDS(4),
+      .WIDTH(SUM_WIDTH),
+      .RESULT_ROWS(3)
+    ) high_tree (
+      .multiplicand(origin),
+      .negative(high_negative),
+      .one(high_one),
+      .two(high_two),
+      .addend({low[unit], SUM_WIDTH'($signed(distance_second[unit])) << 14}),
+      .result(product_next[unit])
+    );
+  end
+
+  // Loads at every edge of the unit's clock, read in the cycle after
+  always_ff @(posedge rebase_clk) begin
+    low <= low_next;
+    product <= product_next;
+  end
+
+  // F = floor(G / 2^e), X when G is not a multiple of 2^e, S = F limited to 30 bits
+  logic [UNITS-1:0][29:0] limited;
+  logic [1:0] inexact;
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : plane_limit
+    logic [SUM_WIDTH-1:0] rebased;
+    logic [SUM_WIDTH-1:0] floor_value;
+    logic overflow;
+    assign rebased = product[unit][0] + product[unit][1] + product[unit][2];
+    assign floor_value = $signed(rebased) >>> scale;
+    assign overflow = floor_value[SUM_WIDTH-1:29] != {(SUM_WIDTH-29){floor_value[SUM_WIDTH-1]}};
+    assign limited[unit] = overflow ? {floor_value[SUM_WIDTH-1], {29{!floor_value[SUM_WIDTH-1]}}} : floor_value[29:0];
+    if (unit >= UNITS - 2) begin : split
+      assign inexact[unit-(UNITS-2)] = |(rebased & ~({SUM_WIDTH{1'b1}} << scale));
+    end
+  end
+
+  // Q = floor((P - O) / 2^e) per component, kept in 24 bits when all fit
+  logic signed [2:0][23:0] camera_rebased;
+  logic camera_in_range;
+
+  always_comb begin
+    camera_in_range = 1'b1;
+    for (int axis = 0; axis < 3; axis++) begin
+      logic [32:0] difference;
+      logic [32:0] quotient;
+      difference = 33'($signed(camera[axis])) - 33'($signed(origin[axis]));
+      quotient = $signed(difference) >>> scale;
+      camera_rebased[axis] = quotient[23:0];
+      if (quotient[32:23] != {10{quotient[32]}}) begin
+        camera_in_range = 1'b0;
+      end
+    end
+  end
+
+  // Recover the normals from their Booth digits
+  normal_t [UNITS-1:0] normal_first;
+  normal_t [UNITS-1:0] normal_second;
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : normal_value
+    logic [2:0][15:0] first;
+    logic [2:0][15:0] second;
+    for (genvar axis = 0; axis < 3; axis++) begin : axis_value
+      for (genvar digit = 0; digit < DIGITS; digit++) begin : bits
+        assign first[axis][2*digit+1] = digits_first[unit].negative[axis][digit];
+        assign second[axis][2*digit+1] = digits_second[unit].negative[axis][digit];
+        if (digit == 0) begin : lowest
+          assign first[axis][0] = digits_first[unit].one[axis][0];
+          assign second[axis][0] = digits_second[unit].one[axis][0];
+        end else begin : higher
+          assign first[axis][2*digit] = digits_first[unit].one[axis][digit] ^ digits_first[unit].negative[axis][digit-1];
+          assign second[axis][2*digit] = digits_second[unit].one[axis][digit] ^ digits_second[unit].negative[axis][digit-1];
+        end
+      end
+    end
+    assign normal_first[unit] = first;
+    assign normal_second[unit] = second;
+  end
+
+  // Plane sets, each behind its own clock gate
+  plane_set_t [PLANE_SETS-1:0] sets;
+
+  for (genvar index = 0; index < PLANE_SETS; index++) begin : plane_set
+    logic selected;
+    logic set_clk;
+
+    assign selected = target == 3'(index);
+
+    clock_gate set_gate (
+      .clk(clk),
+      .enable(selected & (step[2] | step[3]) | !rst_n | gate_open),
+      .test_enable(scan_en),
+      .gated_clk(set_clk)
+    );
+
+    plane_set_t stored;
+
+    always_ff @(posedge set_clk) begin
+      if (selected & step[2]) begin
+        stored.distance[UNITS-1:0] <= limited;
+      end
+      if (selected & step[3]) begin
+        stored.count <= count;
+        stored.draw_id <= draw_identifier;
+        stored.die_enable <= group_die_enable;
+        stored.cone_enable <= group_cone_enable;
+        stored.frustum_enable <= group_frustum_enable;
+        stored.cone_in_range <= camera_in_range;
+        stored.camera_z <= camera_rebased[2];
+        stored.camera_y <= camera_rebased[1];
+        stored.camera_x <= camera_rebased[0];
+        stored.split_inexact <= inexact;
+        stored.distance[PLANES-1:UNITS] <= limited;
+        stored.normal[UNITS-1:0] <= normal_first;
+        stored.normal[PLANES-1:UNITS] <= normal_second;
+      end
+    end
+
+    assign sets[index] = stored;
+  end
+
+  assign read_set = sets[read_index];
+
+endmodule

@@ -1,0 +1,1720 @@
+// Mullein-MCS testbench state and test sequences
+
+package mcs_bench;
+
+  import mcs_pkg::*;
+  import mcs_model::*;
+
+  // Register map
+  localparam logic [15:0] ADDR_CTRL = 16'h000;
+  localparam logic [15:0] ADDR_STATUS = 16'h004;
+  localparam logic [15:0] ADDR_ERROR = 16'h008;
+  localparam logic [15:0] ADDR_ERROR_COUNT = 16'h00C;
+  localparam logic [15:0] ADDR_CREDIT = 16'h010;
+  localparam logic [15:0] ADDR_WATERMARK = 16'h020;
+  localparam logic [15:0] ADDR_LEVEL = 16'h030;
+  localparam logic [15:0] ADDR_GROUPS = 16'h040;
+  localparam logic [15:0] ADDR_MESHLETS = 16'h044;
+  localparam logic [15:0] ADDR_SURVIVORS = 16'h048;
+  localparam logic [15:0] ADDR_SENT = 16'h050;
+  localparam logic [15:0] ADDR_ID = 16'h060;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_00F7;
+  localparam logic [31:0] ID_VALUE = 32'h4D43_0004;
+
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [511:0] data;
+  } beat_t;
+
+  typedef struct packed {
+    longint from;
+    int value;
+  } credit_change_t;
+
+  string bench_test = "";
+  longint bench_cycle = 0;
+
+  // Failures end the run
+  function automatic void fail(string reason);
+    $display("BENCH FAIL %s (test %s, time %0.3f ns, core cycle %0d)", reason, bench_test, $realtime, bench_cycle);
+    $error("%s", reason);
+    $finish;
+  endfunction
+
+  // Everything the monitors and the sequences share
+  class bench_state;
+    splitter_model model;
+    random_source source;
+    longint cycle;
+    int core_low_edges;
+    int core_high_edges;
+    int last_low_edges;
+    bit started;
+    int reg_low_edges;
+    bit reg_started;
+    bit reg_waiting;
+    bit reg_ack_before;
+    beat_t stream [$];
+    int stream_gap;
+    bit idle_junk;
+    int ready_percent [4];
+    logic [7:0] ctrl_shadow;
+    int credit_now [4];
+    credit_change_t credit_history [4][$];
+    int released_upto;
+    longint sent_count [4];
+    longint beats_taken;
+    bit stalled_before [4];
+    logic [63:0] held_data [4];
+    longint first_cycle [int];
+    real first_time [int];
+    longint last_cycle [int];
+    longint seen_cycle [int];
+
+    function new(longint seed);
+      source = new(seed);
+      model = new();
+      cycle = 0;
+      core_low_edges = 0;
+      core_high_edges = 0;
+      last_low_edges = 0;
+      started = 1'b0;
+      reg_low_edges = 0;
+      reg_started = 1'b0;
+      reg_waiting = 1'b0;
+      reg_ack_before = 1'b0;
+      stream_gap = 0;
+      idle_junk = 1'b1;
+      ctrl_shadow = CTRL_RESET[7:0];
+      released_upto = -1;
+      beats_taken = 0;
+      for (int d = 0; d < DIES; d++) begin
+        ready_percent[d] = 100;
+        credit_now[d] = QUEUE_DEPTH;
+        sent_count[d] = 0;
+        stalled_before[d] = 1'b0;
+        held_data[d] = '0;
+      end
+    endfunction
+
+    // One rising edge of clk_core, with the values sampled before it
+    function void core_edge(logic rst_core_n, logic desc_valid, logic desc_ready, logic [1:0] desc_kind,
+                            logic [511:0] desc_data, logic [3:0] die_valid, logic [3:0] die_ready,
+                            logic [63:0] die_data [4]);
+      cycle++;
+      bench_cycle = cycle;
+
+      // Track the reset pin
+      if (!rst_core_n) begin
+        core_low_edges++;
+        core_high_edges = 0;
+        for (int d = 0; d < DIES; d++) begin
+          stalled_before[d] = 1'b0;
+        end
+      end else begin
+        if (core_low_edges > 0) begin
+          last_low_edges = core_low_edges;
+          flush_core();
+        end
+        core_low_edges = 0;
+        core_high_edges++;
+      end
+      if (!started) begin
+        return;
+      end
+
+      // Ports while the core is in reset
+      if (core_low_edges >= 4 || (core_low_edges == 0 && core_high_edges <= 2 && last_low_edges >= 4)) begin
+        if (desc_ready !== 1'b0) begin
+          fail($sformatf("desc_ready is not low while the core is in reset (edge %0d of the reset, %0d after it)", core_low_edges, core_high_edges));
+        end
+        if (die_valid !== 4'b0) begin
+          fail($sformatf("die_valid %b is not low while the core is in reset", die_valid));
+        end
+      end
+      if ($isunknown(desc_ready) || $isunknown(die_valid)) begin
+        fail($sformatf("unknown control output: desc_ready %b die_valid %b", desc_ready, die_valid));
+      end
+
+      // Take a beat into the model
+      if (desc_valid && desc_ready) begin
+        model.accept(desc_kind, desc_data, ctrl_shadow, cycle);
+        beats_taken++;
+        if (stream.size() > 0) begin
+          void'(stream.pop_front());
+        end
+      end
+
+      for (int d = 0; d < DIES; d++) begin
+        check_die(d, die_valid[d], die_ready[d], die_data[d]);
+      end
+    endfunction
+
+    // Compare a die port with the model
+    function void check_die(int d, logic valid, logic ready, logic [63:0] data);
+      expected_t item;
+      int key;
+      if (valid && $isunknown(data)) begin
+        fail($sformatf("die %0d data %h unknown while valid", d, data));
+      end
+
+      // Valid and data hold until the entry transfers
+      if (stalled_before[d] && (valid !== 1'b1 || data !== held_data[d])) begin
+        fail($sformatf("die %0d dropped or changed a stalled entry: held %h, now valid %b data %h",
+                       d, held_data[d], valid, data));
+      end
+      stalled_before[d] = valid && !ready;
+      held_data[d] = data;
+      if (!valid) begin
+        return;
+      end
+      if (model.expected[d].size() == 0) begin
+        fail($sformatf("die %0d valid with entry %h, none expected", d, data));
+      end
+      item = model.expected[d][0];
+      key = item.group * 4 + d;
+
+      // First sight of a group's first entry, for latency
+      if (item.entry[56] && data === item.entry && !seen_cycle.exists(key)) begin
+        seen_cycle[key] = cycle;
+      end
+      if (!ready) begin
+        return;
+      end
+      if (data !== item.entry) begin
+        fail($sformatf("die %0d entry mismatch: expected %h (index %h draw %h first %b multi %b skipped %b, group %0d), got %h (index %h draw %h first %b multi %b skipped %b)",
+                       d, item.entry, item.entry[31:0], item.entry[55:32], item.entry[56], item.entry[57],
+                       item.entry[58], item.group, data, data[31:0], data[55:32], data[56], data[57], data[58]));
+      end
+      void'(model.expected[d].pop_front());
+      sent_count[d]++;
+      if (!first_cycle.exists(key)) begin
+        first_cycle[key] = cycle;
+        first_time[key] = $realtime;
+      end
+      last_cycle[key] = cycle;
+      if (item.group > released_upto) begin
+        released_upto = item.group;
+        check_credits();
+      end
+    endfunction
+
+    // A group seen on any port has been released, so no die may hold more released entries than its credit
+    function void check_credits();
+      int held;
+      int bound;
+      for (int d = 0; d < DIES; d++) begin
+        held = 0;
+        for (int i = 0; i < model.expected[d].size(); i++) begin
+          if (model.expected[d][i].group > released_upto) begin
+            break;
+          end
+          held++;
+        end
+        bound = credit_bound(d, model.records[released_upto].last_cycle);
+        if (held > bound) begin
+          fail($sformatf("die %0d holds %0d released entries unsent after group %0d was released, credit %0d",
+                         d, held, released_upto, bound));
+        end
+      end
+    endfunction
+
+    // Highest credit in force from a cycle until now
+    function int credit_bound(int d, longint since);
+      int bound;
+      bound = 0;
+      for (int i = 0; i < credit_history[d].size(); i++) begin
+        if (credit_history[d][i].from <= since) begin
+          bound = credit_history[d][i].value;
+        end else if (credit_history[d][i].value > bound) begin
+          bound = credit_history[d][i].value;
+        end
+      end
+      return bound;
+    endfunction
+
+    function void note_credit(int d, int value);
+      credit_change_t change;
+      change.from = cycle;
+      change.value = value;
+      credit_history[d].push_back(change);
+    endfunction
+
+    // The core reset has ended: nothing in flight survives it
+    function void flush_core();
+      model.clear();
+      started = 1'b1;
+      ctrl_shadow = CTRL_RESET[7:0];
+      for (int d = 0; d < DIES; d++) begin
+        credit_now[d] = QUEUE_DEPTH;
+        credit_history[d].delete();
+        note_credit(d, QUEUE_DEPTH);
+        sent_count[d] = 0;
+        stalled_before[d] = 1'b0;
+      end
+      released_upto = model.records.size() - 1;
+    endfunction
+
+    // Ready of die d for the next cycle
+    function logic next_ready(int d);
+      if (ready_percent[d] >= 100) begin
+        return 1'b1;
+      end
+      if (ready_percent[d] <= 0) begin
+        return 1'b0;
+      end
+      return source.chance(ready_percent[d]);
+    endfunction
+
+    // Whether the stream offers its head beat in the next cycle
+    function bit offer(logic desc_valid, logic desc_ready);
+      bit gap;
+      gap = stream_gap > 0 && source.chance(stream_gap);
+      return stream.size() > 0 && ((desc_valid && !desc_ready) || !gap);
+    endfunction
+
+    // One rising edge of clk_reg
+    function void reg_edge(logic rst_reg_n, logic reg_ack, logic [31:0] reg_rdata);
+      if (!rst_reg_n) begin
+        reg_low_edges++;
+      end else begin
+        if (reg_low_edges > 0) begin
+          reg_started = 1'b1;
+        end
+        reg_low_edges = 0;
+      end
+      if (reg_started) begin
+        if ($isunknown(reg_ack)) begin
+          fail("reg_ack unknown");
+        end
+        if (reg_ack === 1'b1) begin
+          if (reg_low_edges >= 4) begin
+            fail("reg_ack high while the register side is in reset");
+          end
+          if (!reg_waiting) begin
+            fail("reg_ack without a request");
+          end
+          if (reg_ack_before) begin
+            fail("reg_ack high for more than one cycle");
+          end
+          if ($isunknown(reg_rdata)) begin
+            fail($sformatf("reg_rdata %h unknown with reg_ack", reg_rdata));
+          end
+        end
+      end
+      reg_ack_before = reg_ack === 1'b1;
+    endfunction
+  endclass
+
+  // Test sequences
+  class bench_sequence;
+    virtual mcs_port_if port;
+    bench_state state;
+    splitter_model model;
+    random_source source;
+    longint next_index;
+    int next_draw;
+    int reset_read_old;
+    int reset_read_new;
+
+    function new(virtual mcs_port_if port, bench_state state);
+      this.port = port;
+      this.state = state;
+      model = state.model;
+      source = state.source;
+      next_index = source.range(0, 1000000);
+      next_draw = int'(source.range(0, 1000000));
+    endfunction
+
+    // Waits
+    task wait_core(int edges);
+      repeat (edges) @(posedge port.clk_core);
+    endtask
+
+    task wait_stream(int limit);
+      int waited;
+      waited = 0;
+      while (state.stream.size() > 0 || port.desc_valid) begin
+        @(posedge port.clk_core);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("descriptor stream stuck with %0d beats left", state.stream.size()));
+        end
+      end
+    endtask
+
+    // Wait for every expected entry
+    task drain(int limit);
+      int waited;
+      waited = 0;
+      wait_stream(limit);
+      while (model.pending() > 0) begin
+        @(posedge port.clk_core);
+        waited++;
+        if (waited > limit) begin
+          for (int d = 0; d < DIES; d++) begin
+            if (model.expected[d].size() > 0) begin
+              $display("die %0d: %0d entries missing, next %h of group %0d, valid %b ready %b",
+                       d, model.expected[d].size(), model.expected[d][0].entry, model.expected[d][0].group,
+                       port.die_valid[d], port.die_ready[d]);
+            end
+          end
+          fail($sformatf("%0d expected entries did not arrive within %0d cycles", model.pending(), limit));
+        end
+      end
+    endtask
+
+    // Register port, driven and sampled 1 ns after each edge
+    task reg_cycle();
+      @(posedge port.clk_reg);
+      #1.0;
+    endtask
+
+    task reg_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
+                      output logic [31:0] read_data, output bit done);
+      int waited;
+      int reset_edges;
+      done = 1'b0;
+      read_data = '0;
+      reg_cycle();
+      port.reg_req = 1'b1;
+      port.reg_write = write;
+      port.reg_addr = address;
+      port.reg_wdata = data;
+      state.reg_waiting = 1'b1;
+      waited = 0;
+      reset_edges = 0;
+      forever begin
+        reg_cycle();
+
+        // A register reset ends the request once it has taken effect
+        reset_edges = port.rst_reg_n ? 0 : reset_edges + 1;
+        if (reset_edges >= 3 && port.reg_ack !== 1'b1) begin
+          port.reg_req = 1'b0;
+          state.reg_waiting = 1'b0;
+          return;
+        end
+        if (port.reg_ack === 1'b1) begin
+          read_data = port.reg_rdata;
+          done = 1'b1;
+          break;
+        end
+        waited++;
+        if (waited > 300) begin
+          fail($sformatf("register %s of %h not acknowledged", write ? "write" : "read", address));
+        end
+      end
+
+      // Lower the request in the cycle after the acknowledge
+      reg_cycle();
+      port.reg_req = 1'b0;
+      state.reg_waiting = 1'b0;
+      port.reg_write = 1'(source.next());
+      port.reg_addr = 16'(source.next());
+      port.reg_wdata = 32'(source.next());
+    endtask
+
+    task reg_write_word(logic [15:0] address, logic [31:0] data);
+      logic [31:0] ignored;
+      bit done;
+      reg_transfer(1'b1, address, data, ignored, done);
+      if (!done) begin
+        fail($sformatf("register write of %h aborted", address));
+      end
+    endtask
+
+    task reg_read_word(logic [15:0] address, output logic [31:0] data);
+      bit done;
+      reg_transfer(1'b0, address, '0, data, done);
+      if (!done) begin
+        fail($sformatf("register read of %h aborted", address));
+      end
+    endtask
+
+    task reg_expect(logic [15:0] address, logic [31:0] value, string what);
+      logic [31:0] data;
+      reg_read_word(address, data);
+      if (data !== value) begin
+        fail($sformatf("register %s at %h reads %h, expected %h", what, address, data, value));
+      end
+    endtask
+
+    // Two reads with the request held high from the first acknowledge to the second
+    task reg_pair(logic [15:0] first_address, logic [15:0] second_address, output logic [31:0] first_data,
+                  output logic [31:0] second_data);
+      int waited;
+      reg_cycle();
+      port.reg_req = 1'b1;
+      port.reg_write = 1'b0;
+      port.reg_addr = first_address;
+      state.reg_waiting = 1'b1;
+      waited = 0;
+      do begin
+        reg_cycle();
+        waited++;
+        if (waited > 300) begin
+          fail("first of two held requests not acknowledged");
+        end
+      end while (port.reg_ack !== 1'b1);
+      first_data = port.reg_rdata;
+      reg_cycle();
+      port.reg_addr = second_address;
+      waited = 0;
+      do begin
+        reg_cycle();
+        waited++;
+        if (waited > 300) begin
+          fail("second of two held requests not acknowledged");
+        end
+      end while (port.reg_ack !== 1'b1);
+      second_data = port.reg_rdata;
+      reg_cycle();
+      port.reg_req = 1'b0;
+      state.reg_waiting = 1'b0;
+    endtask
+
+    // Credit writes, with the old value allowed until the write has surely taken effect
+    task write_credit(int d, int value);
+      int stored;
+      stored = value < 32 ? 32 : value > QUEUE_DEPTH ? QUEUE_DEPTH : value;
+      state.note_credit(d, state.credit_now[d] > stored ? state.credit_now[d] : stored);
+      reg_write_word(ADDR_CREDIT + 16'(4 * d), 32'(value));
+      wait_core(40);
+      state.credit_now[d] = stored;
+      state.note_credit(d, stored);
+    endtask
+
+    // CTRL changes only while the block is idle
+    task write_ctrl(logic [7:0] value);
+      wait_idle();
+      reg_write_word(ADDR_CTRL, {24'b0, value});
+      state.ctrl_shadow = value;
+    endtask
+
+    task wait_idle();
+      logic [31:0] status;
+      drain(20000);
+      for (int i = 0; i < 50; i++) begin
+        reg_read_word(ADDR_STATUS, status);
+        if (status[0]) begin
+          return;
+        end
+      end
+      fail($sformatf("STATUS %h never shows idle with nothing in flight", status));
+    endtask
+
+    // Counters and errors against the model, while idle
+    task check_counters(string where);
+      $display("%s: groups %0d meshlets %0d survivors %0d sent %0d %0d %0d %0d errors %b count %0d", where,
+               model.groups, model.meshlets, model.survivors, state.sent_count[0], state.sent_count[1],
+               state.sent_count[2], state.sent_count[3], model.errors, model.error_count);
+      reg_expect(ADDR_GROUPS, 32'(model.groups), "GROUPS");
+      reg_expect(ADDR_MESHLETS, 32'(model.meshlets), "MESHLETS");
+      reg_expect(ADDR_SURVIVORS, 32'(model.survivors), "SURVIVORS");
+      for (int d = 0; d < DIES; d++) begin
+        reg_expect(ADDR_SENT + 16'(4 * d), 32'(state.sent_count[d]), "SENT");
+        reg_expect(ADDR_LEVEL + 16'(4 * d), 32'(model.expected[d].size()), "LEVEL");
+      end
+      check_errors(where);
+    endtask
+
+    task check_errors(string where);
+      reg_expect(ADDR_ERROR, {26'b0, model.errors}, {"ERROR after ", where});
+      reg_expect(ADDR_ERROR_COUNT, 32'(model.error_count), {"ERROR_COUNT after ", where});
+    endtask
+
+    task clear_errors();
+      reg_write_word(ADDR_ERROR, 32'h3F);
+      reg_write_word(ADDR_ERROR_COUNT, 32'h0);
+      model.errors = '0;
+      model.error_count = 0;
+    endtask
+
+    task clear_counters();
+      reg_write_word(ADDR_GROUPS, 32'(source.next()));
+      reg_write_word(ADDR_MESHLETS, 32'(source.next()));
+      reg_write_word(ADDR_SURVIVORS, 32'(source.next()));
+      for (int d = 0; d < DIES; d++) begin
+        reg_write_word(ADDR_SENT + 16'(4 * d), 32'(source.next()));
+        state.sent_count[d] = 0;
+      end
+      model.groups = 0;
+      model.meshlets = 0;
+      model.survivors = 0;
+    endtask
+
+    // Resets
+    task core_reset(real length_ns);
+      port.rst_core_n = 1'b0;
+      #(length_ns);
+      port.rst_core_n = 1'b1;
+    endtask
+
+    task reg_reset(real length_ns);
+      port.rst_reg_n = 1'b0;
+      #(length_ns);
+      port.rst_reg_n = 1'b1;
+    endtask
+
+    task wait_core_started();
+      while (!(port.rst_core_n && state.core_high_edges > 3)) begin
+        @(posedge port.clk_core);
+      end
+    endtask
+
+    // Stream
+    function void push(logic [1:0] kind, logic [511:0] data);
+      beat_t beat;
+      beat.kind = kind;
+      beat.data = data;
+      state.stream.push_back(beat);
+    endfunction
+
+    function void push_draw(logic [511:0] draw0, logic [511:0] draw1);
+      push(KIND_DRAW0, draw0);
+      push(KIND_DRAW1, draw1);
+    endfunction
+
+    function void push_group(logic [511:0] header, logic [127:0] meshlets [$], int beats);
+      push(KIND_GROUP, header);
+      push_beats(meshlets, 0, beats);
+    endfunction
+
+    // Descriptor beats; slots past the meshlets given carry junk
+    function void push_beats(logic [127:0] meshlets [$], int first, int last);
+      logic [511:0] beat;
+      for (int b = first; b < last; b++) begin
+        for (int j = 0; j < 4; j++) begin
+          if (4 * b + j < meshlets.size()) begin
+            beat[128 * j +: 128] = meshlets[4 * b + j];
+          end else begin
+            beat[128 * j +: 128] = {source.next(), source.next()};
+          end
+        end
+        push(KIND_DESC, beat);
+      end
+    endfunction
+
+    function void push_whole_group(logic [511:0] header, logic [127:0] meshlets [$]);
+      push_group(header, meshlets, (meshlets.size() + 3) / 4);
+    endfunction
+
+    function logic [511:0] junk_beat();
+      logic [511:0] beat;
+      for (int i = 0; i < 8; i++) begin
+        beat[64 * i +: 64] = source.next();
+      end
+      return beat;
+    endfunction
+
+    function logic [31:0] take_index();
+      next_index++;
+      return 32'(next_index);
+    endfunction
+
+    function logic [23:0] take_draw();
+      next_draw++;
+      return 24'(next_draw);
+    endfunction
+
+    // A draw whose frustum keeps all but negative z and whose split planes steer by the signs of x and y
+    function void steering_draw(output logic [511:0] draw0, output logic [511:0] draw1);
+      draw0 = '0;
+      draw0[79:0] = plane_bits(0, 0, 16384, 0);
+      for (int p = 1; p < FRUSTUM_PLANES; p++) begin
+        draw0[80 * p +: 80] = plane_bits(0, 0, 0, source.range(1, 1000));
+      end
+      draw1 = second_bits(plane_bits(16384, 0, 0, 0), plane_bits(0, 16384, 0, 0), 0, 0, 0, take_draw());
+    endfunction
+
+    // The steering draw with its planes moved, so that each draw keeps and steers its own set
+    function void varied_draw(output logic [511:0] draw0, output logic [511:0] draw1);
+      draw0 = '0;
+      draw0[79:0] = plane_bits(source.range(-2000, 2000), source.range(-2000, 2000), 16384, -source.range(0, 800));
+      for (int p = 1; p < FRUSTUM_PLANES; p++) begin
+        draw0[80 * p +: 80] = plane_bits(source.range(-16384, 16383), source.range(-16384, 16383),
+                                         source.range(-16384, 16383), source.range(6000, 9000));
+      end
+      draw1 = second_bits(plane_bits(16384, source.range(-3000, 3000), 0, source.range(-400, 400)),
+                          plane_bits(source.range(-3000, 3000), 16384, 0, source.range(-400, 400)),
+                          source.range(-500, 500), source.range(-500, 500), source.range(-500, 500), take_draw());
+    endfunction
+
+    // A meshlet of the steering draw for the dies in mask, culled when mask is zero
+    function logic [127:0] steered(logic [3:0] mask);
+      longint cx;
+      longint cy;
+      longint cz;
+      logic [1:0] x_side;
+      logic [1:0] y_side;
+      x_side = {mask[1] | mask[3], mask[0] | mask[2]};
+      y_side = {mask[2] | mask[3], mask[0] | mask[1]};
+      cx = x_side == 2'b11 ? 0 : x_side[1] ? source.range(1, 2047) : -source.range(1, 2048);
+      cy = y_side == 2'b11 ? 0 : y_side[1] ? source.range(1, 2047) : -source.range(1, 2048);
+      cz = source.range(0, 2047);
+      if (mask == 0) begin
+        cx = source.range(-2048, 2047);
+        cy = source.range(-2048, 2047);
+        cz = -source.range(1, 2048);
+      end
+      return descriptor_bits(take_index(), cx, cy, cz, 0, source.range(-60, 60), source.range(-60, 60),
+                             source.range(-60, 60), 127);
+    endfunction
+
+    function logic [511:0] origin_header(int count);
+      return group_bits(0, 0, 0, 0, count);
+    endfunction
+
+    // Random draws and groups from one regime
+    function void push_random_draw(int regime, output logic [511:0] draw0, output logic [511:0] draw1);
+      random_scene(source, regime, draw0, draw1);
+      draw1[279:256] = take_draw();
+      if (source.chance(50)) begin
+        draw0[511:480] = '0;
+        draw1[511:280] = '0;
+      end
+      push_draw(draw0, draw1);
+    endfunction
+
+    // Regimes of the random draws: scene, small values, any bits, axis planes
+    function int pick_regime();
+      int roll;
+      roll = int'(source.range(0, 99));
+      return roll < 45 ? 0 : roll < 60 ? 1 : roll < 70 ? 2 : 3;
+    endfunction
+
+    function int random_count();
+      case (int'(source.range(0, 5)))
+        0: return 32;
+        1: return 1;
+        2: return int'(source.range(1, 8));
+        default: return int'(source.range(1, 32));
+      endcase
+    endfunction
+
+    function void push_random_group(int regime, logic [511:0] draw0, logic [511:0] draw1, int count);
+      logic [127:0] meshlets [$];
+      logic [511:0] header;
+      header = random_header(source, regime, draw0, draw1, count);
+      if (source.chance(30)) begin
+        header[511:112] = junk_beat();
+        header[103:100] = 4'(source.next());
+      end
+      for (int j = 0; j < count; j++) begin
+        meshlets.push_back(random_descriptor(source, regime, take_index()));
+      end
+      push_whole_group(header, meshlets);
+    endfunction
+
+    function void push_random_traffic(int groups);
+      logic [511:0] draw0;
+      logic [511:0] draw1;
+      int regime;
+      regime = pick_regime();
+      push_random_draw(regime, draw0, draw1);
+      for (int g = 0; g < groups; g++) begin
+        if (source.chance(25)) begin
+          regime = pick_regime();
+          push_random_draw(regime, draw0, draw1);
+        end
+        push_random_group(regime, draw0, draw1, random_count());
+      end
+    endfunction
+
+    // Malformed beats of every kind
+    function void push_malformed();
+      logic [127:0] meshlets [$];
+      case (int'(source.range(0, 5)))
+        0: push(KIND_DESC, junk_beat());
+        1: push(KIND_GROUP, group_bits(0, 0, 0, 0, source.chance(50) ? 0 : int'(source.range(33, 255))));
+        2: push(KIND_DRAW1, junk_beat());
+        3: push(KIND_DRAW0, junk_beat());
+        4: push_group(origin_header(int'(source.range(5, 32))), meshlets, 0);
+        default: begin
+          for (int j = 0; j < 8; j++) begin
+            meshlets.push_back(random_descriptor(source, 0, take_index()));
+          end
+          push_group(origin_header(32), meshlets, 2);
+        end
+      endcase
+    endfunction
+
+    // Meshlets per cycle over a window of groups, from the first entry of each at one die
+    function real window_rate(int first_group, int last_group, int d, int meshlets_per_group,
+                              output longint cycles);
+      if (!state.first_cycle.exists(first_group * 4 + d) || !state.first_cycle.exists(last_group * 4 + d)) begin
+        fail($sformatf("window groups %0d and %0d not both seen at die %0d", first_group, last_group, d));
+      end
+      cycles = state.first_cycle[last_group * 4 + d] - state.first_cycle[first_group * 4 + d];
+      return real'(meshlets_per_group * (last_group - first_group)) / real'(cycles);
+    endfunction
+
+    // Power virus
+    task test_virus();
+      logic [511:0] draw0;
+      logic [511:0] draw1;
+      logic [127:0] pattern;
+      logic [127:0] meshlets [$];
+      logic [127:0] meshlet;
+      logic [79:0] plane;
+      rebased_t set;
+      outcome_t keep;
+      outcome_t drop;
+      longint centre [3];
+      longint normal [3];
+      longint dot;
+      int first;
+      int groups;
+      longint cycles;
+      longint begin_cycle;
+      real rate;
+
+      // Every clock gate open
+      write_ctrl(8'hFF);
+      reg_expect(ADDR_CTRL, 32'h0000_00FF, "CTRL");
+
+      // Planes through the kept pattern's centre; its complement falls outside every frustum plane
+      pattern = descriptor_bits(0, 12'h2AA, 12'h155, 12'h0F0, 12'hFFF, 8'h5A, 8'h35, 8'h0F, 8'h3C);
+      centre[0] = 64'h2AA;
+      centre[1] = 64'h155;
+      centre[2] = 64'h0F0;
+      draw0 = '0;
+      draw1 = second_bits('0, '0, 0, 0, 0, take_draw());
+      for (int p = 0; p < PLANES; p++) begin
+        dot = 0;
+        for (int k = 0; k < 3; k++) begin
+          normal[k] = 16384 >> ((p + k) % 3);
+          dot = dot + normal[k] * centre[k];
+        end
+        plane = plane_bits(normal[0], normal[1], normal[2], -((dot + 16383) >>> 14));
+        if (p < FRUSTUM_PLANES) begin
+          draw0[80 * p +: 80] = plane;
+        end else begin
+          draw1[80 * (p - FRUSTUM_PLANES) +: 80] = plane;
+        end
+      end
+      set = rebase(draw0, draw1, origin_header(32), 8'hFF);
+      keep = cull(set, pattern);
+      drop = cull(set, ~pattern);
+      if (keep.die_mask != 4'hF || drop.survive || !drop.back_facing || drop.frustum_reject == 0) begin
+        fail($sformatf("virus pattern does not split as planned: keep %b drop %b", keep, drop));
+      end
+
+      // Groups of 32 back to back, every sphere and cone bit toggling on every beat
+      groups = 120;
+      first = model.records.size();
+      push_draw(draw0, draw1);
+      for (int g = 0; g < groups; g++) begin
+        meshlets.delete();
+        for (int b = 0; b < 8; b++) begin
+          for (int j = 0; j < 4; j++) begin
+            meshlet = ((b % 2 == 0) == (j < 2)) ? pattern : ~pattern;
+            meshlet[127:112] = '0;
+            meshlet[31:0] = take_index();
+            meshlets.push_back(meshlet);
+          end
+        end
+        push_whole_group(origin_header(32), meshlets);
+      end
+      begin_cycle = state.cycle;
+      drain(20000);
+      if (model.survivors != groups * 16) begin
+        fail($sformatf("virus survivors %0d, planned %0d", model.survivors, groups * 16));
+      end
+
+      // Steady window from group 20 to group 100
+      rate = window_rate(first + 20, first + 100, 0, 32, cycles) / 4.0;
+      $display("virus: %0d groups, %0d cycles from group 20 to group 100", groups, cycles);
+      $display("FIGURE meshlets_per_lane_cycle %0.4f", rate);
+      $display("FIGURE virus_start_ns %0.3f", state.first_time[(first + 20) * 4]);
+      $display("FIGURE virus_end_ns %0.3f", state.first_time[(first + 100) * 4]);
+      $display("FIGURE cycles %0d", state.last_cycle[(first + groups - 1) * 4] - begin_cycle);
+      check_counters("virus");
+    endtask
+
+    // Latency of one group without backpressure
+    task latency_group(int count, bit last_only, bit with_draw, inout int worst);
+      logic [511:0] draw0;
+      logic [511:0] draw1;
+      logic [127:0] meshlets [$];
+      int group;
+      int latency;
+      int excess;
+      string kind;
+      kind = "";
+      if (last_only) begin
+        kind = " last only";
+      end
+      if (with_draw) begin
+        kind = {kind, " after a draw header"};
+      end
+      if (with_draw) begin
+        steering_draw(draw0, draw1);
+        push_draw(draw0, draw1);
+      end
+      for (int j = 0; j < count; j++) begin
+        if (last_only) begin
+          meshlets.push_back(steered(j == count - 1 ? 4'hF : 4'h0));
+        end else if (j == 0) begin
+          meshlets.push_back(steered(4'hF));
+        end else begin
+          meshlets.push_back(steered(4'(source.range(0, 15))));
+        end
+      end
+      group = model.records.size();
+      push_whole_group(origin_header(count), meshlets);
+      drain(2000);
+      wait_core(20);
+      for (int d = 0; d < DIES; d++) begin
+        if (!state.seen_cycle.exists(group * 4 + d)) begin
+          fail($sformatf("latency group %0d has no first entry seen at die %0d", group, d));
+        end
+        latency = int'(state.seen_cycle[group * 4 + d] - model.records[group].header_cycle);
+        excess = latency - (16 + 2 * ((count + 3) / 4));
+        if (excess > worst) begin
+          worst = excess;
+        end
+        $display("latency: group %0d count %0d%s die %0d: %0d cycles, excess %0d", group, count, kind, d,
+                 latency, excess);
+      end
+    endtask
+
+    task test_latency();
+      logic [511:0] draw0;
+      logic [511:0] draw1;
+      int worst;
+      int worst_draw;
+      int counts [6];
+      counts = '{1, 4, 5, 31, 32, 17};
+      worst = -1000;
+      worst_draw = -1000;
+      steering_draw(draw0, draw1);
+      push_draw(draw0, draw1);
+      drain(200);
+      wait_core(20);
+      foreach (counts[i]) begin
+        latency_group(counts[i], 1'b0, 1'b0, worst);
+      end
+      latency_group(32, 1'b1, 1'b0, worst);
+      latency_group(5, 1'b1, 1'b0, worst);
+
+      // A draw header directly ahead of each group header
+      foreach (counts[i]) begin
+        latency_group(counts[i], 1'b0, 1'b1, worst_draw);
+      end
+      latency_group(32, 1'b1, 1'b1, worst_draw);
+      $display("FIGURE latency_excess_single_draw_cycles %0d", worst);
+      $display("FIGURE latency_excess_draw_ahead_cycles %0d", worst_draw);
+      $display("FIGURE latency_excess_cycles %0d", worst > worst_draw ? worst : worst_draw);
+      check_counters("latency");
+    endtask
+
+    // One-group draws back to back
+    task test_throughput();
+      logic [511:0] draw0;
+      logic [511:0] draw1;
+      logic [127:0] meshlets [$];
+      int first;
+      int groups;
+      longint cycles;
+      real rate;
+      groups = 48;
+      first = model.records.size();
+      for (int g = 0; g < groups; g++) begin
+        steering_draw(draw0, draw1);
+        push_draw(draw0, draw1);
+        meshlets.delete();
+        meshlets.push_back(steered(4'h1));
+        for (int j = 1; j < 32; j++) begin
+          meshlets.push_back(steered(source.chance(25) ? 4'(1 << source.range(0, 3)) : 4'h0));
+        end
+        push_whole_group(origin_header(32), meshlets);
+      end
+      drain(20000);
+      rate = window_rate(first + 8, first + 40, 0, 32, cycles);
+      $display("throughput: %0d cycles for 32 one-group draws", cycles);
+      $display("FIGURE draw_per_group_meshlets_per_cycle %0.4f", rate);
+      if (rate < 1.999) begin
+        fail($sformatf("one-group draws reach %0.4f meshlets per cycle, required 2", rate));
+      end
+      check_counters("throughput");
+    endtask
+
+    function void push_everywhere(int groups);
+      logic [127:0] meshlets [$];
+      for (int g = 0; g < groups; g++) begin
+        meshlets.delete();
+        for (int j = 0; j < 32; j++) begin
+          meshlets.push_back(steered(4'hF));
+        end
+        push_whole_group(origin_header(32), meshlets);
+      end
+    endfunction
+
+    // Every meshlet to every die for many groups, then one port stalled
+    task test_fill();
+      logic [511:0] draw0;
+      logic [511:0] draw1;
+      logic [127:0] meshlets [$];
+      logic [31:0] level;
+      steering_draw(draw0, draw1);
+      push_draw(draw0, draw1);
+      push_everywhere(80);
+      drain(20000);
+      check_counters("fill with every port ready");
+
+      // Die 2 stalls while the others run
+      state.ready_percent[2] = 0;
+      push_everywhere(48);
+      wait_core(2500);
+      reg_read_word(ADDR_LEVEL + 16'd8, level);
+      $display("fill: die 2 stalled, LEVEL2 %0d, %0d entries expected there, %0d beats waiting", level,
+               model.expected[2].size(), state.stream.size());
+      if (level > QUEUE_DEPTH) begin
+        fail($sformatf("LEVEL2 %0d above the queue size", level));
+      end
+      if (state.stream.size() == 0) begin
+        fail("the stream was never held back while die 2 stalled");
+      end
+      state.ready_percent[2] = 100;
+      drain(20000);
+
+      // A queue filled by groups that partly survive, so that unused reservations return
+      for (int round = 0; round < 2; round++) begin
+        state.ready_percent[round * 3] = 0;
+        for (int g = 0; g < 80; g++) begin
+          steered_set(meshlets, int'(source.range(20, 32)), 0, 15);
+          push_whole_group(origin_header(meshlets.size()), meshlets);
+        end
+        wait_core(3000);
+        reg_read_word(ADDR_LEVEL + 16'(12 * round), level);
+        $display("fill: die %0d stalled with partial groups, LEVEL %0d, %0d entries expected there, %0d beats waiting",
+                 round * 3, level, model.expected[round * 3].size(), state.stream.size());
+        if (level > QUEUE_DEPTH) begin
+          fail($sformatf("LEVEL %0d above the queue size", level));
+        end
+        state.ready_percent[round * 3] = 100;
+        drain(20000);
+      end
+
+      // Random backpressure on every port
+      for (int d = 0; d < DIES; d++) begin
+        state.ready_percent[d] = int'(source.range(30, 90));
+      end
+      push_everywhere(24);
+      for (int g = 0; g < 24; g++) begin
+        steered_set(meshlets, int'(source.range(1, 32)), 0, 15);
+        push_whole_group(origin_header(meshlets.size()), meshlets);
+      end
+      drain(20000);
+      for (int d = 0; d < DIES; d++) begin
+        state.ready_percent[d] = 100;
+      end
+      check_counters("fill");
+    endtask
+
+    // Ports stalled until every plane set is held, then released
+    task stall_round(int count);
+      logic [511:0] draw0;
+      logic [511:0] draw1;
+      logic [127:0] meshlets [$];
+      logic [31:0] status;
+      int held;
+      for (int d = 0; d < DIES; d++) begin
+        write_credit(d, 32);
+        state.ready_percent[d] = 0;
+      end
+      for (int g = 0; g < (count > 8 ? 30 : 64); g++) begin
+        varied_draw(draw0, draw1);
+        push_draw(draw0, draw1);
+        steered_set(meshlets, count, 1, 15);
+
+        // A sphere wide enough for every die, so that each group needs credits
+        meshlets[0] = descriptor_bits(take_index(), source.range(-2048, 2047), source.range(-2048, 2047),
+                                      source.range(-2048, 2047), 4095, 0, 0, 0, 127);
+        push_whole_group(origin_header(count), meshlets);
+      end
+      held = 0;
+      for (int i = 0; i < 100 && held != 8; i++) begin
+        reg_read_word(ADDR_STATUS, status);
+        held = int'(status[7:4]);
+      end
+      $display("stall: groups of %0d, STATUS %h, %0d beats waiting", count, status, state.stream.size());
+      if (held != 8) begin
+        fail($sformatf("STATUS sets_in_use never reached 8 with every port stalled (last %h)", status));
+      end
+      wait_core(200);
+      reg_expect(ADDR_STATUS, status, "STATUS with every plane set held");
+      for (int d = 0; d < DIES; d++) begin
+        state.ready_percent[d] = int'(source.range(50, 100));
+      end
+      drain(20000);
+      for (int d = 0; d < DIES; d++) begin
+        state.ready_percent[d] = 100;
+        write_credit(d, QUEUE_DEPTH);
+      end
+    endtask
+
+    task test_stall();
+      stall_round(32);
+      stall_round(4);
+      stall_round(int'(source.range(1, 32)));
+      check_counters("stall");
+    endtask
+
+    function void steered_set(output logic [127:0] meshlets [$], input int count, input logic [3:0] low,
+                              input logic [3:0] high);
+      meshlets.delete();
+      for (int j = 0; j < count; j++) begin
+        meshlets.push_back(steered(4'(source.range(low, high))));
+      end
+    endfunction
+
+    // Malformed streams
+    task test_malformed();
+      logic [511:0] draw0;
+      logic [511:0] draw1;
+      logic [127:0] meshlets [$];
+      logic [127:0] none [$];
+
+      // Orphans, a group without a draw and a lone second beat after reset
+      push(KIND_DESC, junk_beat());
+      push(KIND_DESC, junk_beat());
+      push_group(origin_header(4), none, 0);
+      push(KIND_DRAW1, junk_beat());
+      wait_idle();
+      check_errors("beats before any draw header");
+      reg_write_word(ADDR_ERROR, 32'h0000_0001);
+      model.errors[ERR_ORPHAN] = 1'b0;
+      check_errors("ORPHAN cleared alone");
+      reg_write_word(ADDR_ERROR, 32'hFFFF_FFC0);
+      check_errors("reserved bits written");
+      reg_write_word(ADDR_ERROR_COUNT, 32'h0000_1234);
+      model.error_count = 0;
+      check_errors("ERROR_COUNT written");
+      clear_errors();
+
+      // Early close after two beats, then a header directly after a header
+      steering_draw(draw0, draw1);
+      push_draw(draw0, draw1);
+      steered_set(meshlets, 32, 0, 15);
+      push_group(origin_header(32), meshlets, 2);
+      push_group(origin_header(8), none, 0);
+      steered_set(meshlets, 5, 1, 15);
+      push_whole_group(origin_header(5), meshlets);
+      wait_idle();
+      check_errors("early closes");
+      clear_errors();
+
+      // A rejected header while a group is open, then ten descriptor beats
+      steered_set(meshlets, 32, 0, 15);
+      push_group(origin_header(32), meshlets, 3);
+      push_group(origin_header(40), none, 0);
+      for (int b = 0; b < 10; b++) begin
+        push(KIND_DESC, junk_beat());
+      end
+      steered_set(meshlets, 9, 1, 15);
+      push_whole_group(origin_header(9), meshlets);
+      push_group(origin_header(0), none, 0);
+      push(KIND_DESC, junk_beat());
+      push_whole_group(origin_header(9), meshlets);
+      wait_idle();
+      check_errors("rejected headers");
+      clear_errors();
+
+      // A draw beat 0 followed by a descriptor beat, then a group without a draw
+      push(KIND_DRAW0, draw0);
+      push(KIND_DESC, junk_beat());
+      push_whole_group(origin_header(9), meshlets);
+      push_draw(draw0, draw1);
+      push_whole_group(origin_header(9), meshlets);
+      wait_idle();
+      check_errors("short draw header");
+      clear_errors();
+
+      // A draw beat 0 that closes a group and is cut short, a repeated beat 0, a lone beat 1 in a group
+      push_group(origin_header(32), meshlets, 2);
+      push(KIND_DRAW0, draw0);
+      push_whole_group(origin_header(9), meshlets);
+      push(KIND_DRAW0, draw0);
+      push_draw(draw0, draw1);
+      push_whole_group(origin_header(9), meshlets);
+      push_group(origin_header(12), meshlets, 1);
+      push(KIND_DRAW1, draw1);
+      push_whole_group(origin_header(9), meshlets);
+      push_draw(draw0, draw1);
+      push_whole_group(origin_header(9), meshlets);
+      wait_idle();
+      check_errors("draw header faults");
+      clear_errors();
+
+      // A core reset after a group header and three beats; beats four to eight follow it
+      steered_set(meshlets, 32, 0, 15);
+      push_group(origin_header(32), meshlets, 3);
+      wait_stream(1000);
+      wait_core(int'(source.range(0, 3)));
+      fork
+        core_reset(50.0);
+        begin
+          wait_core(4);
+          push_beats(meshlets, 3, 8);
+        end
+      join
+      wait_core_started();
+      wait_idle();
+      check_errors("reset inside a group");
+      push_draw(draw0, draw1);
+      push_whole_group(origin_header(32), meshlets);
+      wait_idle();
+      check_counters("malformed");
+    endtask
+
+    // Credits lowered and raised mid-traffic
+    task test_credits();
+      logic [511:0] draw0;
+      logic [511:0] draw1;
+      logic [127:0] meshlets [$];
+      int first;
+      int values [5];
+      values = '{32, 40, 100, 500, 1024};
+
+      // Die 0 stalled at 32 credits: one group released, the next waits with culled groups behind it
+      steering_draw(draw0, draw1);
+      push_draw(draw0, draw1);
+      wait_idle();
+      write_credit(0, 32);
+      state.ready_percent[0] = 0;
+      first = model.records.size();
+      meshlets.delete();
+      for (int j = 0; j < 32; j++) begin
+        meshlets.push_back(steered(4'h1 | 4'(source.range(0, 15))));
+      end
+      push_whole_group(origin_header(32), meshlets);
+      meshlets.delete();
+      for (int j = 0; j < 32; j++) begin
+        meshlets.push_back(steered(j == 17 ? 4'h1 : 4'(source.range(0, 7)) & 4'hE));
+      end
+      push_whole_group(origin_header(32), meshlets);
+      for (int g = 0; g < 40; g++) begin
+        steered_set(meshlets, 32, 0, 0);
+        push_whole_group(origin_header(32), meshlets);
+      end
+      for (int g = 0; g < 4; g++) begin
+        steered_set(meshlets, 32, 0, 15);
+        push_whole_group(origin_header(32), meshlets);
+      end
+      wait_core(1500);
+      $display("credits: die 0 stalled, %0d entries for die 0, %0d beats waiting, group %0d released last",
+               model.expected[0].size(), state.stream.size(), state.released_upto);
+      if (state.released_upto != first) begin
+        fail($sformatf("with die 0 stalled at 32 credits the last group seen released is %0d, expected %0d",
+                       state.released_upto, first));
+      end
+      for (int d = 1; d < DIES; d++) begin
+        for (int i = 0; i < model.expected[d].size(); i++) begin
+          if (model.expected[d][i].group == first) begin
+            fail($sformatf("die %0d did not receive all of group %0d", d, first));
+          end
+        end
+      end
+      state.ready_percent[0] = 100;
+      drain(20000);
+      write_credit(0, QUEUE_DEPTH);
+
+      // Every credit register lowered and raised under traffic
+      for (int d = 0; d < DIES; d++) begin
+        state.ready_percent[d] = int'(source.range(40, 80));
+      end
+      for (int round = 0; round < 10; round++) begin
+        for (int g = 0; g < 6; g++) begin
+          meshlets.delete();
+          for (int j = 0; j < 32; j++) begin
+            meshlets.push_back(steered(source.chance(70) ? 4'hF : 4'(source.range(0, 15))));
+          end
+          push_whole_group(origin_header(32), meshlets);
+        end
+        wait_core(int'(source.range(50, 300)));
+        write_credit(round % DIES, values[source.range(0, 4)]);
+        write_credit(int'(source.range(0, 3)), values[source.range(0, 4)]);
+      end
+      for (int d = 0; d < DIES; d++) begin
+        write_credit(d, QUEUE_DEPTH);
+      end
+      drain(20000);
+      for (int d = 0; d < DIES; d++) begin
+        state.ready_percent[d] = 100;
+      end
+      check_counters("credits");
+    endtask
+
+    // Every register
+    task test_registers();
+      logic [31:0] data;
+      logic [31:0] first_data;
+      logic [511:0] draw0;
+      logic [511:0] draw1;
+      logic [127:0] meshlets [$];
+      int credit_writes [9];
+      int credit_reads [9];
+      logic [15:0] unlisted [6];
+      bit done;
+      longint sent_before;
+      longint sent_after;
+      credit_writes = '{0, 31, 32, 33, 500, 1023, 1024, 1025, 2047};
+      credit_reads = '{32, 32, 32, 33, 500, 1023, 1024, 1024, 1024};
+      unlisted = '{16'h04C, 16'h064, 16'h068, 16'h100, 16'h8000, 16'hFFFC};
+
+      // Reset values
+      reg_expect(ADDR_CTRL, CTRL_RESET, "CTRL");
+      reg_expect(ADDR_STATUS, 32'h1, "STATUS");
+      reg_expect(ADDR_ERROR, 0, "ERROR");
+      reg_expect(ADDR_ERROR_COUNT, 0, "ERROR_COUNT");
+      for (int d = 0; d < DIES; d++) begin
+        reg_expect(ADDR_CREDIT + 16'(4 * d), 1024, "CREDIT");
+        reg_expect(ADDR_WATERMARK + 16'(4 * d), 768, "WATERMARK");
+        reg_expect(ADDR_LEVEL + 16'(4 * d), 0, "LEVEL");
+        reg_expect(ADDR_SENT + 16'(4 * d), 0, "SENT");
+      end
+      reg_expect(ADDR_GROUPS, 0, "GROUPS");
+      reg_expect(ADDR_MESHLETS, 0, "MESHLETS");
+      reg_expect(ADDR_SURVIVORS, 0, "SURVIVORS");
+      reg_expect(ADDR_ID, ID_VALUE, "ID");
+      foreach (unlisted[i]) begin
+        reg_expect(unlisted[i], 0, "unlisted");
+        reg_write_word(unlisted[i], 32'hFFFF_FFFF);
+        reg_expect(unlisted[i], 0, "unlisted after a write");
+      end
+      reg_expect(ADDR_CTRL, CTRL_RESET, "CTRL after writes to unlisted addresses");
+
+      // Low address bits are ignored
+      reg_expect(ADDR_ID | 16'h1, ID_VALUE, "ID at +1");
+      reg_expect(ADDR_ID | 16'h2, ID_VALUE, "ID at +2");
+      reg_expect(ADDR_ID | 16'h3, ID_VALUE, "ID at +3");
+      reg_write_word(ADDR_WATERMARK + 16'h7, 32'd77);
+      reg_expect(ADDR_WATERMARK + 16'h4, 77, "WATERMARK1 written at +3");
+
+      // Read-only registers keep their values
+      reg_write_word(ADDR_ID, 32'h0);
+      reg_write_word(ADDR_STATUS, 32'hFFFF_FFFF);
+      for (int d = 0; d < DIES; d++) begin
+        reg_write_word(ADDR_LEVEL + 16'(4 * d), 32'hFFFF_FFFF);
+      end
+      reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+      reg_expect(ADDR_STATUS, 32'h1, "STATUS after a write");
+      for (int d = 0; d < DIES; d++) begin
+        reg_expect(ADDR_LEVEL + 16'(4 * d), 0, "LEVEL after a write");
+      end
+
+      // CTRL fields
+      write_ctrl(8'hFF);
+      reg_write_word(ADDR_CTRL, 32'hFFFF_FFFF);
+      reg_expect(ADDR_CTRL, 32'h0000_00FF, "CTRL written with ones");
+      write_ctrl(CTRL_RESET[7:0]);
+
+      // Credits are held within 32 to 1,024, watermarks take 11 bits
+      for (int d = 0; d < DIES; d++) begin
+        foreach (credit_writes[i]) begin
+          write_credit(d, credit_writes[i]);
+          reg_expect(ADDR_CREDIT + 16'(4 * d), 32'(credit_reads[i]), "CREDIT clamped");
+        end
+        reg_write_word(ADDR_WATERMARK + 16'(4 * d), 32'hFFFF_FFFF);
+        reg_expect(ADDR_WATERMARK + 16'(4 * d), 32'h7FF, "WATERMARK written with ones");
+        reg_write_word(ADDR_WATERMARK + 16'(4 * d), 32'(d * 100 + 5));
+        reg_expect(ADDR_WATERMARK + 16'(4 * d), 32'(d * 100 + 5), "WATERMARK");
+      end
+
+      // Two requests with reg_req held high between them
+      reg_pair(ADDR_WATERMARK + 16'd8, ADDR_ID, first_data, data);
+      if (first_data !== 32'd205 || data !== ID_VALUE) begin
+        fail($sformatf("back-to-back reads gave %h and %h", first_data, data));
+      end
+
+      // Counters count and clear
+      steering_draw(draw0, draw1);
+      push_draw(draw0, draw1);
+      for (int g = 0; g < 6; g++) begin
+        steered_set(meshlets, 20, 0, 15);
+        push_whole_group(origin_header(20), meshlets);
+      end
+      wait_idle();
+      check_counters("counters");
+      clear_counters();
+      check_counters("counters written");
+
+      // Levels, watermarks and idle with two ports stalled
+      state.ready_percent[1] = 0;
+      state.ready_percent[3] = 0;
+      reg_write_word(ADDR_WATERMARK + 16'd4, 32'd5);
+      reg_write_word(ADDR_WATERMARK + 16'd12, 32'd40);
+      meshlets.delete();
+      for (int j = 0; j < 32; j++) begin
+        meshlets.push_back(steered(j < 12 ? 4'hA : 4'(source.range(0, 15)) & 4'h5));
+      end
+      push_whole_group(origin_header(32), meshlets);
+      wait_stream(2000);
+      wait_core(200);
+      reg_expect(ADDR_LEVEL + 16'd4, 32'(model.expected[1].size()), "LEVEL1 stalled");
+      reg_expect(ADDR_LEVEL + 16'd12, 32'(model.expected[3].size()), "LEVEL3 stalled");
+      reg_expect(ADDR_LEVEL, 0, "LEVEL0");
+      reg_read_word(ADDR_STATUS, data);
+      if (data[0] !== 1'b0 || data[11:8] !== 4'b0010) begin
+        fail($sformatf("STATUS %h with dies 1 and 3 stalled, expected idle 0 and above_mark 0010", data));
+      end
+      state.ready_percent[1] = 100;
+      state.ready_percent[3] = 100;
+      wait_idle();
+      reg_expect(ADDR_STATUS, 32'h1, "STATUS drained");
+
+      // Watermark zero marks an empty queue
+      reg_write_word(ADDR_WATERMARK, 32'd0);
+      reg_expect(ADDR_STATUS, 32'h101, "STATUS with watermark 0 on die 0");
+      reg_write_word(ADDR_WATERMARK, 32'd768);
+
+      // Descriptor stream off while enable is clear
+      write_ctrl(8'hF6);
+      steered_set(meshlets, 4, 1, 15);
+      push_whole_group(origin_header(4), meshlets);
+      for (int i = 0; i < 200; i++) begin
+        @(posedge port.clk_core);
+        if (port.desc_ready !== 1'b0) begin
+          fail("desc_ready high while CTRL.enable is clear");
+        end
+      end
+      reg_write_word(ADDR_CTRL, CTRL_RESET);
+      state.ctrl_shadow = CTRL_RESET[7:0];
+      wait_idle();
+
+      // Enables per group
+      for (int i = 0; i < 6; i++) begin
+        write_ctrl({4'(source.range(0, 15)), 1'b0, 1'(source.range(0, 1)), 1'(source.range(0, 1)), 1'b1});
+        push_random_draw(0, draw0, draw1);
+        push_random_group(0, draw0, draw1, random_count());
+        push_random_group(0, draw0, draw1, random_count());
+      end
+      write_ctrl(CTRL_RESET[7:0]);
+
+      // A counter written while it counts keeps only later events
+      steering_draw(draw0, draw1);
+      push_draw(draw0, draw1);
+      for (int g = 0; g < 16; g++) begin
+        steered_set(meshlets, 32, 1, 1);
+        push_whole_group(origin_header(32), meshlets);
+      end
+      while (state.sent_count[0] < 64) begin
+        @(posedge port.clk_core);
+      end
+      sent_before = state.sent_count[0];
+      reg_write_word(ADDR_SENT, 32'h0);
+      sent_after = state.sent_count[0];
+      wait_idle();
+      reg_read_word(ADDR_SENT, data);
+      $display("registers: SENT0 written mid-stream reads %0d, %0d to %0d expected", data,
+               state.sent_count[0] - sent_after, state.sent_count[0] - sent_before);
+      if (data > 32'(state.sent_count[0] - sent_before) || data < 32'(state.sent_count[0] - sent_after)) begin
+        fail($sformatf("SENT0 written mid-stream reads %0d, outside %0d to %0d", data,
+                       state.sent_count[0] - sent_after, state.sent_count[0] - sent_before));
+      end
+      reg_write_word(ADDR_SENT, 32'h0);
+      state.sent_count[0] = 0;
+      check_counters("registers");
+    endtask
+
+    // A core reset of the minimum length starting at a point of a register request
+    task core_reset_in_transfer(bit write, int offset, logic [31:0] old_value, logic [31:0] new_value);
+      logic [31:0] data;
+      bit done;
+      fork
+        begin
+          reg_transfer(write, ADDR_WATERMARK, new_value, data, done);
+        end
+        begin
+          @(posedge port.clk_reg);
+          #(0.01 + 2.5 * real'(offset) + real'(source.range(0, 2499)) * 0.001);
+          core_reset(50.0);
+        end
+      join
+      if (!done) begin
+        fail("register request aborted by a core reset");
+      end
+      if (!write) begin
+        if (data !== old_value && data !== 32'd768) begin
+          fail($sformatf("read across a core reset at offset %0d gave %h, expected %h or %h", offset, data,
+                         old_value, 32'd768));
+        end
+        if (data === old_value) begin
+          reset_read_old++;
+        end else begin
+          reset_read_new++;
+        end
+      end
+      reg_read_word(ADDR_WATERMARK, data);
+      if (write && data !== new_value && data !== 32'd768) begin
+        fail($sformatf("write across a core reset at offset %0d left %h, expected %h or %h", offset, data,
+                       new_value, 32'd768));
+      end
+      if (!write && data !== 32'd768) begin
+        fail($sformatf("WATERMARK0 %h after a core reset", data));
+      end
+    endtask
+
+    // A register reset of the minimum length starting at a point of a register request
+    task reg_reset_in_transfer(bit write, int offset, logic [31:0] old_value, logic [31:0] new_value);
+      logic [31:0] data;
+      logic [31:0] again;
+      bit done;
+      fork
+        begin
+          reg_transfer(write, write ? ADDR_WATERMARK + 16'd4 : ADDR_ID, new_value, data, done);
+        end
+        begin
+          @(posedge port.clk_reg);
+          #(0.01 + 5.0 * real'(offset) + real'(source.range(0, 4999)) * 0.001);
+          reg_reset(40.0);
+        end
+      join
+      if (done && !write && data !== ID_VALUE) begin
+        fail($sformatf("ID read around a register reset gave %h", data));
+      end
+
+      // First access in the first cycle after the reset ends
+      reg_read_word(ADDR_WATERMARK + 16'd4, data);
+      if (data !== old_value && !(write && data === new_value)) begin
+        fail($sformatf("WATERMARK1 %h after a register reset at offset %0d, expected %h%s", data, offset,
+                       old_value, write ? $sformatf(" or %h", new_value) : ""));
+      end
+      reg_read_word(ADDR_WATERMARK + 16'd4, again);
+      if (again !== data) begin
+        fail($sformatf("WATERMARK1 reads %h then %h after a register reset", data, again));
+      end
+      reg_expect(ADDR_ID, ID_VALUE, "ID after a register reset");
+      reg_write_word(ADDR_WATERMARK + 16'd4, old_value);
+    endtask
+
+    task test_resets();
+      logic [31:0] data;
+      logic [31:0] value;
+      bit done;
+
+      // Every port's ready stayed low through the reset: nothing may appear
+      wait_core(150);
+      for (int d = 0; d < DIES; d++) begin
+        state.ready_percent[d] = int'(source.range(40, 100));
+      end
+
+      // A core reset alone in mid-traffic, then a register write in the first cycle after it
+      for (int round = 0; round < 3; round++) begin
+        push_random_traffic(12);
+        wait_core(int'(source.range(100, 500)));
+        #(real'(source.range(0, 999)) * 0.01);
+        fork
+          core_reset(round == 2 ? 80.0 : 50.0);
+          begin
+            wait_core(4);
+            if (round == 1) begin
+              state.stream.delete();
+              push_random_traffic(6);
+            end
+          end
+        join
+        value = 32'(source.range(32, 1024));
+        reg_write_word(ADDR_CREDIT + 16'd4, value);
+        state.credit_now[1] = int'(value);
+        state.note_credit(1, int'(value));
+        reg_expect(ADDR_CREDIT + 16'd4, value, "CREDIT1 written in the first cycle after a core reset");
+        wait_idle();
+        check_counters("core reset in traffic");
+        write_credit(1, QUEUE_DEPTH);
+      end
+
+      // A register reset alone in mid-traffic: core traffic goes on
+      reg_write_word(ADDR_WATERMARK + 16'd8, 32'd333);
+      push_random_traffic(16);
+      wait_core(int'(source.range(50, 200)));
+      fork
+        begin
+          #(real'(source.range(0, 999)) * 0.01);
+          reg_reset(40.0);
+        end
+        begin
+          reg_transfer(1'b1, ADDR_WATERMARK + 16'd4, 32'd444, data, done);
+        end
+      join
+      reg_expect(ADDR_WATERMARK + 16'd8, 32'd333, "WATERMARK2 in the first cycle after a register reset");
+      reg_read_word(ADDR_WATERMARK + 16'd4, data);
+      if (data !== 32'd768 && data !== 32'd444) begin
+        fail($sformatf("WATERMARK1 %h after a write cut by a register reset", data));
+      end
+      reg_write_word(ADDR_WATERMARK + 16'd4, 32'd768);
+      wait_idle();
+      check_counters("register reset in traffic");
+
+      // A core reset in each part of a register read and write
+      reset_read_old = 0;
+      reset_read_new = 0;
+      for (int offset = 0; offset < 24; offset++) begin
+        reg_write_word(ADDR_WATERMARK, 32'h4CB);
+        core_reset_in_transfer(1'b0, offset, 32'h4CB, 32'h0);
+      end
+      $display("resets: reads across a core reset gave the old value %0d times and the reset value %0d times",
+               reset_read_old, reset_read_new);
+      if (reset_read_old == 0 || reset_read_new == 0) begin
+        fail("the core reset sweep never hit both sides of the acknowledge");
+      end
+      for (int offset = 0; offset < 24; offset++) begin
+        reg_write_word(ADDR_WATERMARK, 32'h0CB);
+        core_reset_in_transfer(1'b1, offset, 32'h0CB, 32'h1A5);
+      end
+
+      // A register reset in each part of a register read and write
+      reg_write_word(ADDR_WATERMARK + 16'd4, 32'h2D2);
+      for (int offset = 0; offset < 18; offset++) begin
+        reg_reset_in_transfer(offset % 2 == 0, offset / 2, 32'h2D2, 32'h52D);
+      end
+
+      // Both resets together at their minimum lengths, from random traffic and register state
+      for (int round = 0; round < 4; round++) begin
+        for (int d = 0; d < DIES; d++) begin
+          write_credit(d, int'(source.range(32, 1024)));
+        end
+        reg_write_word(ADDR_WATERMARK + 16'd12, 32'(source.range(0, 2047)));
+        push_random_traffic(10);
+        wait_core(int'(source.range(20, 400)));
+        fork
+          begin
+            #(real'(source.range(0, 1999)) * 0.01);
+            fork
+              core_reset(50.0);
+              reg_reset(40.0);
+            join
+          end
+          begin
+            reg_transfer(1'b0, ADDR_ERROR_COUNT, '0, data, done);
+          end
+        join
+        reg_expect(ADDR_WATERMARK + 16'd12, 768, "WATERMARK3 after both resets");
+        reg_expect(ADDR_CREDIT, 1024, "CREDIT0 after both resets");
+        wait_idle();
+        push_random_traffic(4);
+        wait_idle();
+        check_counters("both resets");
+      end
+
+      // Traffic after all of it
+      push_random_traffic(8);
+      wait_idle();
+      check_counters("resets");
+    endtask
+
+    // Random traffic, backpressure, malformed beats and register changes
+    task test_random();
+      logic [511:0] draw0;
+      logic [511:0] draw1;
+      longint statistics [8];
+      int failures;
+      int regime;
+      logic [31:0] data;
+
+      // Promises of the arithmetic
+      failures = check_arithmetic(source, 20000, 4'hF, statistics);
+      $display("model: 20000 vectors, %0d frustum rejects, %0d cone culls (exact %0d), %0d cone out of range, %0d survivors, %0d multi-die, %0d on a plane limit, %0d inexact splits",
+               statistics[0], statistics[1], statistics[2], statistics[3], statistics[4], statistics[5],
+               statistics[6], statistics[7]);
+      if (failures > 0) begin
+        fail($sformatf("the model breaks the exact definitions on %0d of 20000 vectors", failures));
+      end
+      if (statistics[1] == 0 || statistics[6] == 0 || statistics[7] == 0) begin
+        fail("the arithmetic check reached no cone cull, plane limit or inexact split");
+      end
+
+      state.stream_gap = int'(source.range(0, 30));
+      for (int round = 0; round < 16; round++) begin
+        for (int d = 0; d < DIES; d++) begin
+          state.ready_percent[d] = source.chance(20) ? 100 : int'(source.range(10, 100));
+        end
+        regime = pick_regime();
+        push_random_draw(regime, draw0, draw1);
+        for (int g = 0; g < 8; g++) begin
+          if (source.chance(15)) begin
+            push_malformed();
+            push_random_draw(regime, draw0, draw1);
+          end
+          if (source.chance(20)) begin
+            regime = pick_regime();
+            push_random_draw(regime, draw0, draw1);
+          end
+          push_random_group(regime, draw0, draw1, random_count());
+        end
+        if (source.chance(50)) begin
+          wait_core(int'(source.range(50, 400)));
+          write_credit(int'(source.range(0, 3)), int'(source.range(32, 1024)));
+          reg_write_word(ADDR_WATERMARK + 16'(4 * source.range(0, 3)), 32'(source.range(0, 1200)));
+          reg_read_word(ADDR_STATUS, data);
+        end
+        if (source.chance(40)) begin
+          write_ctrl({4'(source.range(0, 15)), 1'(source.chance(30)), 1'(source.range(0, 1)),
+                      1'(source.range(0, 1)), 1'b1});
+        end
+      end
+      wait_idle();
+      $display("random: %0d frustum culls, %0d cone culls, die masks 0 %0d, 1 %0d, 2 %0d, 4 %0d, 8 %0d, 15 %0d",
+               model.culled_frustum, model.culled_cone, model.mask_seen[0], model.mask_seen[1],
+               model.mask_seen[2], model.mask_seen[4], model.mask_seen[8], model.mask_seen[15]);
+      check_counters("random");
+    endtask
+
+    // Both resets from power-up; the reset run holds them at their minimum lengths
+    task power_up(bit minimum);
+      if (minimum) begin
+        for (int d = 0; d < DIES; d++) begin
+          state.ready_percent[d] = 0;
+        end
+        fork
+          begin
+            #50.0;
+            port.rst_core_n = 1'b1;
+          end
+          begin
+            #40.0;
+            port.rst_reg_n = 1'b1;
+            reg_expect(ADDR_ID, ID_VALUE, "ID in the first cycle after the register reset");
+          end
+        join
+      end else begin
+        #(100.0 + real'(source.range(0, 999)) * 0.01);
+        port.rst_reg_n = 1'b1;
+        #(real'(source.range(0, 999)) * 0.01);
+        port.rst_core_n = 1'b1;
+      end
+      wait_core_started();
+    endtask
+
+    task run(string test);
+      logic [31:0] data;
+      power_up(test == "resets");
+      case (test)
+        "virus": test_virus();
+        "latency": test_latency();
+        "throughput": test_throughput();
+        "fill": test_fill();
+        "stall": test_stall();
+        "malformed": test_malformed();
+        "credits": test_credits();
+        "registers": test_registers();
+        "resets": test_resets();
+        "random": test_random();
+        default: fail($sformatf("unknown test %s", test));
+      endcase
+
+      // Nothing left over
+      drain(20000);
+      reg_read_word(ADDR_STATUS, data);
+      if (!data[0]) begin
+        fail($sformatf("STATUS %h not idle at the end", data));
+      end
+      $display("mcs_tb: %0d beats taken, %0d groups, sent %0d %0d %0d %0d", state.beats_taken,
+               model.records.size(), state.sent_count[0], state.sent_count[1], state.sent_count[2],
+               state.sent_count[3]);
+    endtask
+  endclass
+
+endpackage
