@@ -187,7 +187,7 @@ acknowledged and has no effect.
    0x054     ``SENT1``         RW      0             Die port 1
    0x058     ``SENT2``         RW      0             Die port 2
    0x05C     ``SENT3``         RW      0             Die port 3
-   0x060     ``ID``            RO      0x4D430004    Block ID, [7:0] is the lane count
+   0x060     ``ID``            RO      0x4D430002    Block ID, [7:0] is the lane count
    ========  ================  ======  ============  ======================================
 
 The counters at 0x040 to 0x05C are 32 bits and wrap. A write of any value

@@ -34,8 +34,8 @@ partly filled, and descriptors past the count are ignored.
                                         one of eight plane sets
    Lane feeder         ``lane_feeder``  Reserves queue space and a retire entry, then
                                         issues beats to the lanes in two phases
-   Culling lanes       ``cull_lane``    Four copies. Each tests one meshlet every two
-                                        cycles
+   Culling lanes       ``cull_lane``    ``LANES`` copies. Each tests one meshlet every
+                                        two cycles
    Compactor           ``compactor``    Per-die prefix sums, writes to the die queues,
                                         group completion
    Die queues          ``die_queue``    Four copies, each four 256x64 banks, pointers
@@ -51,8 +51,10 @@ partly filled, and descriptors past the count are ignored.
                        ``reset_sync``
    ==================  ===============  ==================================================
 
-Throughput is half a meshlet per lane per cycle. With four lanes that is two
-meshlets per cycle, or one full group every 16 cycles.
+Throughput is half a meshlet per lane per cycle. The lane count ``LANES`` is 2,
+chosen by trial synthesis (see Size), so the block culls one meshlet per cycle,
+or one full group every 32 cycles. The RTL also builds with four lanes, at two
+meshlets per cycle.
 
 Culling arithmetic
 ------------------
@@ -148,29 +150,32 @@ Units and timing
 
 Cycle numbers below count rising edges of ``clk_core`` from the edge at which
 a group header transfers on the descriptor stream (edge 0). "Loads at edge
-``n``" means that a register takes the value at that edge. The unit budgets
-add up to the latency requirement with two cycles to spare.
+``n``" means that a register takes the value at that edge. Meshlet ``m`` of a
+group (from 0) is issued to its lane at edge ``5 + m`` with two lanes, and at
+edge ``5 + floor(m / 2)`` with four.
 
-.. table:: Latency budget of a full group without backpressure
+.. table:: Latency budget of a full group of 32 meshlets without backpressure
 
-   =====================================================  ==========
-   Step                                                   Edge
-   =====================================================  ==========
-   Group header transfers                                 0
-   Plane set complete, ``set_done`` high after this edge  4
-   First issue, lanes 0 and 1 load                        5
-   Last issue (beat 8, lanes 2 and 3)                     20
-   Last lane result loads                                 25
-   Compactor's writes and group completion load           27
-   Retire's release pointer loads                         28
-   Die port output register loads (``die<d>_valid``)      29
-   Sampled at the port                                    30
-   Requirement: 16 plus culling time of 16                32
-   =====================================================  ==========
+   =====================================================  ============  ============
+   Step                                                   Two lanes     Four lanes
+   =====================================================  ============  ============
+   Group header transfers                                 0             0
+   Plane set complete, ``set_done`` high after this edge  4             4
+   First issue                                            5             5
+   Last issue                                             36            20
+   Last lane result loads                                 41            25
+   Compactor's writes and group completion load           43            27
+   Retire's release pointer loads                         44            28
+   Die port output register loads (``die<d>_valid``)      45            29
+   Sampled at the port                                    46            30
+   Requirement: 16 plus the culling time                  48            32
+   =====================================================  ============  ============
 
 Latency is measured from edge 0 to the first edge at which the port shows the
 group's first entry for that die with ``die<d>_valid`` high. The culling time
-of a group of ``n`` meshlets is ``2 * ceil(n / 4)`` cycles at four lanes.
+of a group of ``n`` meshlets is ``2 * ceil(n / LANES)`` cycles. The first issue
+can slip one edge when the lane phase does not match, which the budget's two
+spare cycles cover.
 
 Input stage
 ~~~~~~~~~~~
@@ -257,9 +262,13 @@ Starting adds the count to every ``Cd``. The compactor returns the unused part
 when the group completes, and each entry sent on a die port subtracts one. The
 lanes and the compactor therefore never stall once a group has started.
 
-Slots alternate between the lane pairs in every cycle: lanes 0 and 1 in one
-cycle, lanes 2 and 3 in the next. A descriptor beat takes two slots, meshlets
-0 and 1 then 2 and 3. A slot carries a tag with the group's count and draw ID,
+Slots alternate between the two halves of the lanes in every cycle: the lower
+half (lanes 0 to ``LANES / 2 - 1``) in one cycle and the upper half in the
+next. Meshlets go to the lanes in order, so each cycle issues ``LANES / 2``
+meshlets. With two lanes, lane 0 takes meshlets 0 and 2 of a beat and lane 1
+takes meshlets 1 and 3, and a beat takes four cycles. With four lanes, lanes 0
+and 1 take meshlets 0 and 1 and lanes 2 and 3 the other two, and a beat takes
+two cycles. A slot carries a tag with the group's count and draw ID,
 ``group_first`` on the group's first slot and ``group_end`` on the slot that
 holds its last meshlet. A close marker is issued as an empty slot with
 ``group_end``.
@@ -275,7 +284,8 @@ A slot without a meshlet still passes its tag.
 Compactor
 ~~~~~~~~~
 
-Each cycle the compactor takes the results of one lane pair, in meshlet order.
+Each cycle the compactor takes the results of one half of the lanes (one or two
+meshlets), in meshlet order.
 For each die it counts the survivors whose mask names the die (0, 1 or 2) and
 passes them, in order, to that die's queue. It sets ``group_first`` on a
 group's first entry to each die, ``multi_die`` when the mask has more than one
@@ -324,6 +334,12 @@ The register side starts a new request only after it sees the acknowledge low.
 The holding registers of the crossing have no reset, and each side loads its
 own only while its side of the handshake is idle.
 
+A core reset does not clear the core side's request synchronizer or its
+acknowledge. During the reset the acknowledge can only fall, after the request
+falls, and never rise. An acknowledge raised just before the reset therefore
+stays until the register side has taken the data, and every request is
+performed exactly once.
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -366,9 +382,10 @@ after the pin falls and ends two edges after it rises.
 
 A core reset alone drops everything in flight, leaves the die ports with
 ``die<d>_valid`` low and ``desc_ready`` low until it ends, and returns every
-register to its reset value. A request that the core side had not acknowledged
-when the reset began is performed after the reset ends, because the register
-side still holds it. The minimum length of ``rst_core_n`` lets the register
+register to its reset value, except the handshake's acknowledge described
+under Registers. A request that the core side had not acknowledged when the
+reset began is performed after the reset ends, because the register side still
+holds it. The minimum length of ``rst_core_n`` lets the register
 side take an acknowledge that was raised before the reset and lower its
 request, so that the core side never reloads read data that the register side
 is taking.
@@ -391,7 +408,8 @@ The outline is 4:1, wide in x. A starting utilization of 62% of the
 synthesized cell and macro area fixes it at RTL freeze. The macros take
 14,348 um2 (two 33.25 x 46.8 um and sixteen 16.72 x 42.0 um). At about
 0.12 um2 a cell, 85,000 cells take about 10,200 um2 more, which gives a core of
-about 400 um by 100 um.
+about 400 um by 100 um. The outline follows the synthesized area until RTL
+freeze.
 
 The two 64x256 macros sit side by side at the centre of the north edge, under
 the descriptor pins. The rebase unit and the lane feeder sit below them, and
@@ -403,3 +421,14 @@ rotated, because their pins are on M4, which runs east-west.
 
 Signals use M1 to M7. M8 and M9 carry power only, as dense meshes over the
 whole outline, fed by bumps at a 50 um pitch in a VDD and VSS checkerboard.
+
+Size
+----
+
+The plan expected about 12,000 cells a lane and 80,000 in all at four lanes.
+Trial synthesis at four lanes gave 122,262 cells, of which the rebase unit
+with its eight plane sets took about 44,000 and each lane about 13,000. The
+plane sets alone hold 5,880 bits (8 sets of 735), each with its load
+multiplexer, and the lanes read them through a 735-bit, eight-way multiplexer.
+A lane count of 2 comes nearest the planned 85,000 cells, so ``LANES`` is 2.
+The counts at each lane count are kept with the runs.

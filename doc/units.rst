@@ -100,16 +100,17 @@ lane_feeder
    ``return_valid``     in   logic                           from the compactor
    ``return_amount``    in   logic [3:0][5:0]                unused reservation per die
    ``released``         in   logic                           pulse from retire, one group released
-   ``issue_start``      out  logic [3:0]                     per lane, its slot starts this cycle
-   ``issue_valid``      out  logic [3:0]                     per lane, the slot holds a meshlet
-   ``issue_descriptor`` out  descriptor_t [3:0]
+   ``issue_start``      out  logic [LANES-1:0]               per lane, its slot starts this cycle
+   ``issue_valid``      out  logic [LANES-1:0]               per lane, the slot holds a meshlet
+   ``issue_descriptor`` out  descriptor_t [LANES-1:0]
    ``issue_set``        out  plane_set_t                     shared by the lanes
-   ``issue_tag``        out  slot_tag_t [3:0]
-   ``busy``             out  logic                           a group started and not fully issued
+   ``issue_tag``        out  slot_tag_t [LANES-1:0]
+   ``busy``             out  logic                           a group started and not yet released
    ===================  ===  ==============================  =====================================
 
-``issue_start`` is high for lanes 0 and 1 in one cycle and lanes 2 and 3 in
-the next, alternating in every cycle whether or not a slot holds anything.
+``issue_start`` is high for the lower half of the lanes in one cycle and the
+upper half in the next, alternating in every cycle whether or not a slot holds
+anything. Each cycle's slots take the next ``LANES / 2`` meshlets in order.
 Lanes take the slot at the edge that ends the cycle in which their
 ``issue_start`` is high. The first slot of a group loads at edge 5.
 
@@ -145,9 +146,9 @@ compactor
    ===================  ===  ==============================  =====================================
    Port                 Dir  Type                            Notes
    ===================  ===  ==============================  =====================================
-   ``lane_start``       in   logic [3:0]                     ``out_start`` of each lane
-   ``lane_result``      in   lane_result_t [3:0]
-   ``lane_tag``         in   slot_tag_t [3:0]
+   ``lane_start``       in   logic [LANES-1:0]               ``out_start`` of each lane
+   ``lane_result``      in   lane_result_t [LANES-1:0]
+   ``lane_tag``         in   slot_tag_t [LANES-1:0]
    ``write_count``      out  logic [3:0][1:0]                entries to die ``d`` this cycle
    ``write_entry``      out  entry_t [3:0][1:0]              first in slot 0
    ``done_valid``       out  logic                           a group completed

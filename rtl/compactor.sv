@@ -19,114 +19,87 @@ module compactor
   output logic                      busy
 );
 
-  localparam int PAIRS = LANES / 2;
+  localparam int HALF = LANES / 2;
 
-  // Pick the starting lane pair
-  // Both lanes of a pair start together, so the pair's first start flag stands for both.
-  logic pair_start;
-  lane_result_t first_result;
-  lane_result_t second_result;
-  slot_tag_t first_tag;
-  slot_tag_t second_tag;
-
-  always_comb begin
-    pair_start = 1'b0;
-    first_result = lane_result[0];
-    second_result = lane_result[1];
-    first_tag = lane_tag[0];
-    second_tag = lane_tag[1];
-    for (int pair = PAIRS - 1; pair >= 0; pair--) begin
-      if (lane_start[2 * pair]) begin
-        pair_start = 1'b1;
-        first_result = lane_result[2 * pair];
-        second_result = lane_result[2 * pair + 1];
-        first_tag = lane_tag[2 * pair];
-        second_tag = lane_tag[2 * pair + 1];
-      end
-    end
+  if (LANES != 2 && LANES != 4) begin : g_unsupported
+    $error("compactor takes LANES of 2 or 4, not %0d", LANES);
   end
 
-  // Hide a pair that does not start
-  logic first_valid;
-  logic second_valid;
-  logic [DIES-1:0] first_mask;
-  logic [DIES-1:0] second_mask;
-  logic first_end;
-  logic second_end;
+  // Pick the starting half of the lanes
+  // The lanes of a half start together with one slot tag, so its first lane stands for all.
+  logic upper_start;
+  logic slot_start;
+  lane_result_t [HALF-1:0] slot_result;
+  slot_tag_t slot_tag;
 
-  assign first_valid = pair_start & first_result.valid;
-  assign second_valid = pair_start & second_result.valid;
-  assign first_mask = pair_start ? first_result.die_mask : '0;
-  assign second_mask = pair_start ? second_result.die_mask : '0;
-  assign first_end = pair_start & first_tag.group_end;
-  assign second_end = pair_start & second_tag.group_end;
+  assign upper_start = lane_start[HALF];
+  assign slot_start = lane_start[0] | upper_start;
+  assign slot_result = upper_start ? lane_result[LANES-1:HALF] : lane_result[HALF-1:0];
+  assign slot_tag = upper_start ? lane_tag[HALF] : lane_tag[0];
 
-  // First stage holds the pair in meshlet order
-  logic [1:0] stage_valid;
-  logic [DIES-1:0] stage_first_mask;
-  logic [DIES-1:0] stage_second_mask;
+  // First stage holds the slot in meshlet order, hidden when no half starts
+  logic [HALF-1:0] stage_valid;
+  logic [HALF-1:0][DIES-1:0] stage_mask;
   logic stage_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
-      stage_first_mask <= '0;
-      stage_second_mask <= '0;
+      stage_mask <= '0;
       stage_end <= 1'b0;
     end else begin
-      stage_valid <= {second_valid, first_valid};
-      stage_first_mask <= first_mask;
-      stage_second_mask <= second_mask;
-      stage_end <= first_end | second_end;
+      for (int meshlet = 0; meshlet < HALF; meshlet++) begin
+        stage_valid[meshlet] <= slot_start & slot_result[meshlet].valid;
+        stage_mask[meshlet] <= slot_start ? slot_result[meshlet].die_mask : '0;
+      end
+      stage_end <= slot_start & slot_tag.group_end;
     end
   end
 
   // Entry fields without a reset
   // They are read only under a die mask bit or the group end flag of the same stage.
   logic [5:0] stage_end_count;
-  logic [1:0] stage_cone_skipped;
-  logic [1:0] stage_multi_die;
-  logic [1:0][23:0] stage_draw_id;
-  logic [1:0][31:0] stage_index;
+  logic [23:0] stage_draw_id;
+  logic [HALF-1:0] stage_cone_skipped;
+  logic [HALF-1:0] stage_multi_die;
+  logic [HALF-1:0][31:0] stage_index;
 
   always_ff @(posedge clk) begin
-    stage_end_count <= first_end ? first_tag.count : second_tag.count;
-    stage_cone_skipped <= {second_result.cone_skipped, first_result.cone_skipped};
-    stage_multi_die[0] <= |(first_result.die_mask & (first_result.die_mask - 4'd1));
-    stage_multi_die[1] <= |(second_result.die_mask & (second_result.die_mask - 4'd1));
-    stage_draw_id <= {second_tag.draw_id, first_tag.draw_id};
-    stage_index <= {second_result.index, first_result.index};
+    stage_end_count <= slot_tag.count;
+    stage_draw_id <= slot_tag.draw_id;
+    for (int meshlet = 0; meshlet < HALF; meshlet++) begin
+      stage_cone_skipped[meshlet] <= slot_result[meshlet].cone_skipped;
+      stage_multi_die[meshlet] <= |(slot_result[meshlet].die_mask & (slot_result[meshlet].die_mask - 4'd1));
+      stage_index[meshlet] <= slot_result[meshlet].index;
+    end
   end
 
-  entry_t stage_first_entry;
-  entry_t stage_second_entry;
+  entry_t [HALF-1:0] stage_entry;
 
-  assign stage_first_entry = '{
-    reserved: '0,
-    cone_skipped: stage_cone_skipped[0],
-    multi_die: stage_multi_die[0],
-    group_first: 1'b0,
-    draw_id: stage_draw_id[0],
-    index: stage_index[0]
-  };
-  assign stage_second_entry = '{
-    reserved: '0,
-    cone_skipped: stage_cone_skipped[1],
-    multi_die: stage_multi_die[1],
-    group_first: 1'b0,
-    draw_id: stage_draw_id[1],
-    index: stage_index[1]
-  };
+  for (genvar meshlet = 0; meshlet < HALF; meshlet++) begin : g_entry
+    assign stage_entry[meshlet] = '{
+      reserved: '0,
+      cone_skipped: stage_cone_skipped[meshlet],
+      multi_die: stage_multi_die[meshlet],
+      group_first: 1'b0,
+      draw_id: stage_draw_id,
+      index: stage_index[meshlet]
+    };
+  end
 
   // Second stage in one slice per die
   for (genvar die = 0; die < DIES; die++) begin : g_slice
+    logic [HALF-1:0] hit;
+
+    for (genvar meshlet = 0; meshlet < HALF; meshlet++) begin : g_hit
+      assign hit[meshlet] = stage_mask[meshlet][die];
+    end
+
     compactor_slice u_slice (
       .clk           (clk),
       .rst_n         (rst_n),
-      .first_hit     (stage_first_mask[die]),
-      .second_hit    (stage_second_mask[die]),
-      .first_entry   (stage_first_entry),
-      .second_entry  (stage_second_entry),
+      .hit           (hit),
+      .entry         (stage_entry),
       .group_end     (stage_end),
       .end_count     (stage_end_count),
       .write_count   (write_count[die]),
@@ -134,6 +107,19 @@ module compactor
       .done_count    (done_count[die]),
       .return_amount (return_amount[die])
     );
+  end
+
+  // Meshlets and survivors of the first stage
+  logic [1:0] tested;
+  logic [1:0] kept;
+
+  always_comb begin
+    tested = '0;
+    kept = '0;
+    for (int meshlet = 0; meshlet < HALF; meshlet++) begin
+      tested = tested + {1'b0, stage_valid[meshlet]};
+      kept = kept + {1'b0, |stage_mask[meshlet]};
+    end
   end
 
   // Second stage completion and counts
@@ -146,8 +132,8 @@ module compactor
       survivors <= '0;
     end else begin
       completed <= stage_end;
-      meshlets <= {1'b0, stage_valid[0]} + {1'b0, stage_valid[1]};
-      survivors <= {1'b0, |stage_first_mask} + {1'b0, |stage_second_mask};
+      meshlets <= tested;
+      survivors <= kept;
     end
   end
 

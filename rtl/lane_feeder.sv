@@ -18,15 +18,18 @@ module lane_feeder
   input  logic                      return_valid,
   input  logic [3:0][5:0]           return_amount,
   input  logic                      released,
-  output logic [3:0]                issue_start,
-  output logic [3:0]                issue_valid,
-  output descriptor_t [3:0]         issue_descriptor,
+  output logic [LANES-1:0]          issue_start,
+  output logic [LANES-1:0]          issue_valid,
+  output descriptor_t [LANES-1:0]   issue_descriptor,
   output plane_set_t                issue_set,
-  output slot_tag_t [3:0]           issue_tag,
+  output slot_tag_t [LANES-1:0]     issue_tag,
   output logic                      busy
 );
 
-  // Slot phase, lanes 2 and 3 when set
+  localparam int HALF = LANES / 2;
+  localparam logic [LANES-1:0] LOWER_LANES = LANES'((1 << HALF) - 1);
+
+  // Slot phase, upper half of the lanes when set
   logic             phase;
 
   // Group bookkeeping
@@ -34,7 +37,7 @@ module lane_feeder
   logic [3:0]       started;
   logic             active;
   logic             first_waiting;
-  logic             second_half;
+  logic             upper_slot;
 
   // Free queue space per die, 1024 less the committed count
   logic [DIES-1:0][10:0] space;
@@ -48,11 +51,14 @@ module lane_feeder
   logic [DIES-1:0]  fits;
   logic             start;
   logic             first_slot;
-  logic             issue_first;
-  logic             end_first;
-  logic             end_second;
+  logic             lower_slot;
+  logic [1:0]       offset;
+  logic             beat_end;
+  logic             end_lower;
+  logic             end_upper;
   logic             slot_end;
   slot_tag_t        tag;
+  descriptor_t [3:0] head_descriptors;
 
   // Start rule of the oldest rebased group
   assign set_ready = complete_sets != 4'd0 || set_done;
@@ -69,24 +75,57 @@ module lane_feeder
 
   assign start = !active && set_ready && ((&roomy) || (count_known && (&fits))) && started < 4'(RETIRE_DEPTH);
 
-  // Meshlets 0 and 1 of the head beat, then 2 and 3 in the next cycle
+  // Pairs of slots per beat
+  // Four lanes take a beat in one lower and one upper slot, two lanes in two such pairs.
+  // offset is the meshlet of lane 0, and beat_end marks the upper slot that ends the beat.
+  // beat_end is a register at two lanes, so that head_pop stays off the head count's path.
+  if (LANES == 4) begin : g_one_pair
+    assign offset = 2'd0;
+    assign beat_end = upper_slot;
+  end else if (LANES == 2) begin : g_two_pairs
+    logic pair;
+    logic last_pair;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pair <= 1'b0;
+        last_pair <= 1'b0;
+      end else begin
+        last_pair <= lower_slot && (pair || head_count <= 3'd2);
+        if (upper_slot) begin
+          pair <= !last_pair;
+        end
+      end
+    end
+
+    assign offset = {pair, 1'b0};
+    assign beat_end = last_pair;
+  end else begin : g_unsupported
+    $error("lane_feeder takes LANES of 2 or 4, not %0d", LANES);
+  end
+
+  // Lower slot from the head beat, upper slot in the cycle after it
   assign first_slot = start || first_waiting;
-  assign issue_first = !phase && head_valid && (active || start);
-  assign end_first = issue_first && head_last && head_count <= 3'd2;
-  assign end_second = second_half && head_last && head_count > 3'd2;
-  assign slot_end = end_first || end_second;
-  assign head_pop = second_half;
+  assign lower_slot = !phase && head_valid && (active || start);
+  assign end_lower = lower_slot && head_last && head_count <= 3'(offset) + 3'(HALF);
+  assign end_upper = beat_end && head_last && head_count > 3'(offset) + 3'(HALF);
+  assign slot_end = end_lower || end_upper;
+  assign head_pop = beat_end;
 
   // Slot outputs
-  assign issue_start = {phase, phase, !phase, !phase};
-  assign issue_valid[0] = issue_first && head_count > 3'd0;
-  assign issue_valid[1] = issue_first && head_count > 3'd1;
-  assign issue_valid[2] = second_half && head_count > 3'd2;
-  assign issue_valid[3] = second_half && head_count > 3'd3;
-  assign issue_descriptor = head_data;
+  assign issue_start = phase ? ~LOWER_LANES : LOWER_LANES;
+  assign head_descriptors = head_data;
   assign issue_set = read_set;
 
-  assign tag.group_first = issue_first && first_slot;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [2:0] position;
+
+    assign position = 3'(offset) + 3'(lane);
+    assign issue_valid[lane] = (lane < HALF ? lower_slot : upper_slot) && head_count > position;
+    assign issue_descriptor[lane] = head_descriptors[position[1:0]];
+  end
+
+  assign tag.group_first = lower_slot && first_slot;
   assign tag.group_end = slot_end;
   assign tag.count = read_set.count;
   assign tag.draw_id = read_set.draw_id;
@@ -95,7 +134,7 @@ module lane_feeder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= 1'b0;
-      second_half <= 1'b0;
+      upper_slot <= 1'b0;
       active <= 1'b0;
       first_waiting <= 1'b0;
       set_release <= 1'b0;
@@ -104,9 +143,9 @@ module lane_feeder
     end else begin
       count_known <= set_ready && !slot_end;
       phase <= !phase;
-      second_half <= issue_first;
+      upper_slot <= lower_slot;
       active <= (active || start) && !slot_end;
-      first_waiting <= first_slot && !issue_first;
+      first_waiting <= first_slot && !lower_slot;
       set_release <= slot_end;
       if (slot_end) begin
         read_index <= read_index + 3'd1;
@@ -136,6 +175,6 @@ module lane_feeder
     end
   end
 
-  assign busy = active || second_half;
+  assign busy = active || upper_slot || started != 4'd0;
 
 endmodule

@@ -3,7 +3,7 @@
 package mcs_pkg;
 
   // Sizes
-  localparam int LANES = 4;
+  localparam int LANES = 2;
   localparam int PLANES = 8;
   localparam int FRUSTUM_PLANES = 6;
   localparam int DIES = 4;

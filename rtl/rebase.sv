@@ -221,14 +221,20 @@ module rebase
   logic [UNITS-1:0][29:0] limited;
   logic [1:0] inexact;
 
+  // The limit is decided on G itself, beside the shift: F fits 30 bits when
+  // G[49:29+e] are all equal.
   for (genvar unit = 0; unit < UNITS; unit++) begin : plane_limit
     logic [SUM_WIDTH-1:0] rebased;
-    logic [SUM_WIDTH-1:0] floor_value;
-    logic overflow;
+    logic [29:0] floor_value;
+    logic [15:0] fits;
+    logic sign;
     assign rebased = product[unit][0] + product[unit][1] + product[unit][2];
-    assign floor_value = $signed(rebased) >>> scale;
-    assign overflow = floor_value[SUM_WIDTH-1:29] != {(SUM_WIDTH-29){floor_value[SUM_WIDTH-1]}};
-    assign limited[unit] = overflow ? {floor_value[SUM_WIDTH-1], {29{!floor_value[SUM_WIDTH-1]}}} : floor_value[29:0];
+    assign sign = rebased[SUM_WIDTH-1];
+    assign floor_value = 30'(rebased >> scale);
+    for (genvar shift = 0; shift < 16; shift++) begin : fit
+      assign fits[shift] = rebased[SUM_WIDTH-1:29+shift] == {(SUM_WIDTH-29-shift){sign}};
+    end
+    assign limited[unit] = fits[scale] ? floor_value : {sign, {29{!sign}}};
     if (unit >= UNITS - 2) begin : split
       assign inexact[unit-(UNITS-2)] = |(rebased & ~({SUM_WIDTH{1'b1}} << scale));
     end

@@ -19,7 +19,8 @@ package mcs_bench;
   localparam logic [15:0] ADDR_SENT = 16'h050;
   localparam logic [15:0] ADDR_ID = 16'h060;
   localparam logic [31:0] CTRL_RESET = 32'h0000_00F7;
-  localparam logic [31:0] ID_VALUE = 32'h4D43_0004;
+  localparam logic [23:0] ID_BLOCK = 24'h4D4300;
+  localparam logic [31:0] ID_VALUE = {ID_BLOCK, 8'(LANES)};
 
   typedef struct packed {
     logic [1:0] kind;
@@ -50,6 +51,7 @@ package mcs_bench;
     int core_high_edges;
     int last_low_edges;
     bit started;
+    int lanes;
     int reg_low_edges;
     bit reg_started;
     bit reg_waiting;
@@ -79,6 +81,7 @@ package mcs_bench;
       core_high_edges = 0;
       last_low_edges = 0;
       started = 1'b0;
+      lanes = 0;
       reg_low_edges = 0;
       reg_started = 1'b0;
       reg_waiting = 1'b0;
@@ -255,6 +258,19 @@ package mcs_bench;
       released_upto = model.records.size() - 1;
     endfunction
 
+    // Culling time of a group of n meshlets
+    function int culling_cycles(int meshlets);
+      return 2 * ((meshlets + lanes - 1) / lanes);
+    endfunction
+
+    // Stretch a wait or limit chosen for four lanes to the lane count read from the ID register
+    function int stretch(int cycles);
+      if (lanes <= 0) begin
+        fail("a wait depends on the lane count before the ID register was read");
+      end
+      return (cycles * 4 + lanes - 1) / lanes;
+    endfunction
+
     // Ready of die d for the next cycle
     function logic next_ready(int d);
       if (ready_percent[d] >= 100) begin
@@ -327,6 +343,10 @@ package mcs_bench;
     endfunction
 
     // Waits
+    function int stretch(int cycles);
+      return state.stretch(cycles);
+    endfunction
+
     task wait_core(int edges);
       repeat (edges) @(posedge port.clk_core);
     endtask
@@ -493,7 +513,7 @@ package mcs_bench;
 
     task wait_idle();
       logic [31:0] status;
-      drain(20000);
+      drain(stretch(20000));
       for (int i = 0; i < 50; i++) begin
         reg_read_word(ADDR_STATUS, status);
         if (status[0]) begin
@@ -766,6 +786,7 @@ package mcs_bench;
       int first;
       int groups;
       longint cycles;
+      longint die_cycles;
       longint begin_cycle;
       real rate;
 
@@ -800,6 +821,11 @@ package mcs_bench;
         fail($sformatf("virus pattern does not split as planned: keep %b drop %b", keep, drop));
       end
 
+      // Every die port ready in every cycle, so that each queue is read whenever it holds a released entry
+      for (int d = 0; d < DIES; d++) begin
+        state.ready_percent[d] = 100;
+      end
+
       // Groups of 32 back to back, every sphere and cone bit toggling on every beat
       groups = 120;
       first = model.records.size();
@@ -817,14 +843,19 @@ package mcs_bench;
         push_whole_group(origin_header(32), meshlets);
       end
       begin_cycle = state.cycle;
-      drain(20000);
+      drain(stretch(20000));
       if (model.survivors != groups * 16) begin
         fail($sformatf("virus survivors %0d, planned %0d", model.survivors, groups * 16));
       end
 
       // Steady window from group 20 to group 100
-      rate = window_rate(first + 20, first + 100, 0, 32, cycles) / 4.0;
-      $display("virus: %0d groups, %0d cycles from group 20 to group 100", groups, cycles);
+      rate = window_rate(first + 20, first + 100, 0, 32, cycles) / real'(state.lanes);
+      $display("virus: %0d groups, %0d cycles from group 20 to group 100, %0d lanes", groups, cycles,
+               state.lanes);
+      for (int d = 0; d < DIES; d++) begin
+        $display("virus: die %0d takes %0.4f entries per cycle over the window", d,
+                 window_rate(first + 20, first + 100, d, 16, die_cycles));
+      end
       $display("FIGURE meshlets_per_lane_cycle %0.4f", rate);
       $display("FIGURE virus_start_ns %0.3f", state.first_time[(first + 20) * 4]);
       $display("FIGURE virus_end_ns %0.3f", state.first_time[(first + 100) * 4]);
@@ -832,13 +863,24 @@ package mcs_bench;
       check_counters("virus");
     endtask
 
+    // Offer the next beats so that the first of them transfers on an edge of the given parity
+    task align_cycle(int parity);
+      @(posedge port.clk_core);
+      while (state.cycle % 2 != parity) begin
+        @(posedge port.clk_core);
+      end
+      #0.1;
+    endtask
+
     // Latency of one group without backpressure
-    task latency_group(int count, bit last_only, bit with_draw, inout int worst);
+    task latency_group(int count, bit last_only, bit with_draw, int parity, inout int worst,
+                       inout bit [1:0] phases);
       logic [511:0] draw0;
       logic [511:0] draw1;
       logic [127:0] meshlets [$];
       int group;
       int latency;
+      int budget;
       int excess;
       string kind;
       kind = "";
@@ -847,10 +889,6 @@ package mcs_bench;
       end
       if (with_draw) begin
         kind = {kind, " after a draw header"};
-      end
-      if (with_draw) begin
-        steering_draw(draw0, draw1);
-        push_draw(draw0, draw1);
       end
       for (int j = 0; j < count; j++) begin
         if (last_only) begin
@@ -862,20 +900,27 @@ package mcs_bench;
         end
       end
       group = model.records.size();
+      align_cycle(parity);
+      if (with_draw) begin
+        steering_draw(draw0, draw1);
+        push_draw(draw0, draw1);
+      end
       push_whole_group(origin_header(count), meshlets);
-      drain(2000);
+      drain(stretch(2000));
       wait_core(20);
+      phases[model.records[group].header_cycle % 2] = 1'b1;
+      budget = 16 + state.culling_cycles(count);
       for (int d = 0; d < DIES; d++) begin
         if (!state.seen_cycle.exists(group * 4 + d)) begin
           fail($sformatf("latency group %0d has no first entry seen at die %0d", group, d));
         end
         latency = int'(state.seen_cycle[group * 4 + d] - model.records[group].header_cycle);
-        excess = latency - (16 + 2 * ((count + 3) / 4));
+        excess = latency - budget;
         if (excess > worst) begin
           worst = excess;
         end
-        $display("latency: group %0d count %0d%s die %0d: %0d cycles, excess %0d", group, count, kind, d,
-                 latency, excess);
+        $display("latency: group %0d count %0d%s header at cycle %0d die %0d: %0d cycles, budget %0d, excess %0d",
+                 group, count, kind, model.records[group].header_cycle, d, latency, budget, excess);
       end
     endtask
 
@@ -884,25 +929,37 @@ package mcs_bench;
       logic [511:0] draw1;
       int worst;
       int worst_draw;
-      int counts [6];
-      counts = '{1, 4, 5, 31, 32, 17};
+      int counts [8];
+      bit [1:0] phases;
+      bit [1:0] phases_draw;
+      counts = '{1, 2, 3, 4, 5, 31, 32, 17};
       worst = -1000;
       worst_draw = -1000;
+      phases = '0;
+      phases_draw = '0;
       steering_draw(draw0, draw1);
       push_draw(draw0, draw1);
-      drain(200);
+      drain(stretch(200));
       wait_core(20);
-      foreach (counts[i]) begin
-        latency_group(counts[i], 1'b0, 1'b0, worst);
-      end
-      latency_group(32, 1'b1, 1'b0, worst);
-      latency_group(5, 1'b1, 1'b0, worst);
 
-      // A draw header directly ahead of each group header
-      foreach (counts[i]) begin
-        latency_group(counts[i], 1'b0, 1'b1, worst_draw);
+      // Each case with its group header on an even and on an odd edge, against both lane phases
+      for (int parity = 0; parity < 2; parity++) begin
+        foreach (counts[i]) begin
+          latency_group(counts[i], 1'b0, 1'b0, parity, worst, phases);
+        end
+        latency_group(32, 1'b1, 1'b0, parity, worst, phases);
+        latency_group(5, 1'b1, 1'b0, parity, worst, phases);
+
+        // A draw header directly ahead of each group header
+        foreach (counts[i]) begin
+          latency_group(counts[i], 1'b0, 1'b1, parity, worst_draw, phases_draw);
+        end
+        latency_group(32, 1'b1, 1'b1, parity, worst_draw, phases_draw);
       end
-      latency_group(32, 1'b1, 1'b1, worst_draw);
+      if (phases != 2'b11 || phases_draw != 2'b11) begin
+        fail($sformatf("latency group headers missed an edge parity (seen mask %b, after a draw header %b; bit 1 odd)",
+                       phases, phases_draw));
+      end
       $display("FIGURE latency_excess_single_draw_cycles %0d", worst);
       $display("FIGURE latency_excess_draw_ahead_cycles %0d", worst_draw);
       $display("FIGURE latency_excess_cycles %0d", worst > worst_draw ? worst : worst_draw);
@@ -918,6 +975,7 @@ package mcs_bench;
       int groups;
       longint cycles;
       real rate;
+      real required;
       groups = 48;
       first = model.records.size();
       for (int g = 0; g < groups; g++) begin
@@ -930,12 +988,13 @@ package mcs_bench;
         end
         push_whole_group(origin_header(32), meshlets);
       end
-      drain(20000);
+      drain(stretch(20000));
       rate = window_rate(first + 8, first + 40, 0, 32, cycles);
-      $display("throughput: %0d cycles for 32 one-group draws", cycles);
+      required = real'(state.lanes) / 2.0;
+      $display("throughput: %0d cycles for 32 one-group draws, %0d lanes", cycles, state.lanes);
       $display("FIGURE draw_per_group_meshlets_per_cycle %0.4f", rate);
-      if (rate < 1.999) begin
-        fail($sformatf("one-group draws reach %0.4f meshlets per cycle, required 2", rate));
+      if (rate < required - 0.001) begin
+        fail($sformatf("one-group draws reach %0.4f meshlets per cycle, required %0.1f", rate, required));
       end
       check_counters("throughput");
     endtask
@@ -957,16 +1016,50 @@ package mcs_bench;
       logic [511:0] draw1;
       logic [127:0] meshlets [$];
       logic [31:0] level;
+      int peak [4];
       steering_draw(draw0, draw1);
       push_draw(draw0, draw1);
       push_everywhere(80);
-      drain(20000);
+      drain(stretch(20000));
       check_counters("fill with every port ready");
+
+      // Below four lanes a port that is always ready keeps up with the lanes. Ports then take a quarter of
+      // an entry per lane per cycle instead, so that two entries arrive at each die for every one sent.
+      if (state.lanes < 4) begin
+        for (int d = 0; d < DIES; d++) begin
+          state.ready_percent[d] = 25 * state.lanes;
+          peak[d] = 0;
+        end
+        push_everywhere(100);
+        for (int i = 0; state.stream.size() > 0; i++) begin
+          if (i >= 1000) begin
+            fail($sformatf("descriptor stream stuck with %0d beats left", state.stream.size()));
+          end
+          reg_read_word(ADDR_LEVEL + 16'(4 * (i % DIES)), level);
+          if (level > QUEUE_DEPTH) begin
+            fail($sformatf("LEVEL%0d %0d above the queue size", i % DIES, level));
+          end
+          if (int'(level) > peak[i % DIES]) begin
+            peak[i % DIES] = int'(level);
+          end
+        end
+        $display("fill: every port ready %0d%% of cycles, highest LEVEL read %0d %0d %0d %0d",
+                 state.ready_percent[0], peak[0], peak[1], peak[2], peak[3]);
+        for (int d = 0; d < DIES; d++) begin
+          if (peak[d] < QUEUE_DEPTH * 3 / 4) begin
+            fail($sformatf("die %0d queue never passed three quarters full with its port at %0d%%, highest LEVEL %0d",
+                           d, state.ready_percent[d], peak[d]));
+          end
+          state.ready_percent[d] = 100;
+        end
+        drain(stretch(20000));
+        check_counters("fill with every port at half the arrival rate");
+      end
 
       // Die 2 stalls while the others run
       state.ready_percent[2] = 0;
       push_everywhere(48);
-      wait_core(2500);
+      wait_core(stretch(2500));
       reg_read_word(ADDR_LEVEL + 16'd8, level);
       $display("fill: die 2 stalled, LEVEL2 %0d, %0d entries expected there, %0d beats waiting", level,
                model.expected[2].size(), state.stream.size());
@@ -977,7 +1070,7 @@ package mcs_bench;
         fail("the stream was never held back while die 2 stalled");
       end
       state.ready_percent[2] = 100;
-      drain(20000);
+      drain(stretch(20000));
 
       // A queue filled by groups that partly survive, so that unused reservations return
       for (int round = 0; round < 2; round++) begin
@@ -986,7 +1079,7 @@ package mcs_bench;
           steered_set(meshlets, int'(source.range(20, 32)), 0, 15);
           push_whole_group(origin_header(meshlets.size()), meshlets);
         end
-        wait_core(3000);
+        wait_core(stretch(3000));
         reg_read_word(ADDR_LEVEL + 16'(12 * round), level);
         $display("fill: die %0d stalled with partial groups, LEVEL %0d, %0d entries expected there, %0d beats waiting",
                  round * 3, level, model.expected[round * 3].size(), state.stream.size());
@@ -994,7 +1087,7 @@ package mcs_bench;
           fail($sformatf("LEVEL %0d above the queue size", level));
         end
         state.ready_percent[round * 3] = 100;
-        drain(20000);
+        drain(stretch(20000));
       end
 
       // Random backpressure on every port
@@ -1006,7 +1099,7 @@ package mcs_bench;
         steered_set(meshlets, int'(source.range(1, 32)), 0, 15);
         push_whole_group(origin_header(meshlets.size()), meshlets);
       end
-      drain(20000);
+      drain(stretch(20000));
       for (int d = 0; d < DIES; d++) begin
         state.ready_percent[d] = 100;
       end
@@ -1043,12 +1136,12 @@ package mcs_bench;
       if (held != 8) begin
         fail($sformatf("STATUS sets_in_use never reached 8 with every port stalled (last %h)", status));
       end
-      wait_core(200);
+      wait_core(stretch(200));
       reg_expect(ADDR_STATUS, status, "STATUS with every plane set held");
       for (int d = 0; d < DIES; d++) begin
         state.ready_percent[d] = int'(source.range(50, 100));
       end
-      drain(20000);
+      drain(stretch(20000));
       for (int d = 0; d < DIES; d++) begin
         state.ready_percent[d] = 100;
         write_credit(d, QUEUE_DEPTH);
@@ -1151,7 +1244,7 @@ package mcs_bench;
       // A core reset after a group header and three beats; beats four to eight follow it
       steered_set(meshlets, 32, 0, 15);
       push_group(origin_header(32), meshlets, 3);
-      wait_stream(1000);
+      wait_stream(stretch(1000));
       wait_core(int'(source.range(0, 3)));
       fork
         core_reset(50.0);
@@ -1203,7 +1296,7 @@ package mcs_bench;
         steered_set(meshlets, 32, 0, 15);
         push_whole_group(origin_header(32), meshlets);
       end
-      wait_core(1500);
+      wait_core(stretch(1500));
       $display("credits: die 0 stalled, %0d entries for die 0, %0d beats waiting, group %0d released last",
                model.expected[0].size(), state.stream.size(), state.released_upto);
       if (state.released_upto != first) begin
@@ -1218,7 +1311,7 @@ package mcs_bench;
         end
       end
       state.ready_percent[0] = 100;
-      drain(20000);
+      drain(stretch(20000));
       write_credit(0, QUEUE_DEPTH);
 
       // Every credit register lowered and raised under traffic
@@ -1233,14 +1326,14 @@ package mcs_bench;
           end
           push_whole_group(origin_header(32), meshlets);
         end
-        wait_core(int'(source.range(50, 300)));
+        wait_core(stretch(int'(source.range(50, 300))));
         write_credit(round % DIES, values[source.range(0, 4)]);
         write_credit(int'(source.range(0, 3)), values[source.range(0, 4)]);
       end
       for (int d = 0; d < DIES; d++) begin
         write_credit(d, QUEUE_DEPTH);
       end
-      drain(20000);
+      drain(stretch(20000));
       for (int d = 0; d < DIES; d++) begin
         state.ready_percent[d] = 100;
       end
@@ -1351,8 +1444,8 @@ package mcs_bench;
         meshlets.push_back(steered(j < 12 ? 4'hA : 4'(source.range(0, 15)) & 4'h5));
       end
       push_whole_group(origin_header(32), meshlets);
-      wait_stream(2000);
-      wait_core(200);
+      wait_stream(stretch(2000));
+      wait_core(stretch(200));
       reg_expect(ADDR_LEVEL + 16'd4, 32'(model.expected[1].size()), "LEVEL1 stalled");
       reg_expect(ADDR_LEVEL + 16'd12, 32'(model.expected[3].size()), "LEVEL3 stalled");
       reg_expect(ADDR_LEVEL, 0, "LEVEL0");
@@ -1504,7 +1597,7 @@ package mcs_bench;
       // A core reset alone in mid-traffic, then a register write in the first cycle after it
       for (int round = 0; round < 3; round++) begin
         push_random_traffic(12);
-        wait_core(int'(source.range(100, 500)));
+        wait_core(stretch(int'(source.range(100, 500))));
         #(real'(source.range(0, 999)) * 0.01);
         fork
           core_reset(round == 2 ? 80.0 : 50.0);
@@ -1529,7 +1622,7 @@ package mcs_bench;
       // A register reset alone in mid-traffic: core traffic goes on
       reg_write_word(ADDR_WATERMARK + 16'd8, 32'd333);
       push_random_traffic(16);
-      wait_core(int'(source.range(50, 200)));
+      wait_core(stretch(int'(source.range(50, 200))));
       fork
         begin
           #(real'(source.range(0, 999)) * 0.01);
@@ -1578,7 +1671,7 @@ package mcs_bench;
         end
         reg_write_word(ADDR_WATERMARK + 16'd12, 32'(source.range(0, 2047)));
         push_random_traffic(10);
-        wait_core(int'(source.range(20, 400)));
+        wait_core(stretch(int'(source.range(20, 400))));
         fork
           begin
             #(real'(source.range(0, 1999)) * 0.01);
@@ -1645,7 +1738,7 @@ package mcs_bench;
           push_random_group(regime, draw0, draw1, random_count());
         end
         if (source.chance(50)) begin
-          wait_core(int'(source.range(50, 400)));
+          wait_core(stretch(int'(source.range(50, 400))));
           write_credit(int'(source.range(0, 3)), int'(source.range(32, 1024)));
           reg_write_word(ADDR_WATERMARK + 16'(4 * source.range(0, 3)), 32'(source.range(0, 1200)));
           reg_read_word(ADDR_STATUS, data);
@@ -1662,8 +1755,26 @@ package mcs_bench;
       check_counters("random");
     endtask
 
+    // Lane count from the ID register, checked against the package that the bench was built with
+    function void take_lane_count(logic [31:0] id, string where);
+      if (id[31:8] !== ID_BLOCK) begin
+        fail($sformatf("register ID %s reads %h, block ID %h expected in bits 31 to 8", where, id, ID_BLOCK));
+      end
+      if (int'(id[7:0]) != LANES) begin
+        fail($sformatf("register ID %s reads %h: %0d lanes, but mcs_pkg::LANES is %0d", where, id, id[7:0],
+                       LANES));
+      end
+      if (LANES < 2 || LANES % 2 != 0) begin
+        fail($sformatf("a lane count of %0d cannot be split into two halves", LANES));
+      end
+      state.lanes = int'(id[7:0]);
+      $display("mcs_tb: ID %h, %0d lanes, %0.1f meshlets per cycle, culling time of a full group %0d cycles", id,
+               state.lanes, real'(state.lanes) / 2.0, state.culling_cycles(MAX_COUNT));
+    endfunction
+
     // Both resets from power-up; the reset run holds them at their minimum lengths
     task power_up(bit minimum);
+      logic [31:0] id;
       if (minimum) begin
         for (int d = 0; d < DIES; d++) begin
           state.ready_percent[d] = 0;
@@ -1676,16 +1787,20 @@ package mcs_bench;
           begin
             #40.0;
             port.rst_reg_n = 1'b1;
-            reg_expect(ADDR_ID, ID_VALUE, "ID in the first cycle after the register reset");
+            reg_read_word(ADDR_ID, id);
+            take_lane_count(id, "in the first cycle after the register reset");
           end
         join
+        wait_core_started();
       end else begin
         #(100.0 + real'(source.range(0, 999)) * 0.01);
         port.rst_reg_n = 1'b1;
         #(real'(source.range(0, 999)) * 0.01);
         port.rst_core_n = 1'b1;
+        wait_core_started();
+        reg_read_word(ADDR_ID, id);
+        take_lane_count(id, "after power-up");
       end
-      wait_core_started();
     endtask
 
     task run(string test);
@@ -1706,14 +1821,14 @@ package mcs_bench;
       endcase
 
       // Nothing left over
-      drain(20000);
+      drain(stretch(20000));
       reg_read_word(ADDR_STATUS, data);
       if (!data[0]) begin
         fail($sformatf("STATUS %h not idle at the end", data));
       end
-      $display("mcs_tb: %0d beats taken, %0d groups, sent %0d %0d %0d %0d", state.beats_taken,
-               model.records.size(), state.sent_count[0], state.sent_count[1], state.sent_count[2],
-               state.sent_count[3]);
+      $display("mcs_tb: %0d beats taken, %0d groups, sent %0d %0d %0d %0d, ended at %0.3f ns (core cycle %0d)",
+               state.beats_taken, model.records.size(), state.sent_count[0], state.sent_count[1],
+               state.sent_count[2], state.sent_count[3], $realtime, state.cycle);
     endtask
   endclass
 

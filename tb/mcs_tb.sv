@@ -133,10 +133,17 @@ module mcs_tb;
     $finish;
   end
 
-  // Watchdog
+  // Watchdog, stretched to the lane count once the ID register has been read
   initial begin
-    #200000.0;
-    fail("watchdog: the run did not finish within 200 us");
+    real limit_ns;
+    limit_ns = 200000.0;
+    while ($realtime < limit_ns) begin
+      #1000.0;
+      if (state != null && state.lanes > 0) begin
+        limit_ns = 800000.0 / real'(state.lanes);
+      end
+    end
+    fail($sformatf("watchdog: the run did not finish within %0.0f us", limit_ns / 1000.0));
   end
 
 endmodule
