@@ -1,0 +1,99 @@
+# Placement of mcs_top
+
+source $::env(FLOW_DIR)/load.tcl
+load_stage $::env(PREVIOUS_DB)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Place globally for timing and routes
+set placer_options [list -density $::env(PLACE_DENSITY)]
+if {$::env(GPL_TIMING_DRIVEN)} {
+  lappend placer_options -timing_driven
+}
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+  lappend placer_options -routability_driven
+}
+global_placement {*}$placer_options
+
+# Buffer the ports
+buffer_ports
+estimate_parasitics -placement
+
+# Repair slew, load and fanout
+# Case analysis holds scan_en constant, and a constant net keeps all its loads in repair. Lift it for this step so
+# that scan_en gets a buffer tree like any other net.
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+repair_design
+read_sdc $::env(SDC_FILE)
+repair_tie_fanout -separation 0.5 [lindex [get_lib_pins TIELOx1_ASAP7_75t_R/L] 0]
+
+# Legalize
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+
+# Hold SLVT to its share, then repair again with LVT and RVT alone
+# The SLVT cells that stay are kept as they are through the second repair, which would else resize them to LVT.
+if {[limit_slvt $::env(SLVT_MAX_SHARE)] > 0} {
+  set kept_slvt [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"]
+  set_dont_touch $kept_slvt
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+  unset_dont_touch $kept_slvt
+}
+limit_slvt $::env(SLVT_MAX_SHARE)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report timing at SS with derates and uncertainty
+set report $::env(STAGE_DIR)/timing.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay max -format end -group_path_count 100 -sort_by_slack -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_wns -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_design_area
+
+# Count cells by flavour
+set block [ord::get_db_block]
+set counts [dict create L 0 R 0 SL 0]
+set flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour] && ![string match TAPCELL* $master]} {
+    dict incr counts $flavour
+  }
+  if {[regexp {^(SDF|DFF)} $master]} {
+    incr flops
+  }
+}
+set total [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
+
+# Summarize the placed design and its worst paths
+set summary [open $::env(STAGE_DIR)/place.rpt w]
+puts $summary "cells $total"
+foreach flavour {L R SL} {
+  puts $summary [format "cells_%s %d (%.1f%%)" $flavour [dict get $counts $flavour] \
+    [expr {100.0 * [dict get $counts $flavour] / $total}]]
+}
+puts $summary "flops $flops"
+puts $summary [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $summary [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+set worst {}
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -sort_by_slack] {
+  lappend worst [list [sta::time_sta_ui [$path slack]] [get_full_name [$path startpoint]] \
+    [get_full_name [$path endpoint]]]
+}
+puts $summary "worst paths: slack_ps start end"
+foreach path [lrange [lsort -real -index 0 $worst] 0 19] {
+  puts $summary [format "%.1f %s %s" {*}$path]
+}
+close $summary
+
+save_stage place
