@@ -158,7 +158,8 @@ module die_queue
   end
 
   // Pointers, level and port control
-  // The die's ready arrives late in the cycle, so it only selects between sums formed early.
+  // The die's ready arrives late in the cycle and fans out to the port register, so the read
+  // pointer and level follow the registered transfer one cycle later, which only delays credits.
   logic [2:0] fetched;
   logic [10:0] head_after;
   logic [10:0] read_after;
@@ -185,8 +186,8 @@ module die_queue
       write_pointer <= write_pointer + {9'd0, write_count};
       fetch_pointer <= fetch_pointer + {8'd0, fetched};
       head_pointer <= port_load ? head_after : head_pointer;
-      read_pointer <= transfer ? read_after : read_pointer;
-      level <= transfer ? level_sent : level_written;
+      read_pointer <= sent ? read_after : read_pointer;
+      level <= sent ? level_sent : level_written;
       read_pending <= bank_read;
       port_valid <= port_load | (port_valid & !port_ready);
       sent <= transfer;
