@@ -103,3 +103,8 @@ signoff-early: $(OUT)/place/place.odb
 
 clean-flow:
 	rm -rf $(OUT)
+
+# Continuous integration: sign-off of sources and bench, the flow, own checks
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
