@@ -63,14 +63,14 @@ module cull_lane
 
   assign centre_in = {descriptor.centre_z, descriptor.centre_y, descriptor.centre_x};
 
-  for (genvar axis = 0; axis < 3; axis++) begin : recode
+  for (genvar component = 0; component < 3; component++) begin : recode
     booth_recoder #(
       .WIDTH(12)
     ) recoder (
-      .value(centre_in[axis]),
-      .negative(centre_negative_in[axis]),
-      .one(centre_one_in[axis]),
-      .two(centre_two_in[axis])
+      .value(centre_in[component]),
+      .negative(centre_negative_in[component]),
+      .one(centre_one_in[component]),
+      .two(centre_two_in[component])
     );
   end
 
@@ -85,14 +85,14 @@ module cull_lane
 
   assign axis_in = {descriptor.axis_z, descriptor.axis_y, descriptor.axis_x};
 
-  for (genvar axis = 0; axis < 3; axis++) begin : recode_axis
+  for (genvar component = 0; component < 3; component++) begin : recode_axis
     booth_recoder #(
       .WIDTH(8)
     ) recoder (
-      .value(axis_in[axis]),
-      .negative(axis_negative_in[axis]),
-      .one(axis_one_in[axis]),
-      .two(axis_two_in[axis])
+      .value(axis_in[component]),
+      .negative(axis_negative_in[component]),
+      .one(axis_one_in[component]),
+      .two(axis_two_in[component])
     );
   end
 
@@ -150,9 +150,9 @@ module cull_lane
     end
   end
 
-  // Planes 0 to 3 in the first cycle, 4 to 7 in the second. The registers
-  // from here on load at every edge of the lane clock, because each value is
-  // read only in the cycle after it loads.
+  // Planes 0 to 3 in the first cycle, 4 to 7 in the second. Registers
+  // without a load enable load at every edge of the lane clock, because each
+  // of their values is read only in the cycle after it loads.
   always_ff @(posedge lane_clk) begin
     if (start) begin
       normal_current <= planes.normal[UNITS-1:0];

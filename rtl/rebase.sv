@@ -39,9 +39,10 @@ module rebase
     logic [2:0][DIGITS-1:0] two;
   } normal_digits_t;
 
-  // Control. Each plane takes three cycles: the low Booth digits, the high
-  // digits with D, then the limit. Planes 4 to 7 follow planes 0 to 3 by one
-  // cycle, so step[k] is high in cycle k after the take.
+  // Control. Each plane takes three cycles: the low Booth digits with D, the
+  // high digits, then the limit. Planes 4 to 7 follow planes 0 to 3 by one
+  // cycle. step[k] is high k cycles after the cycle that follows the take,
+  // and the set is written at the edge that ends step[3].
   logic [3:0] step;
   logic [2:0] write_pointer;
   logic draw_take;
@@ -97,8 +98,8 @@ module rebase
   end
 
   // The two halves of the plane registers swap at the two edges after a take,
-  // so that the low digits are always read from the first half and the high
-  // digits and D from the second.
+  // so that the low digits and D are always read from the first half and the
+  // high digits from the second.
   normal_digits_t [UNITS-1:0] digits_first;
   normal_digits_t [UNITS-1:0] digits_second;
   logic [UNITS-1:0][31:0] distance_first;
@@ -124,17 +125,20 @@ module rebase
     end
   end
 
-  // Group header
+  // Pipeline clock
   logic rebase_clk;
 
   clock_gate rebase_gate (
     .clk(clk),
-    .enable(group_take | step[0] | step[1] | step[2] | !rst_n | gate_open),
+    .enable(step[0] | step[1] | step[2] | !rst_n | gate_open),
     .test_enable(scan_en),
     .gated_clk(rebase_clk)
   );
 
+  // Group header. It stays on the free clock, because its load enable comes
+  // from the input stage late in the cycle.
   logic [2:0][31:0] origin;
+  logic [2:0][31:0] origin_late;
   logic [3:0] scale;
   logic [5:0] count;
   logic [2:0] target;
@@ -142,7 +146,7 @@ module rebase
   logic group_cone_enable;
   logic [3:0] group_die_enable;
 
-  always_ff @(posedge rebase_clk) begin
+  always_ff @(posedge clk) begin
     if (group_take) begin
       origin <= group_origin;
       scale <= group_scale;
@@ -154,34 +158,46 @@ module rebase
     end
   end
 
-  // G = N . O + D * 2^14 in carry-save form, three rows: first the low four
-  // Booth digits of N, then the high four with D and the rows of the first
+  // A second copy of the origin, one edge later, for the high digits. It
+  // halves the load on each origin bit.
+  always_ff @(posedge rebase_clk) begin
+    if (step[0]) begin
+      origin_late <= origin;
+    end
+  end
+
+  // G = N . O + D * 2^14 in carry-save form: first the low five Booth digits
+  // of N with D, three rows, then the high three digits with those rows, two
+  localparam int LOW_DIGITS = 5;
+  localparam int HIGH_DIGITS = DIGITS - LOW_DIGITS;
+
   logic [UNITS-1:0][2:0][SUM_WIDTH-1:0] low_next;
   logic [UNITS-1:0][2:0][SUM_WIDTH-1:0] low;
-  logic [UNITS-1:0][2:0][SUM_WIDTH-1:0] product_next;
-  logic [UNITS-1:0][2:0][SUM_WIDTH-1:0] product;
+  logic [UNITS-1:0][1:0][SUM_WIDTH-1:0] product_next;
+  logic [UNITS-1:0][1:0][SUM_WIDTH-1:0] product;
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : plane_product
-    logic [2:0][DIGITS/2-1:0] low_negative;
-    logic [2:0][DIGITS/2-1:0] low_one;
-    logic [2:0][DIGITS/2-1:0] low_two;
-    logic [2:0][DIGITS/2-1:0] high_negative;
-    logic [2:0][DIGITS/2-1:0] high_one;
-    logic [2:0][DIGITS/2-1:0] high_two;
+    logic [2:0][LOW_DIGITS-1:0] low_negative;
+    logic [2:0][LOW_DIGITS-1:0] low_one;
+    logic [2:0][LOW_DIGITS-1:0] low_two;
+    logic [2:0][HIGH_DIGITS-1:0] high_negative;
+    logic [2:0][HIGH_DIGITS-1:0] high_one;
+    logic [2:0][HIGH_DIGITS-1:0] high_two;
 
     for (genvar axis = 0; axis < 3; axis++) begin : digit_split
-      assign low_negative[axis] = digits_first[unit].negative[axis][DIGITS/2-1:0];
-      assign low_one[axis] = digits_first[unit].one[axis][DIGITS/2-1:0];
-      assign low_two[axis] = digits_first[unit].two[axis][DIGITS/2-1:0];
-      assign high_negative[axis] = digits_second[unit].negative[axis][DIGITS-1:DIGITS/2];
-      assign high_one[axis] = digits_second[unit].one[axis][DIGITS-1:DIGITS/2];
-      assign high_two[axis] = digits_second[unit].two[axis][DIGITS-1:DIGITS/2];
+      assign low_negative[axis] = digits_first[unit].negative[axis][LOW_DIGITS-1:0];
+      assign low_one[axis] = digits_first[unit].one[axis][LOW_DIGITS-1:0];
+      assign low_two[axis] = digits_first[unit].two[axis][LOW_DIGITS-1:0];
+      assign high_negative[axis] = digits_second[unit].negative[axis][DIGITS-1:LOW_DIGITS];
+      assign high_one[axis] = digits_second[unit].one[axis][DIGITS-1:LOW_DIGITS];
+      assign high_two[axis] = digits_second[unit].two[axis][DIGITS-1:LOW_DIGITS];
     end
 
     booth_product_sum #(
       .TERMS(3),
       .MULTIPLICAND_WIDTH(32),
-      .DIGITS(DIGITS / 2),
+      .DIGITS(LOW_DIGITS),
+      .ADDENDS(1),
       .WIDTH(SUM_WIDTH),
       .RESULT_ROWS(3)
     ) low_tree (
@@ -189,24 +205,24 @@ module rebase
       .negative(low_negative),
       .one(low_one),
       .two(low_two),
-      .addend('0),
+      .addend(SUM_WIDTH'($signed(distance_first[unit])) << 14),
       .result(low_next[unit])
     );
 
     booth_product_sum #(
       .TERMS(3),
       .MULTIPLICAND_WIDTH(32),
-      .DIGITS(DIGITS / 2),
-      .SHIFT(DIGITS),
-      .ADDENDS(4),
+      .DIGITS(HIGH_DIGITS),
+      .SHIFT(2 * LOW_DIGITS),
+      .ADDENDS(3),
       .WIDTH(SUM_WIDTH),
-      .RESULT_ROWS(3)
+      .RESULT_ROWS(2)
     ) high_tree (
-      .multiplicand(origin),
+      .multiplicand(origin_late),
       .negative(high_negative),
       .one(high_one),
       .two(high_two),
-      .addend({low[unit], SUM_WIDTH'($signed(distance_second[unit])) << 14}),
+      .addend(low[unit]),
       .result(product_next[unit])
     );
   end
@@ -217,18 +233,18 @@ module rebase
     product <= product_next;
   end
 
-  // F = floor(G / 2^e), X when G is not a multiple of 2^e, S = F limited to 30 bits
+  // F = floor(G / 2^e), X when G is not a multiple of 2^e, S = F limited to
+  // 30 bits. The limit is decided on G itself, beside the shift: F fits when
+  // G[49:29+e] are all equal.
   logic [UNITS-1:0][29:0] limited;
   logic [1:0] inexact;
 
-  // The limit is decided on G itself, beside the shift: F fits 30 bits when
-  // G[49:29+e] are all equal.
   for (genvar unit = 0; unit < UNITS; unit++) begin : plane_limit
     logic [SUM_WIDTH-1:0] rebased;
     logic [29:0] floor_value;
     logic [15:0] fits;
     logic sign;
-    assign rebased = product[unit][0] + product[unit][1] + product[unit][2];
+    assign rebased = product[unit][0] + product[unit][1];
     assign sign = rebased[SUM_WIDTH-1];
     assign floor_value = 30'(rebased >> scale);
     for (genvar shift = 0; shift < 16; shift++) begin : fit
@@ -240,20 +256,23 @@ module rebase
     end
   end
 
-  // Q = floor((P - O) / 2^e) per component, kept in 24 bits when all fit
+  // Q = floor((P - O) / 2^e) per component, kept in 24 bits when all fit.
+  // It loads with the limits of planes 0 to 3.
+  logic signed [2:0][23:0] camera_rebased_next;
+  logic camera_in_range_next;
   logic signed [2:0][23:0] camera_rebased;
   logic camera_in_range;
 
   always_comb begin
-    camera_in_range = 1'b1;
+    camera_in_range_next = 1'b1;
     for (int axis = 0; axis < 3; axis++) begin
       logic [32:0] difference;
       logic [32:0] quotient;
       difference = 33'($signed(camera[axis])) - 33'($signed(origin[axis]));
       quotient = $signed(difference) >>> scale;
-      camera_rebased[axis] = quotient[23:0];
+      camera_rebased_next[axis] = quotient[23:0];
       if (quotient[32:23] != {10{quotient[32]}}) begin
-        camera_in_range = 1'b0;
+        camera_in_range_next = 1'b0;
       end
     end
   end
@@ -282,6 +301,17 @@ module rebase
     assign normal_second[unit] = second;
   end
 
+  // Hold the limits of planes 0 to 3 and the camera until the set is written
+  logic [UNITS-1:0][29:0] limited_first;
+
+  always_ff @(posedge rebase_clk) begin
+    if (step[2]) begin
+      limited_first <= limited;
+      camera_rebased <= camera_rebased_next;
+      camera_in_range <= camera_in_range_next;
+    end
+  end
+
   // Plane sets, each behind its own clock gate
   plane_set_t [PLANE_SETS-1:0] sets;
 
@@ -293,7 +323,7 @@ module rebase
 
     clock_gate set_gate (
       .clk(clk),
-      .enable(selected & (step[2] | step[3]) | !rst_n | gate_open),
+      .enable(selected & step[3] | !rst_n | gate_open),
       .test_enable(scan_en),
       .gated_clk(set_clk)
     );
@@ -301,10 +331,8 @@ module rebase
     plane_set_t stored;
 
     always_ff @(posedge set_clk) begin
-      if (selected & step[2]) begin
-        stored.distance[UNITS-1:0] <= limited;
-      end
       if (selected & step[3]) begin
+        stored.distance[UNITS-1:0] <= limited_first;
         stored.count <= count;
         stored.draw_id <= draw_identifier;
         stored.die_enable <= group_die_enable;
