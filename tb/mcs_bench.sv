@@ -32,6 +32,12 @@ package mcs_bench;
     int value;
   } credit_change_t;
 
+  // Core edges after the register side raises its request within which the core performs it, and the
+  // edges by which STATUS may lag the block
+  localparam int ACCESS_EDGES = 6;
+  localparam int STATUS_LAG_EDGES = 4;
+  localparam int HISTORY = 8192;
+
   string bench_test = "";
   longint bench_cycle = 0;
 
@@ -72,6 +78,11 @@ package mcs_bench;
     real first_time [int];
     longint last_cycle [int];
     longint seen_cycle [int];
+    longint inside_until;
+    bit inside_at [HISTORY];
+    bit poll_status;
+    int status_reads;
+    int status_judged;
 
     function new(longint seed);
       source = new(seed);
@@ -91,6 +102,13 @@ package mcs_bench;
       ctrl_shadow = CTRL_RESET[7:0];
       released_upto = -1;
       beats_taken = 0;
+      inside_until = 0;
+      poll_status = 1'b0;
+      status_reads = 0;
+      status_judged = 0;
+      for (int i = 0; i < HISTORY; i++) begin
+        inside_at[i] = 1'b0;
+      end
       for (int d = 0; d < DIES; d++) begin
         ready_percent[d] = 100;
         credit_now[d] = QUEUE_DEPTH;
@@ -122,6 +140,7 @@ package mcs_bench;
         core_low_edges = 0;
         core_high_edges++;
       end
+      inside_at[cycle % HISTORY] = 1'b0;
       if (!started) begin
         return;
       end
@@ -141,15 +160,67 @@ package mcs_bench;
 
       // Take a beat into the model
       if (desc_valid && desc_ready) begin
-        model.accept(desc_kind, desc_data, ctrl_shadow, cycle);
-        beats_taken++;
-        if (stream.size() > 0) begin
-          void'(stream.pop_front());
-        end
+        take_beat(desc_kind, desc_data);
       end
 
       for (int d = 0; d < DIES; d++) begin
         check_die(d, die_valid[d], die_ready[d], die_data[d]);
+      end
+
+      // Work the block must still hold: entries to come out, a draw beat 0 waiting, or beats too recent to be done
+      inside_at[cycle % HISTORY] = rst_core_n && core_high_edges > 3
+                                   && (model.pending() > 0 || model.pending_first || cycle <= inside_until);
+    endfunction
+
+    // A beat leaves no earlier than the stages it must pass: a group header reaches its last lane result
+    // ten edges later at the soonest, a descriptor beat of an open group six, any other beat one
+    function void take_beat(logic [1:0] kind, logic [511:0] data);
+      int records_before;
+      int group_before;
+      int beats_before;
+      longint hold;
+      records_before = model.records.size();
+      group_before = model.group;
+      beats_before = group_before >= 0 ? model.records[group_before].beats_seen : 0;
+      model.accept(kind, data, ctrl_shadow, cycle);
+      beats_taken++;
+      if (stream.size() > 0) begin
+        void'(stream.pop_front());
+      end
+      hold = 1;
+      if (model.records.size() > records_before) begin
+        hold = 10;
+      end else if (group_before >= 0 && model.records[group_before].beats_seen > beats_before) begin
+        hold = 6;
+      end
+      if (cycle + hold > inside_until) begin
+        inside_until = cycle + hold;
+      end
+    endfunction
+
+    // Whether the block held work at every core edge from one cycle to another
+    function bit inside_through(longint from, longint to);
+      if (from < 1 || to > cycle || cycle - from >= HISTORY) begin
+        return 1'b0;
+      end
+      for (longint c = from; c <= to; c++) begin
+        if (!inside_at[c % HISTORY]) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    // STATUS read with its request first seen by the register side after core edge start
+    function void check_status(logic [31:0] data, longint start);
+      status_reads++;
+      if (!inside_through(start - STATUS_LAG_EDGES, start + ACCESS_EDGES)) begin
+        return;
+      end
+      status_judged++;
+      if (data[0] !== 1'b0) begin
+        fail($sformatf("STATUS %h reads idle although the block held work at every core edge from %0d to %0d",
+                       data, start - STATUS_LAG_EDGES, start + ACCESS_EDGES));
       end
     endfunction
 
@@ -351,13 +422,22 @@ package mcs_bench;
       repeat (edges) @(posedge port.clk_core);
     endtask
 
-    task wait_stream(int limit);
-      int waited;
-      waited = 0;
-      while (state.stream.size() > 0 || port.desc_valid) begin
+    // Let time pass, polling STATUS through the register port where the test asks for it
+    task pass_time();
+      logic [31:0] status;
+      if (state.poll_status) begin
+        reg_read_word(ADDR_STATUS, status);
+      end else begin
         @(posedge port.clk_core);
-        waited++;
-        if (waited > limit) begin
+      end
+    endtask
+
+    task wait_stream(int limit);
+      longint begin_cycle;
+      begin_cycle = state.cycle;
+      while (state.stream.size() > 0 || port.desc_valid) begin
+        pass_time();
+        if (state.cycle - begin_cycle > limit) begin
           fail($sformatf("descriptor stream stuck with %0d beats left", state.stream.size()));
         end
       end
@@ -365,13 +445,12 @@ package mcs_bench;
 
     // Wait for every expected entry
     task drain(int limit);
-      int waited;
-      waited = 0;
+      longint begin_cycle;
       wait_stream(limit);
+      begin_cycle = state.cycle;
       while (model.pending() > 0) begin
-        @(posedge port.clk_core);
-        waited++;
-        if (waited > limit) begin
+        pass_time();
+        if (state.cycle - begin_cycle > limit) begin
           for (int d = 0; d < DIES; d++) begin
             if (model.expected[d].size() > 0) begin
               $display("die %0d: %0d entries missing, next %h of group %0d, valid %b ready %b",
@@ -394,6 +473,7 @@ package mcs_bench;
                       output logic [31:0] read_data, output bit done);
       int waited;
       int reset_edges;
+      longint start;
       done = 1'b0;
       read_data = '0;
       reg_cycle();
@@ -405,7 +485,11 @@ package mcs_bench;
       waited = 0;
       reset_edges = 0;
       forever begin
-        reg_cycle();
+        @(posedge port.clk_reg);
+        if (waited == 0) begin
+          start = state.cycle;
+        end
+        #1.0;
 
         // A register reset ends the request once it has taken effect
         reset_edges = port.rst_reg_n ? 0 : reset_edges + 1;
@@ -417,6 +501,9 @@ package mcs_bench;
         if (port.reg_ack === 1'b1) begin
           read_data = port.reg_rdata;
           done = 1'b1;
+          if (!write && address[15:2] == ADDR_STATUS[15:2]) begin
+            state.check_status(read_data, start);
+          end
           break;
         end
         waited++;
@@ -1010,13 +1097,32 @@ package mcs_bench;
       end
     endfunction
 
+    // Queue level of a stalled die once the feeder stops, from groups first onwards: a group starts while its
+    // count fits beside the entries that the groups before it left in the queue
+    function int stalled_level(int d, int first);
+      int level;
+      level = 0;
+      for (int g = first; g < model.records.size(); g++) begin
+        if (level + model.records[g].count > QUEUE_DEPTH) begin
+          return level;
+        end
+        level += int'(model.records[g].to_die[d]);
+      end
+      fail($sformatf("die %0d's queue did not fill before the groups taken ran out", d));
+      return level;
+    endfunction
+
     // Every meshlet to every die for many groups, then one port stalled
     task test_fill();
       logic [511:0] draw0;
       logic [511:0] draw1;
       logic [127:0] meshlets [$];
       logic [31:0] level;
+      logic [3:0] mask;
       int peak [4];
+      int first;
+      int count;
+      int expected_level;
       steering_draw(draw0, draw1);
       push_draw(draw0, draw1);
       push_everywhere(80);
@@ -1072,21 +1178,35 @@ package mcs_bench;
       state.ready_percent[2] = 100;
       drain(stretch(20000));
 
-      // A queue filled by groups that partly survive, so that unused reservations return
-      for (int round = 0; round < 2; round++) begin
-        state.ready_percent[round * 3] = 0;
-        for (int g = 0; g < 80; g++) begin
-          steered_set(meshlets, int'(source.range(20, 32)), 0, 15);
-          push_whole_group(origin_header(meshlets.size()), meshlets);
+      // Each queue filled by groups that partly survive, the last meshlet always to the stalled die, so that
+      // the reservations returned at each group's end decide exactly where the queue stops
+      for (int d = 0; d < DIES; d++) begin
+        state.ready_percent[d] = 0;
+        first = model.records.size();
+        for (int g = 0; g < 60; g++) begin
+          count = int'(source.range(20, 32));
+          meshlets.delete();
+          for (int j = 0; j < count; j++) begin
+            mask = 4'(source.range(0, 15));
+            if (j == count - 1 || source.chance(75)) begin
+              mask[d] = 1'b1;
+            end
+            meshlets.push_back(steered(mask));
+          end
+          push_whole_group(origin_header(count), meshlets);
         end
         wait_core(stretch(3000));
-        reg_read_word(ADDR_LEVEL + 16'(12 * round), level);
-        $display("fill: die %0d stalled with partial groups, LEVEL %0d, %0d entries expected there, %0d beats waiting",
-                 round * 3, level, model.expected[round * 3].size(), state.stream.size());
-        if (level > QUEUE_DEPTH) begin
-          fail($sformatf("LEVEL %0d above the queue size", level));
+        reg_read_word(ADDR_LEVEL + 16'(4 * d), level);
+        expected_level = stalled_level(d, first);
+        $display("fill: die %0d stalled with partial groups, LEVEL %0d, %0d by the start rule, %0d beats waiting",
+                 d, level, expected_level, state.stream.size());
+        if (int'(level) != expected_level) begin
+          fail($sformatf("LEVEL%0d %0d with die %0d stalled, the start rule gives %0d", d, level, d, expected_level));
         end
-        state.ready_percent[round * 3] = 100;
+        if (state.stream.size() == 0) begin
+          fail($sformatf("the stream was never held back while die %0d stalled", d));
+        end
+        state.ready_percent[d] = 100;
         drain(stretch(20000));
       end
 
@@ -1185,6 +1305,20 @@ package mcs_bench;
       reg_write_word(ADDR_ERROR_COUNT, 32'h0000_1234);
       model.error_count = 0;
       check_errors("ERROR_COUNT written");
+      clear_errors();
+
+      // Rejected headers alone in the skid, each followed by a pause in the stream
+      push_group(origin_header(4), none, 0);
+      wait_idle();
+      wait_core(50);
+      check_errors("a lone header without a draw header");
+      clear_errors();
+      steering_draw(draw0, draw1);
+      push_draw(draw0, draw1);
+      push(KIND_GROUP, group_bits(0, 0, 0, 0, 40));
+      wait_idle();
+      wait_core(50);
+      check_errors("a lone header with a bad count");
       clear_errors();
 
       // Early close after two beats, then a header directly after a header
@@ -1486,6 +1620,8 @@ package mcs_bench;
       end
       write_ctrl(CTRL_RESET[7:0]);
 
+      idle_sweep();
+
       // A counter written while it counts keeps only later events
       steering_draw(draw0, draw1);
       push_draw(draw0, draw1);
@@ -1493,12 +1629,23 @@ package mcs_bench;
         steered_set(meshlets, 32, 1, 1);
         push_whole_group(origin_header(32), meshlets);
       end
-      while (state.sent_count[0] < 64) begin
+      sent_before = state.sent_count[0];
+      while (state.sent_count[0] < sent_before + 64) begin
         @(posedge port.clk_core);
       end
+
+      // The write is performed once, within a few core edges of the register side raising its request, so
+      // every entry sent after that window counts
       sent_before = state.sent_count[0];
-      reg_write_word(ADDR_SENT, 32'h0);
-      sent_after = state.sent_count[0];
+      fork
+        reg_write_word(ADDR_SENT, 32'h0);
+        begin
+          wait (port.reg_req === 1'b1);
+          @(posedge port.clk_reg);
+          wait_core(ACCESS_EDGES + 1);
+          sent_after = state.sent_count[0];
+        end
+      join
       wait_idle();
       reg_read_word(ADDR_SENT, data);
       $display("registers: SENT0 written mid-stream reads %0d, %0d to %0d expected", data,
@@ -1510,6 +1657,42 @@ package mcs_bench;
       reg_write_word(ADDR_SENT, 32'h0);
       state.sent_count[0] = 0;
       check_counters("registers");
+    endtask
+
+    // STATUS read with a small group entering at each offset from the request, so that the read meets every
+    // stage of the group, including the cycles in which it is inside the lanes alone
+    task idle_sweep();
+      logic [511:0] draw0;
+      logic [511:0] draw1;
+      logic [127:0] meshlets [$];
+      logic [31:0] data;
+      int judged_before;
+      int reads;
+      steering_draw(draw0, draw1);
+      push_draw(draw0, draw1);
+      wait_idle();
+      judged_before = state.status_judged;
+      reads = 0;
+      for (int offset = 0; offset < 16; offset++) begin
+        for (int count = 1; count <= 4; count++) begin
+          steered_set(meshlets, count, 1, 15);
+          fork
+            reg_read_word(ADDR_STATUS, data);
+            begin
+              wait (port.reg_req === 1'b1);
+              wait_core(offset);
+              push_whole_group(origin_header(count), meshlets);
+            end
+          join
+          reads++;
+          wait_idle();
+        end
+      end
+      $display("registers: idle sweep, %0d STATUS reads, %0d of them while a group was inside", reads,
+               state.status_judged - judged_before);
+      if (state.status_judged - judged_before < reads / 4) begin
+        fail($sformatf("idle sweep judged only %0d of %0d STATUS reads", state.status_judged - judged_before, reads));
+      end
     endtask
 
     // A core reset of the minimum length starting at a point of a register request
@@ -1698,10 +1881,149 @@ package mcs_bench;
       check_counters("resets");
     endtask
 
+    // Operand of n bits, often at or next to a limit of its range
+    function longint corner_value(int bits);
+      longint top;
+      top = (64'sd1 <<< (bits - 1)) - 1;
+      case (int'(source.range(0, 7)))
+        0: return -top - 1;
+        1: return top;
+        2: return -top;
+        3: return source.range(-4, 4);
+        default: return source.range(-top - 1, top);
+      endcase
+    endfunction
+
+    // Inverse of an odd number modulo 2^14
+    function longint inverse_14(longint value);
+      longint inverse;
+      inverse = value & 16383;
+      for (int i = 0; i < 4; i++) begin
+        inverse = (inverse * (2 - value * inverse)) & 16383;
+      end
+      return inverse;
+    endfunction
+
+    // Descriptor whose value on one plane lands exactly on a limit of its test: T + Rn + S at offset 0 or -1,
+    // or on the negative side T - Rn + S + X at 0 or 1. The centre component with an odd normal is solved for
+    // modulo 2^14 and the radius takes up the rest.
+    function bit limit_descriptor(rebased_t set, int plane, bit negative_side, output logic [127:0] descriptor);
+      longint normal [3];
+      longint centre [3];
+      longint limited;
+      longint extra;
+      longint offset;
+      longint partial;
+      longint value;
+      longint radius;
+      int axis;
+      limited = longint'($signed(set.limited[plane]));
+      extra = negative_side ? longint'(set.inexact[plane]) : 0;
+      axis = -1;
+      for (int k = 0; k < 3; k++) begin
+        normal[k] = plane_normal(set.plane[plane], k);
+        if (normal[k] % 2 != 0 && (axis < 0 || source.chance(50))) begin
+          axis = k;
+        end
+      end
+      if (axis < 0) begin
+        return 1'b0;
+      end
+      for (int attempt = 0; attempt < 400; attempt++) begin
+        offset = negative_side ? source.range(0, 1) : -source.range(0, 1);
+        partial = 0;
+        for (int k = 0; k < 3; k++) begin
+          if (k != axis) begin
+            centre[k] = corner_value(12);
+            partial += normal[k] * centre[k];
+          end
+        end
+        value = ((offset - limited - extra - partial) * inverse_14(normal[axis])) & 16383;
+        if (value >= 8192) begin
+          value -= 16384;
+        end
+        if (value < -2048 || value > 2047) begin
+          continue;
+        end
+        centre[axis] = value;
+        partial += normal[axis] * value;
+        radius = negative_side ? partial + limited + extra - offset : offset - limited - partial;
+        if (radius % 16384 != 0 || radius < 0 || radius > 64'sd4095 * 16384) begin
+          continue;
+        end
+        descriptor = descriptor_bits(take_index(), centre[0], centre[1], centre[2], radius / 16384, 0, 0, 0, 127);
+        return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // One-group draws in which every meshlet sits on a test limit of one plane, planes in turn. Normals and
+    // centres take any value of their ranges, so every product bit of every lane's plane trees decides a
+    // result. The other frustum planes keep everything, each split plane sends all to one side, and the cone
+    // axis is zero so that the cone test never culls.
+    task push_limit_groups(int groups, output int placed, output int tried);
+      logic [511:0] draw0;
+      logic [511:0] draw1;
+      logic [511:0] header;
+      logic [127:0] meshlets [$];
+      logic [127:0] meshlet;
+      logic [79:0] plane [8];
+      rebased_t set;
+      longint normal [3];
+      int target;
+      int scale;
+      bit negative_side;
+      placed = 0;
+      tried = 0;
+      for (int g = 0; g < groups; g++) begin
+        target = g % PLANES;
+        scale = int'(source.range(0, 3));
+        negative_side = target >= FRUSTUM_PLANES && source.chance(50);
+        for (int p = 0; p < PLANES; p++) begin
+          for (int k = 0; k < 3; k++) begin
+            normal[k] = corner_value(16);
+          end
+          if (p == target && normal[0] % 2 == 0 && normal[1] % 2 == 0 && normal[2] % 2 == 0) begin
+            normal[source.range(0, 2)] |= 1;
+          end
+          if (p == target) begin
+            plane[p] = plane_bits(normal[0], normal[1], normal[2],
+                                  (negative_side ? 2048 : -2048) * (1 << scale) + source.range(-300, 300));
+          end else if (p < FRUSTUM_PLANES) begin
+            plane[p] = plane_bits(normal[0], normal[1], normal[2], 64'sd1 <<< 20);
+          end else begin
+            plane[p] = plane_bits(normal[0], normal[1], normal[2], source.chance(50) ? 64'sd1 <<< 20 : -(64'sd1 <<< 20));
+          end
+        end
+        draw0 = '0;
+        for (int p = 0; p < FRUSTUM_PLANES; p++) begin
+          draw0[80 * p +: 80] = plane[p];
+        end
+        draw1 = second_bits(plane[6], plane[7], source.range(-100000, 100000), source.range(-100000, 100000),
+                            source.range(-100000, 100000), take_draw());
+        header = group_bits(source.range(-1024, 1024), source.range(-1024, 1024), source.range(-1024, 1024), scale, 8);
+        set = rebase(draw0, draw1, header, state.ctrl_shadow);
+        meshlets.delete();
+        for (int j = 0; j < 8; j++) begin
+          tried++;
+          if (limit_descriptor(set, target, negative_side, meshlet) && boundary(set, meshlet)) begin
+            placed++;
+          end else begin
+            meshlet = random_descriptor(source, 0, take_index());
+          end
+          meshlets.push_back(meshlet);
+        end
+        push_draw(draw0, draw1);
+        push_whole_group(header, meshlets);
+      end
+    endtask
+
     // Random traffic, backpressure, malformed beats and register changes
     task test_random();
       logic [511:0] draw0;
       logic [511:0] draw1;
+      int placed;
+      int tried;
       longint statistics [8];
       int failures;
       int regime;
@@ -1718,6 +2040,18 @@ package mcs_bench;
       if (statistics[1] == 0 || statistics[6] == 0 || statistics[7] == 0) begin
         fail("the arithmetic check reached no cone cull, plane limit or inexact split");
       end
+
+      // Plane limits through the lanes
+      push_limit_groups(256, placed, tried);
+      drain(stretch(20000));
+      $display("random: %0d of %0d meshlets on a plane limit, %0d frustum culls, masks 1 %0d, 2 %0d, 4 %0d, 8 %0d, several %0d",
+               placed, tried, model.culled_frustum, model.mask_seen[1], model.mask_seen[2], model.mask_seen[4],
+               model.mask_seen[8], model.meshlets - model.mask_seen[0] - model.mask_seen[1] - model.mask_seen[2]
+               - model.mask_seen[4] - model.mask_seen[8]);
+      if (placed * 10 < tried * 9) begin
+        fail($sformatf("only %0d of %0d meshlets could be placed on a plane limit", placed, tried));
+      end
+      check_counters("plane limits");
 
       state.stream_gap = int'(source.range(0, 30));
       for (int round = 0; round < 16; round++) begin
@@ -1806,6 +2140,7 @@ package mcs_bench;
     task run(string test);
       logic [31:0] data;
       power_up(test == "resets");
+      state.poll_status = test != "resets" && test != "malformed" && test != "registers";
       case (test)
         "virus": test_virus();
         "latency": test_latency();
@@ -1826,6 +2161,8 @@ package mcs_bench;
       if (!data[0]) begin
         fail($sformatf("STATUS %h not idle at the end", data));
       end
+      $display("mcs_tb: STATUS read %0d times, %0d of them while the block held work", state.status_reads,
+               state.status_judged);
       $display("mcs_tb: %0d beats taken, %0d groups, sent %0d %0d %0d %0d, ended at %0.3f ns (core cycle %0d)",
                state.beats_taken, model.records.size(), state.sent_count[0], state.sent_count[1],
                state.sent_count[2], state.sent_count[3], $realtime, state.cycle);
