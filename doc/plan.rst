@@ -151,8 +151,8 @@ Units and timing
 Cycle numbers below count rising edges of ``clk_core`` from the edge at which
 a group header transfers on the descriptor stream (edge 0). "Loads at edge
 ``n``" means that a register takes the value at that edge. Meshlet ``m`` of a
-group (from 0) is issued to its lane at edge ``5 + m`` with two lanes, and at
-edge ``5 + floor(m / 2)`` with four.
+group (from 0) is issued to its lane at edge ``6 + m`` with two lanes, and at
+edge ``6 + floor(m / 2)`` with four.
 
 .. table:: Latency budget of a full group of 32 meshlets without backpressure
 
@@ -160,22 +160,23 @@ edge ``5 + floor(m / 2)`` with four.
    Step                                                   Two lanes     Four lanes
    =====================================================  ============  ============
    Group header transfers                                 0             0
-   Plane set complete, ``set_done`` high after this edge  4             4
-   First issue                                            5             5
-   Last issue                                             36            20
-   Last lane result loads                                 41            25
-   Compactor's writes and group completion load           43            27
-   Retire's release pointer loads                         44            28
-   Die port output register loads (``die<d>_valid``)      45            29
-   Sampled at the port                                    46            30
+   Plane set complete, ``set_done`` high after this edge  5             5
+   First issue                                            6             6
+   Last issue                                             37            21
+   Last lane result loads                                 42            26
+   Compactor's writes and group completion load           44            28
+   Retire's release pointer loads                         45            29
+   Die port output register loads (``die<d>_valid``)      46            30
+   Sampled at the port                                    47            31
    Requirement: 16 plus the culling time                  48            32
    =====================================================  ============  ============
 
 Latency is measured from edge 0 to the first edge at which the port shows the
 group's first entry for that die with ``die<d>_valid`` high. The culling time
 of a group of ``n`` meshlets is ``2 * ceil(n / LANES)`` cycles. The first issue
-can slip one edge when the lane phase does not match, which the budget's two
-spare cycles cover.
+can slip one edge when the lane phase does not match, which takes the budget's
+one spare cycle. The latency therefore meets the requirement with no cycle to
+spare, and any stage added to the path must be paid for elsewhere.
 
 Input stage
 ~~~~~~~~~~~
@@ -241,9 +242,11 @@ Rebase unit
 The rebase unit keeps the current draw header and eight plane sets. A group
 header is taken when a set is free, rebased as given under Culling arithmetic,
 and written to the next set in order with the draw ID, the enables of that
-moment (frustum, cone, die enables) and the count. Planes 0 to 3 are computed
-first and planes 4 to 7 one cycle later. The set is complete four edges after
-the header transferred, when the unit was idle. A set is freed by the lane
+moment (frustum, cone, die enables) and the count. Each plane takes three
+pipeline stages (low Booth digits, high digits, then the shift and limit),
+with planes 0 to 3 a cycle ahead of planes 4 to 7. The set is complete five
+edges after the header transferred, when the unit was idle, and the unit takes
+at most one group header every four cycles. A set is freed by the lane
 feeder once the group's last slot has been issued. A draw header is taken only
 when no group is being rebased.
 

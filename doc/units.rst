@@ -80,8 +80,10 @@ rebase
    ===================  ===  ==============================  =====================================
 
 Sets are written in order 0, 1, ... 7, 0. With the header transferring at edge
-0 and taken at edge 1, the set is written by edge 4 and ``set_done`` is high in
-the cycle after.
+0 and taken at edge 1, the set is written by edge 5 and ``set_done`` is high in
+the cycle after. ``draw_ready`` is low, and ``group_ready`` too, for four
+cycles after a header is taken. ``read_set`` is valid only while the set at
+``read_index`` is complete.
 
 lane_feeder
 -----------
@@ -112,7 +114,7 @@ lane_feeder
 upper half in the next, alternating in every cycle whether or not a slot holds
 anything. Each cycle's slots take the next ``LANES / 2`` meshlets in order.
 Lanes take the slot at the edge that ends the cycle in which their
-``issue_start`` is high. The first slot of a group loads at edge 5.
+``issue_start`` is high. The first slot of a group loads at edge 6, or 7 when the lane phase does not match.
 
 cull_lane
 ---------
