@@ -8,3 +8,6 @@ PNR = laypnr -no_init -no_splash -threads 8 -exit
 
 # Sign-off command
 SIGNOFF = signoff run
+
+# Four-state simulator, called with a file list, a top and a seed
+SIMULATE = poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify -f $(1) --top $(2) --seed $(3)
