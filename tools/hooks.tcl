@@ -1,0 +1,26 @@
+# Place-and-route tool commands of the flow
+
+# Close every end within reach
+# The first setup repair stops early while the worst ends miss by over a tenth of the period.
+proc close_reachable_ends {} {
+  set_opt_config -close_reachable 1
+  set_effort $::env(PNR_EFFORT)
+}
+
+# Build the clock trees with a skew and sink slew limit
+proc build_clock_trees {root buffers max_skew cluster_size cluster_diameter sink_slew ndr} {
+  clock_tree_synthesis -root_buf $root -buf_list $buffers -max_skew $max_skew \
+    -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+    -max_sink_slew $sink_slew -apply_ndr $ndr
+}
+
+# Repair timing on extracted wires, rerouting each round
+proc repair_routed {rounds setup_margin hold_margin rules} {
+  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules]
+}
+
+# Extract every net with its couplings
+proc extract_with_couplings {rules} {
+  extract_parasitics -ext_model_file $rules -exact
+}
