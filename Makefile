@@ -11,6 +11,7 @@ export FLOW_DIR := $(CURDIR)/flow
 export SDC_FILE := $(CURDIR)/constraints/func.sdc
 
 include flow/settings.mk
+include flow/settings_post.mk
 include tools/tools.mk
 
 # RTL from the design description, else every file in rtl/
@@ -19,9 +20,9 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 OPENROAD := openroad -no_init -no_splash -threads 8 -exit
 
-STAGES := synth floorplan tapcell pdn scan place
+STAGES := synth floorplan tapcell pdn scan place cts route eco final gds
 .PHONY: all $(STAGES) picture check-floorplan signoff-early clean-flow FORCE
-all: place
+all: gds
 
 # Rebuild a stage only when the content of its inputs changes
 # The stamp holds the hashes of the stage's files and settings, and is rewritten only when they differ.
@@ -79,9 +80,48 @@ $(OUT)/scan/scan.odb: $(OUT)/scan/inputs.sha
 # Placement
 place: $(OUT)/place/place.odb
 $(OUT)/place/inputs.sha: $(OUT)/scan/scan.odb FORCE
-	$(call stamp,$< $(SDC_FILE) flow/place.tcl flow/load.tcl flow/settings.mk tools/tools.mk)
+	$(call stamp,$< $(SDC_FILE) flow/place.tcl flow/stitch.tcl flow/load.tcl tools/hooks.tcl flow/settings.mk tools/tools.mk)
 $(OUT)/place/place.odb: $(OUT)/place/inputs.sha
 	$(call run_stage,place,PREVIOUS_DB=$(OUT)/scan/scan.odb $(PNR) $(FLOW_DIR)/place.tcl)
+
+# Stages after placement
+POST_INPUTS := $(SDC_FILE) flow/corners.tcl flow/load.tcl flow/settings.mk flow/settings_post.mk tools/tools.mk tools/hooks.tcl
+
+# Clock tree
+cts: $(OUT)/cts/cts.odb
+$(OUT)/cts/inputs.sha: $(OUT)/place/place.odb FORCE
+	$(call stamp,$< flow/cts.tcl $(POST_INPUTS))
+$(OUT)/cts/cts.odb: $(OUT)/cts/inputs.sha
+	$(call run_stage,cts,PREVIOUS_DB=$(OUT)/place/place.odb $(PNR) $(FLOW_DIR)/cts.tcl)
+
+# Global and detailed routing
+route: $(OUT)/route/route.odb
+$(OUT)/route/inputs.sha: $(OUT)/cts/cts.odb FORCE
+	$(call stamp,$< flow/route.tcl $(POST_INPUTS))
+$(OUT)/route/route.odb: $(OUT)/route/inputs.sha
+	$(call run_stage,route,PREVIOUS_DB=$(OUT)/cts/cts.odb $(PNR) $(FLOW_DIR)/route.tcl)
+
+# Timing ECO on the routed database
+eco: $(OUT)/eco/eco.odb
+$(OUT)/eco/inputs.sha: $(OUT)/route/route.odb FORCE
+	$(call stamp,$< flow/eco.tcl $(POST_INPUTS))
+$(OUT)/eco/eco.odb: $(OUT)/eco/inputs.sha
+	$(call run_stage,eco,PREVIOUS_DB=$(OUT)/route/route.odb $(PNR) $(FLOW_DIR)/eco.tcl)
+
+# Fill and final views
+final: $(OUT)/final/$(TOP).odb
+$(OUT)/final/inputs.sha: $(OUT)/eco/eco.odb FORCE
+	$(call stamp,$< flow/final.tcl $(POST_INPUTS))
+$(OUT)/final/$(TOP).odb: $(OUT)/final/inputs.sha
+	$(call run_stage,final,PREVIOUS_DB=$(OUT)/eco/eco.odb TOP=$(TOP) $(PNR) $(FLOW_DIR)/final.tcl)
+
+# GDS merge of the final layout with the cells' layouts
+gds: $(OUT)/final/$(TOP).gds
+$(OUT)/final/$(TOP).gds: $(OUT)/final/$(TOP).odb flow/gds.sh
+	@echo "gds: merging, log in $(OUT)/final/gds.log"
+	@OUT_DIR=$(OUT)/final TOP=$(TOP) bash flow/gds.sh > $(OUT)/final/gds.log 2>&1 \
+	  || { tail -n 30 $(OUT)/final/gds.log; echo "gds: failed"; exit 1; }
+	@echo "gds: done"
 
 # Picture of the placed design
 picture: $(OUT)/place/place.png
@@ -108,3 +148,57 @@ clean-flow:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Run a script of your own on a stage's database, writing into a scratch folder
+STAGE ?= place
+.PHONY: run-script
+run-script:
+	@mkdir -p $(OUT)/scratch
+	cd $(OUT)/scratch && STAGE_DIR=$(OUT)/scratch PREVIOUS_DB=$(or $(DB),$(OUT)/$(STAGE)/$(STAGE).odb) $(PNR) $(abspath $(SCRIPT))
+
+# Power feed points under the bumps, for sign-off
+.PHONY: bump-sources check-bump-sources
+bump-sources: $(OUT)/pdn/pdn.odb
+	python3 scripts/bump_sources.py --def $(OUT)/pdn/pdn.def --bumps $(OUT)/pdn/bumps.csv --output signoff/bumps.toml
+
+check-bump-sources: $(OUT)/pdn/pdn.odb
+	@python3 scripts/bump_sources.py --def $(OUT)/pdn/pdn.def --bumps $(OUT)/pdn/bumps.csv --output $(OUT)/pdn/bumps.toml
+	@cmp signoff/bumps.toml $(OUT)/pdn/bumps.toml && echo "check-bump-sources: signoff/bumps.toml matches the power grid" \
+	  || { echo "check-bump-sources: signoff/bumps.toml differs from the power grid, run make bump-sources"; exit 1; }
+
+include mk/checks-layout.mk
+include mk/checks-sim.mk
+include tools/eqcheck.mk
+
+# Timing, routing, macros and supplies of the routed design against the open items
+CHECK_DB ?= $(OUT)/final/$(TOP).odb
+PENDING_FILE ?= signoff/pending
+.PHONY: check-flow
+check-flow: $(OUT)/final/$(TOP).odb
+	@mkdir -p $(OUT)/check-flow
+	@cd $(OUT)/check-flow && CHECK_DB=$(abspath $(CHECK_DB)) PENDING_FILE=$(abspath $(PENDING_FILE)) \
+	  CHECK_DIR=$(OUT)/check-flow $(PNR) $(CURDIR)/scripts/check_flow.tcl 2>&1 | tee check_flow.log \
+	  | grep -E '^(PASS|FAIL|OPEN) |^check_flow:|^Unused|^Bounded|Error'; \
+	  grep -q '^check_flow: PASS' $(OUT)/check-flow/check_flow.log
+
+# The flow check must refuse a layout with one net unrouted
+.PHONY: test-check-flow
+test-check-flow: $(OUT)/final/$(TOP).odb
+	@mkdir -p $(OUT)/check-flow-bad
+	@cd $(OUT)/check-flow-bad && GOOD_DB=$(OUT)/final/$(TOP).odb BAD_DB=$(OUT)/check-flow-bad/unrouted.odb \
+	  $(PNR) $(CURDIR)/tests/cases/unroute_one_net.tcl > make_bad.log 2>&1 || { tail make_bad.log; exit 1; }
+	@if $(MAKE) --no-print-directory check-flow CHECK_DB=$(OUT)/check-flow-bad/unrouted.odb \
+	    > $(OUT)/check-flow-bad/check.log 2>&1; then \
+	  echo "test-check-flow: the check passed a layout with an unrouted net"; exit 1; \
+	elif grep -q '^FAIL routed_nets: .* 1 unrouted' $(OUT)/check-flow-bad/check.log; then \
+	  grep '^FAIL routed_nets' $(OUT)/check-flow-bad/check.log; echo "test-check-flow: failed as expected"; \
+	else \
+	  tail -n 20 $(OUT)/check-flow-bad/check.log; echo "test-check-flow: not the expected failure"; exit 1; \
+	fi
+
+# Whole sign-off and the project's own checks, from the sources to the GDS
+.PHONY: signoff own-checks
+signoff: gds
+	$(SIGNOFF) signoff/$(LEVEL).toml -j 4; status=$$?; $(MAKE) own-checks || status=1; exit $$status
+
+own-checks: check-flow check-floorplan check-layout check-clocks check-scan-shift check-reset-x equivalence

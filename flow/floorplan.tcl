@@ -37,6 +37,13 @@ set b [expr {-2.0 * $margin * ($ratio + 1.0)}]
 set c [expr {4.0 * $margin * $margin - $core_target}]
 set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio)}]
 set die_height [expr {round($die_height / $row_height) * $row_height}]
+puts [format "Die height at %s%% utilization: %.3f um" $::env(CORE_UTILIZATION) $die_height]
+
+# Hold the outline of the frozen RTL
+# The height is fixed at RTL freeze, so later netlists change the utilization, not the outline.
+if {$::env(DIE_HEIGHT) ne ""} {
+  set die_height $::env(DIE_HEIGHT)
+}
 set die_width [expr {$ratio * $die_height}]
 set core_llx $margin
 set core_lly $margin

@@ -1,6 +1,7 @@
 # Design loading for every stage
 
 set_thread_count 8
+source $::env(PNR_HOOKS)
 
 # Read the kit's views
 proc read_libraries {} {
@@ -38,6 +39,7 @@ proc set_wire_values {} {
 proc save_stage {name} {
   write_db $::env(STAGE_DIR)/$name.odb
   write_def $::env(STAGE_DIR)/$name.def
+  write_verilog $::env(STAGE_DIR)/$name.v
 }
 
 # Hold the share of SLVT cells to a limit

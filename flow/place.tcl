@@ -15,6 +15,9 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 }
 global_placement {*}$placer_options
 
+# Stitch the scan chains by location
+source $::env(FLOW_DIR)/stitch.tcl
+
 # Buffer the ports
 buffer_ports
 estimate_parasitics -placement
@@ -32,6 +35,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # Repair setup
+# The first pass stops early while the worst ends miss by over a tenth of the period, so a second pass closes the
+# ends within reach.
+close_reachable_ends
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 
 # Hold SLVT to its share, then repair again with LVT and RVT alone

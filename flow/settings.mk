@@ -22,6 +22,7 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQN* DFFHQx4* DFFLQ* DFFASRH
 export CORE_UTILIZATION = 62
 export CORE_ASPECT_RATIO = 0.25
 export CORE_MARGIN = 1.35
+export DIE_HEIGHT = 108.0
 export MACRO_PLACE_HALO = 1.0 1.0
 export DESC_BUFFER_WEST = *u_low.u_macro
 export DESC_PIN_SPAN = 125
@@ -47,14 +48,15 @@ export PDN_M6_WIDTH = 0.288
 export PDN_M6_PITCH = 5.4
 export PDN_M7_WIDTH = 0.544
 export PDN_M7_PITCH = 10.8
-export PDN_M8_WIDTH = 1.6
-export PDN_M8_PITCH = 10.0
+export PDN_M8_WIDTH = 2.0
+export PDN_M8_PITCH = 6.0
 export PDN_M9_WIDTH = 1.4
 export PDN_M9_PITCH = 5.0
 export PDN_MACRO_M5_PITCH = 2.16
 
 # Scan
 export SCAN_ENABLE_PORT = scan_en
+export SCAN_CORE_CHAINS = 15
 
 # Placement
 export PLACE_DENSITY = 0.65

@@ -21,20 +21,42 @@ step() {
     echo "ci: $name: FAIL ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
     tail -n 40 "build/ci/$name.log"
   fi
-  grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|^figures:|check_floorplan:|ci_timing:' "build/ci/$name.log" || true
+  grep -E '^(PASS|FAIL|OPEN|SKIP|N/A) |^SIGNOFF|^figures:|^check_[a-z_]*:|^[a-z_-]*: (failed|passed)|failed as expected' "build/ci/$name.log" || true
 }
 
 # Sign-off of the sources, the bench, coverage and mutants
 step function signoff run signoff/mcs.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
-# The flow at full size, as far as it goes
-step flow make place picture
+# Four-state reset check of the RTL, and its bad input
+step reset-x make check-reset-x
+step reset-x-bad make test-check-reset-x
 
-# Floorplan and scan targets of the placed design
-step floorplan make check-floorplan
+# The flow at full size through detailed routing, the timing ECO, fill and the GDS
+step flow make gds picture
+
+# Routing, macros, supplies, constraints and slack of the routed design against the open items
+step flow-check make check-flow
+step flow-check-bad make test-check-flow
+
+# Equivalence of the final netlist with the RTL, and a changed netlist that must fail
+step equivalence make equivalence
+step equivalence-bad make test-equivalence
 
 # Constraints and taps of the placed design
 step early make signoff-early
+
+# Floorplan, scan chains and routing layers; SLVT share; clock skew and port registers
+step floorplan make check-floorplan
+step layout make check-layout
+step clocks make check-clocks
+step layout-bad make test-layout-checks
+
+# Scan shift through every chain of the final netlist, and its bad inputs
+step scan-shift make check-scan-shift
+step scan-shift-bad make test-check-scan-shift
+
+# Bump feed points for sign-off match the power grid
+step bump-sources make check-bump-sources
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

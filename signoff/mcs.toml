@@ -1,6 +1,6 @@
 # Mullein-MCS sign-off configuration
 
-include = "signoff/mcs.limits.toml"
+include = ["signoff/mcs.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 3
 
@@ -33,6 +33,17 @@ workload = "test=virus"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
 
+# Fixed and unused ports
+[[allow]]
+what = "constant_output"
+names = ["die0_data[59]", "die0_data[60]", "die0_data[61]", "die0_data[62]", "die0_data[63]", "die1_data[59]", "die1_data[60]", "die1_data[61]", "die1_data[62]", "die1_data[63]", "die2_data[59]", "die2_data[60]", "die2_data[61]", "die2_data[62]", "die2_data[63]", "die3_data[59]", "die3_data[60]", "die3_data[61]", "die3_data[62]", "die3_data[63]"]
+reason = "bits 63 to 59 of the die port entry are zero by the interface's entry format, kept for a wider entry later"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words on word addresses, so the two low address bits are not decoded"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"
@@ -42,7 +53,7 @@ reason = "asynchronous reset pins, each through its own two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_bridge.request*", "u_csr.acknowledge*"]
+from = ["u_reg_bridge.request", "u_csr.acknowledge"]
 reason = "request and acknowledge levels of the register handshake"
 
 [[crossing]]

@@ -1,0 +1,46 @@
+# Two-corner design loading
+
+source $::env(FLOW_DIR)/load.tcl
+
+# Open a stage's database at the slow and the fast corner
+# Setup is repaired at the slow corner and hold at both, so each stage after the tree loads both views.
+proc load_corners {db} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+  read_db $db
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_wire_values
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# Free scan_en for repair
+# Case analysis holds scan_en in the flow's constraints, which would leave the shift paths without hold repair.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+}
+
+# Report timing at both corners
+proc report_stage_timing {name} {
+  set report $::env(STAGE_DIR)/$name.timing.rpt
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report
+  report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay max -format end -group_path_count 100 -sort_by_slack -digits 1 >> $report
+  report_checks -path_delay min -format end -group_path_count 100 -sort_by_slack -digits 1 >> $report
+  foreach corner {slow fast} {
+    puts [format "%s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $name $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_design_area
+}

@@ -1,0 +1,29 @@
+# Mullein-MCS flow settings after placement
+
+# Kit
+export FAST_LIB_FILES = $(subst _SS_,_FF_,$(LIB_FILES))
+
+# Clock tree
+export CTS_WIRE_LAYER = M5
+export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW = 40
+export CTS_MAX_SINK_SLEW = 60
+export CTS_NDR = half
+export CTS_MACRO_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 40
+export HOLD_SLACK_MARGIN = 5
+export HOLD_BUFFER_PERCENT = 20
+
+# Routing
+export ROUTE_ADJUSTMENT = 0.25
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# Routed timing repair
+export ECO_ROUNDS = 3
+
+# Fill and GDS
+export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+  DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -1,0 +1,181 @@
+# Flow result check of the routed mcs_top
+
+source $::env(FLOW_DIR)/corners.tcl
+
+set failures 0
+proc verdict {name passed detail} {
+  if {$passed} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr ::failures
+  }
+}
+
+# Read the open items
+# A row of the form 'mcs:flow:NAME reason' lets that item miss; every other miss fails.
+set listed {}
+set handle [open $::env(PENDING_FILE)]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^mcs:flow:(\S+)} $line -> key]} {
+    lappend listed $key
+  }
+}
+close $handle
+puts "Open flow items in $::env(PENDING_FILE): [expr {[llength $listed] ? [join $listed {, }] : {none}}]"
+proc allowed {name passed detail} {
+  if {!$passed && $name in $::listed} {
+    puts "OPEN $name: $detail"
+    return
+  }
+  verdict $name $passed $detail
+}
+
+# Load the design and read the constraints, keeping the timer's warnings
+define_corners slow fast
+foreach lib $::env(LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(CHECK_DB)
+set ::clock_tree_built 1
+with_output_to_variable sdc_messages {
+  read_sdc $::env(SDC_FILE)
+}
+puts $sdc_messages
+set_wire_values
+set block [ord::get_db_block]
+
+# Constraints that match nothing
+set unmatched [regexp -all -line {^\[?WARNING STA-[0-9]+.*(not found|matches nothing|no objects)} $sdc_messages]
+verdict constraint_objects [expr {$unmatched == 0}] "$unmatched constraint warnings of names that match nothing"
+
+# Unconstrained endpoints
+# An input port that drives nothing, and a synchronizer input bounded only by set_max_delay from its port, count as
+# constrained: the timer's own list includes both.
+with_output_to_variable setup_messages {
+  check_setup -verbose -unconstrained_endpoints
+}
+set unconstrained {}
+foreach line [split $setup_messages "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> endpoint]} {
+    continue
+  }
+  set port [get_ports -quiet $endpoint]
+  if {$port ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+    puts "Unused input port: $endpoint"
+    continue
+  }
+  set pin [get_pins -quiet $endpoint]
+  if {$pin ne ""} {
+    set sources [get_ports -quiet [get_fanin -to $pin -startpoints_only -flat]]
+    set bounded 1
+    foreach source $sources {
+      if {[get_full_name $source] ni {rst_core_n rst_reg_n}} {
+        set bounded 0
+      }
+    }
+    if {$bounded && [llength $sources] > 0} {
+      puts "Bounded by set_max_delay from [get_full_name $sources]: $endpoint"
+      continue
+    }
+  }
+  lappend unconstrained $endpoint
+}
+verdict unconstrained_endpoints [expr {[llength $unconstrained] == 0}] \
+  "[llength $unconstrained] unconstrained endpoints [lrange $unconstrained 0 9]"
+
+# Macros inside the core on the grid, apart from each other
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+set bad_macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![$inst isFixed] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax]
+      || [$box yMax] > [$core yMax] || [$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend bad_macros [$inst getName]
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax]
+        && [$other_box yMin] < [$box yMax]} {
+      lappend bad_macros "[$inst getName]/[$other getName]"
+    }
+  }
+  lappend macros $inst
+}
+verdict macros [expr {[llength $macros] == 18 && [llength $bad_macros] == 0}] \
+  "[llength $macros] macros, [llength $bad_macros] unfixed, off grid, outside the core or overlapping $bad_macros"
+
+# Supply pins on supply nets
+set open_supplies {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict supplies [expr {[llength $open_supplies] == 0}] \
+  "[llength $open_supplies] supply pins off their nets [lrange $open_supplies 0 9]"
+
+# Routed signal nets
+set unrouted {}
+set routed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  } else {
+    incr routed
+  }
+}
+verdict routed_nets [expr {[llength $unrouted] == 0 && $routed > 0}] \
+  "$routed nets routed, [llength $unrouted] unrouted [lrange $unrouted 0 9]"
+
+# Router rules
+set drc_report $::env(CHECK_DIR)/drc.rpt
+drt::check_drc -output_file $drc_report
+set markers 0
+set handle [open $drc_report]
+foreach line [split [read $handle] "\n"] {
+  if {[string match "violation type:*" $line]} {
+    incr markers
+  }
+}
+close $handle
+allowed router_drc [expr {$markers == 0}] "$markers router rule markers, listed in $drc_report"
+
+# Slack on extracted wires at both corners
+set_propagated_clock [all_clocks]
+extract_with_couplings $::env(PLATFORM_DIR)/rcx_patterns.rules
+foreach corner {slow fast} {
+  foreach {kind side} {setup max hold min} {
+    set slack [worst_slack -$side -corner $corner]
+    allowed ${kind}_$corner [expr {$slack >= 0.0}] \
+      [format "worst %s slack %.1f ps, total %.1f ps at the %s corner" $kind $slack \
+        [total_negative_slack -$side -corner $corner] $corner]
+  }
+}
+
+if {$failures > 0} {
+  puts "check_flow: FAIL, $failures failed"
+  exit 1
+}
+puts "check_flow: PASS"
