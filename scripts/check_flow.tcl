@@ -13,11 +13,11 @@ proc verdict {name passed detail} {
 }
 
 # Read the open items
-# A row of the form 'mcs:flow:NAME reason' lets that item miss; every other miss fails.
+# A row of the form 'flow:NAME reason' lets that item miss; every other miss fails.
 set listed {}
 set handle [open $::env(PENDING_FILE)]
 foreach line [split [read $handle] "\n"] {
-  if {[regexp {^mcs:flow:(\S+)} $line -> key]} {
+  if {[regexp {^flow:(\S+)} $line -> key]} {
     lappend listed $key
   }
 }
