@@ -20,7 +20,7 @@ proc repair_routed {rounds setup_margin hold_margin rules} {
     -extract_args [list -ext_model_file $rules]
 }
 
-# Extract every net with its couplings
+# Extract every net with its couplings and hand the result to the timer
 proc extract_with_couplings {rules} {
-  extract_parasitics -ext_model_file $rules -exact
+  extract_parasitics -ext_model_file $rules -exact -for_timing
 }
