@@ -131,6 +131,15 @@ $(OUT)/place/place.png: $(OUT)/place/place.odb flow/picture.tcl
 	  $(OPENROAD) $(FLOW_DIR)/picture.tcl > picture.log 2>&1 || { tail -n 20 picture.log; exit 1; }
 	@test -s $@
 
+# Picture of the routed design
+.PHONY: picture-routed
+picture-routed: $(OUT)/final/routed.png
+$(OUT)/final/routed.png: $(OUT)/final/$(TOP).odb flow/picture.tcl
+	@echo "picture: drawing $@"
+	@cd $(OUT)/final && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(OUT)/final/$(TOP).def PICTURE=$@ \
+	  $(OPENROAD) $(FLOW_DIR)/picture.tcl > picture.log 2>&1 || { tail -n 20 picture.log; exit 1; }
+	@test -s $@
+
 # Floorplan and scan targets of the placed design
 CHECK_SETTINGS ?= flow/settings.mk
 check-floorplan: $(OUT)/place/place.odb

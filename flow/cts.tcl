@@ -23,9 +23,7 @@ foreach inst [$block getInsts] {
 puts "Macro clock pins taken off: [llength $macro_clocks]"
 
 # Build the trees
-# Clock wires are estimated on M5, where the trunk runs, in place of the kit's average. The sink slew aim is set
-# at the slow corner, so that routed leaves stay within the typical-corner limit.
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+# The sink slew aim is set at the slow corner, so that routed leaves stay within the typical-corner limit.
 build_clock_trees $::env(CTS_ROOT_BUFFER) $::env(CTS_BUFFERS) $::env(CTS_MAX_SKEW) $::env(CTS_CLUSTER_SIZE) \
   $::env(CTS_CLUSTER_DIAMETER) $::env(CTS_MAX_SINK_SLEW) $::env(CTS_NDR)
 

@@ -4,7 +4,6 @@
 export FAST_LIB_FILES = $(subst _SS_,_FF_,$(LIB_FILES))
 
 # Clock tree
-export CTS_WIRE_LAYER = M5
 export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_MAX_SKEW = 40

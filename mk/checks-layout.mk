@@ -5,6 +5,7 @@ CHECK_DIR ?= $(OUT)/checks
 LAYOUT_DEF ?= $(OUT)/final/mcs_top.def
 CLOCKS_DEF ?= $(LAYOUT_DEF)
 SPEF ?= $(wildcard $(OUT)/final/mcs_top.spef)
+CLOCKS_PENDING ?= signoff/pending
 
 # Give the floorplan check the routed layout once it exists
 ROUTED_DEF ?= $(wildcard $(OUT)/final/mcs_top.def)
@@ -46,6 +47,7 @@ check-layout:
 check-clocks: check-clocks-slow check-clocks-fast
 check-clocks-slow check-clocks-fast: check-clocks-%:
 	$(call run_check,check_clocks_$*,CORNER=$* LAYOUT_DEF=$(abspath $(CLOCKS_DEF)) SPEF=$(SPEF) \
+	  PENDING_FILE=$(abspath $(CLOCKS_PENDING)) \
 	  $(CHECK_OPENROAD) scripts/check_clocks.tcl)
 
 # Bad inputs that each check must refuse
