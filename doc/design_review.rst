@@ -1,9 +1,8 @@
 Mullein-MCS design review
 =========================
 
-The plan was reviewed against the requirements by reviewers who had no part in
-it and who worked concrete cases through it by reading. A second reading of
-the plan found five more cases (rows 11 to 15). Each fault below is fixed in
+The plan was read against the requirements, with concrete cases worked through
+it. A second reading of the plan found five more cases (rows 11 to 15). Each fault below is fixed in
 the specification, and the last column names the testbench run
 (``+test=NAME``) or flow run that shows the fix holds.
 
@@ -56,7 +55,8 @@ the specification, and the last column names the testbench run
        reset while ready is held low.
      - A clock gate only saves power. Load enables stay in the D path, and
        each gate's enable includes reset and a force-open bit.
-     - ``resets`` (ready low through reset), ``virus`` (gates forced open)
+     - ``resets`` (ready low through reset), ``virus`` (gates forced open),
+       and the four-state reset check ``make check-reset-x``
    * - 7
      - high
      - A reset in mid-group shifts every later group's planes, and counts of 0

@@ -28,8 +28,9 @@ Clocks and timing
 
 Port budgets count from the mean clock arrival at the block's registers, as
 sign-off measures them. Balance the parent's clock to that mean insertion
-delay. The figure is given by the routed block's sign-off run and is not yet
-measured.
+delay, which is 321 ps for ``clk_core`` in the routed block (run signoff-2,
+an estimate while the block's setup timing is open). The registers of the
+descriptor and die ports lie within 17 ps of that mean.
 
 .. table:: Port budgets
 

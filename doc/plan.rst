@@ -398,21 +398,40 @@ A register reset alone ends any request on the register side and keeps
 its acknowledge. Core traffic is not affected. A write that the core had
 already performed stays performed.
 
-Scan is full. Sixteen chains are stitched by location after placement, chains
-0 to 14 in the core domain and chain 15 in the register domain. ASAP7's scan
-flop has only an inverted output, so the chains invert. ``scan_out`` is tied
-low in the RTL until stitching. While ``scan_en`` is high, the SRAM wrappers
-hold chip enable low.
+Scan is full. Sixteen chains are stitched by location after global placement,
+chains 0 to 14 in the core domain and chain 15 in the register domain. The
+core flops are split into 15 bands of equal count by height, and each chain
+runs east along the upper half of its band and back west along the lower
+half, so it starts and ends beside the scan pins on the west edge. Each
+synchronizer's second stage follows its first stage in the chain, so a first
+stage feeds nothing but its second stage and no chain ends on it. ASAP7's scan
+flop has only an inverted output, so each stage inverts the shifted bit.
+``scan_out`` is tied low in the RTL until stitching. While ``scan_en`` is
+high, the SRAM wrappers hold chip enable low.
+
+The clock enters at the north centre. The tree builder balances the core
+clock from that pin to every register region, and the gated branches behind
+the clock gates. The SRAM clock pins are taken off the clock net before the
+tree is built. Afterwards each SRAM gets a buffer of its own beside its clock
+pin, driven from the branch above the nearest register leaf, so the SRAMs sit
+on the register tree at the depth of the register leaves. Clock skew within
+the core domain must be at most 60 ps, and the registers of the descriptor and
+die ports must be clocked within 30 ps of the mean arrival.
 
 Floorplan
 ---------
 
 The outline is 4:1, wide in x. A starting utilization of 62% of the
-synthesized cell and macro area fixes it at RTL freeze. The macros take
+synthesized cell and macro area fixed it at RTL freeze. The macros take
 14,348 um2 (two 33.25 x 46.8 um and sixteen 16.72 x 42.0 um). At about
 0.12 um2 a cell, 85,000 cells take about 10,200 um2 more, which gives a core of
-about 400 um by 100 um. The outline follows the synthesized area until RTL
-freeze.
+about 400 um by 100 um.
+
+The RTL was frozen at commit 308ecc6, whose netlist (92,954 cells, 27,668 um2
+with the macros) gives 61.9% at a die of 432 x 108 um with a 1.35 um core
+margin. The die height is now a setting of the flow, so later netlists change
+the utilization, not the outline. An RTL change after the freeze needs a
+reason from a timing or sign-off report, a review or a failing test.
 
 The two 64x256 macros sit side by side at the centre of the north edge, under
 the descriptor pins. The rebase unit and the lane feeder sit below them, and
@@ -424,6 +443,18 @@ rotated, because their pins are on M4, which runs east-west.
 
 Signals use M1 to M7. M8 and M9 carry power only, as dense meshes over the
 whole outline, fed by bumps at a 50 um pitch in a VDD and VSS checkerboard.
+Each bump is a 16 um square pad that feeds the M9 straps of its own rail under
+it. M9 straps run north-south in VSS and VDD pairs every 5.0 um (1.4 um wide),
+and M8 straps east-west in pairs every 6.0 um (2.0 um wide, the layer's
+widest), each pair centred on a bump row. M5 to M7 are sparse, since signals
+share them.
+
+The static drop must be at most 3% at 1.25 times the virus power, that is
+2.4% at the virus power itself. The first virus power figure was 188.7 mW at
+TT (run signoff-1; 112.8 mW of it in the SRAMs, whose views are typical only,
+so the figure is an estimate). With M8 pairs of 1.6 um every 10 um that grid
+dropped 3.32% on VSS and 2.78% on VDD, the worst points lying between bumps,
+so the M8 straps were widened and brought closer.
 
 Size
 ----
