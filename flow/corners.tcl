@@ -27,6 +27,18 @@ proc free_scan_enable {} {
   unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 }
 
+# Repair setup, then hold at both corners with the shift paths free, and legalize
+proc repair_setup_and_hold {} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+  free_scan_enable
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  limit_slvt $::env(SLVT_MAX_SHARE)
+  detailed_placement
+  check_placement -verbose
+}
+
 # Report timing at both corners
 proc report_stage_timing {name} {
   set report $::env(STAGE_DIR)/$name.timing.rpt

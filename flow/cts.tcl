@@ -137,14 +137,7 @@ report_clock_skew -digits 1
 report_clock_latency -digits 1 > $::env(STAGE_DIR)/clock_latency.rpt
 
 # Repair setup, then hold at both corners with the shift paths free
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
-free_scan_enable
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-limit_slvt $::env(SLVT_MAX_SHARE)
-detailed_placement
-check_placement -verbose
+repair_setup_and_hold
 estimate_parasitics -placement
 
 report_clock_skew -digits 1

@@ -12,14 +12,7 @@ report_stage_timing global_route
 
 # Repair on global routes
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
-free_scan_enable
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-limit_slvt $::env(SLVT_MAX_SHARE)
-detailed_placement
-check_placement -verbose
+repair_setup_and_hold
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -1,28 +1,8 @@
 # Clock skew check of mcs_top
 
-set failures 0
-# Read the open items
-# A row of the form 'clocks:NAME reason' lets that check miss, printed as OPEN; every other miss fails.
-set listed {}
+source [file join [file dirname [info script]] verdict.tcl]
 if {[info exists ::env(PENDING_FILE)] && $::env(PENDING_FILE) ne ""} {
-  set handle [open $::env(PENDING_FILE)]
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^clocks:(\S+)} $line -> key]} {
-      lappend listed $key
-    }
-  }
-  close $handle
-}
-
-proc verdict {name passed detail} {
-  if {$passed} {
-    puts "PASS $name: $detail"
-  } elseif {$name in $::listed} {
-    puts "OPEN $name: $detail"
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::failures
-  }
+  read_open_items $::env(PENDING_FILE) clocks
 }
 
 # Pick the corner's Liberty files

@@ -1,14 +1,6 @@
 # Floorplan and scan check of mcs_top
 
-set failures 0
-proc verdict {name passed detail} {
-  if {$passed} {
-    puts "PASS $name: $detail"
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] verdict.tcl]
 
 # Read the flow settings
 set settings {}

@@ -2,34 +2,9 @@
 
 source $::env(FLOW_DIR)/corners.tcl
 
-set failures 0
-proc verdict {name passed detail} {
-  if {$passed} {
-    puts "PASS $name: $detail"
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::failures
-  }
-}
-
-# Read the open items
-# A row of the form 'flow:NAME reason' lets that item miss; every other miss fails.
-set listed {}
-set handle [open $::env(PENDING_FILE)]
-foreach line [split [read $handle] "\n"] {
-  if {[regexp {^flow:(\S+)} $line -> key]} {
-    lappend listed $key
-  }
-}
-close $handle
+source [file join [file dirname [info script]] verdict.tcl]
+read_open_items $::env(PENDING_FILE) flow
 puts "Open flow items in $::env(PENDING_FILE): [expr {[llength $listed] ? [join $listed {, }] : {none}}]"
-proc allowed {name passed detail} {
-  if {!$passed && $name in $::listed} {
-    puts "OPEN $name: $detail"
-    return
-  }
-  verdict $name $passed $detail
-}
 
 # Load the design and read the constraints, keeping the timer's warnings
 define_corners slow fast
@@ -160,7 +135,7 @@ foreach line [split [read $handle] "\n"] {
   }
 }
 close $handle
-allowed router_drc [expr {$markers == 0}] "$markers router rule markers, listed in $drc_report"
+verdict router_drc [expr {$markers == 0}] "$markers router rule markers, listed in $drc_report"
 
 # Slack on extracted wires at both corners
 set_propagated_clock [all_clocks]
@@ -168,7 +143,7 @@ extract_with_couplings $::env(PLATFORM_DIR)/rcx_patterns.rules
 foreach corner {slow fast} {
   foreach {kind side} {setup max hold min} {
     set slack [worst_slack -$side -corner $corner]
-    allowed ${kind}_$corner [expr {$slack >= 0.0}] \
+    verdict ${kind}_$corner [expr {$slack >= 0.0}] \
       [format "worst %s slack %.1f ps, total %.1f ps at the %s corner" $kind $slack \
         [total_negative_slack -$side -corner $corner] $corner]
   }

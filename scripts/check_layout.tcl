@@ -1,15 +1,7 @@
 # Layout check of mcs_top
 
 set_thread_count 4
-set failures 0
-proc verdict {name passed detail} {
-  if {$passed} {
-    puts "PASS $name: $detail"
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] verdict.tcl]
 
 # Read the layout
 set layout_def build/mcs/final/mcs_top.def
