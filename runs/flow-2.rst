@@ -8,7 +8,7 @@ non-default rule on the upper half of the tree, and the sign-off entries for
 the crossing names and the fixed and unread ports. Sign-off (run signoff-2)
 ran on its final layout in 47 minutes with four jobs and recorded its figures
 in ``runs/signoff.csv``. A clean clone of the repository rebuilt the same
-layout in CI, to the same slack, and the flow at commit 71662e3 rebuilds the
+layout in CI, to the same slack, and the flow at commits 71662e3 and c559706 rebuilds the
 same final DEF byte for byte.
 
 The global route left 656 gcell edges over their adjusted capacity (by at most

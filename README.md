@@ -30,7 +30,7 @@ section). The block is one flat level, so sign-off's timing is its flat
 timing: there are no partitions and no timing models.
 
 Figures below come from runs flow-2 and signoff-2 (see `runs/flow-2.rst`). The
-flow at commit 71662e3 rebuilds the same final DEF, byte for byte, and the
+flow at commit c559706 rebuilds the same final DEF, byte for byte, and the
 project's own checks (the CI steps named in the table) ran on that rebuild.
 
 | Target | Specification | Measured | Run |
