@@ -44,8 +44,10 @@ for vt in LVT RVT SLVT; do
 done
 libs+=("$lib_dir/fakeram7_64x256.lib" "$lib_dir/fakeram_256x64.lib")
 lib_options=()
+function_options=()
 for lib in "${libs[@]}"; do
   lib_options+=(--lib "$lib")
+  function_options+=(--liberty "$lib")
 done
 
 # Write the reference without the scan outputs
@@ -63,10 +65,13 @@ if grep -q '^stop' "in/$top.ref.findings"; then
   exit 1
 fi
 
-# Copy the netlist without the scan outputs and the cells that have no pins
+# Copy the netlist without the scan outputs, the cells that have no pins and the clock gates' copies
+# The checker pairs registers by their clock gates, and the layout's copies of a gate have no partner in the RTL. Each
+# copy whose inputs match its original's is merged into it, and any other copy stops the check.
 echo "eqcheck: copying the netlist"
 python3 "$tools_dir/equivalence_netlist.py" --top "$top" --remove-port scan_out \
   --drop-cell 'TAPCELL_ASAP7_*' --drop-cell 'FILLER*_ASAP7_*' --drop-cell 'DECAPx*_ASAP7_*' \
+  --merge-gate-copies 'ICG*' "${function_options[@]}" \
   "$netlist" "in/$top.v" || { echo "eqcheck: FAIL, the netlist was not copied"; exit 1; }
 
 # Take the synthesis stages as hints

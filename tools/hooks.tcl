@@ -8,10 +8,12 @@ proc close_reachable_ends {} {
 }
 
 # Build the clock trees with a skew and sink slew limit
-proc build_clock_trees {root buffers max_skew cluster_size cluster_diameter sink_slew ndr} {
+# Given a list of nets, only those get a tree, so that a trunk built beforehand is kept as it stands.
+proc build_clock_trees {root buffers max_skew cluster_size cluster_diameter sink_slew ndr {nets {}}} {
+  set only [expr {[llength $nets] > 0 ? [list -clk_nets $nets] : {}}]
   clock_tree_synthesis -root_buf $root -buf_list $buffers -max_skew $max_skew \
     -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
-    -max_sink_slew $sink_slew -apply_ndr $ndr
+    -max_sink_slew $sink_slew -apply_ndr $ndr {*}$only
 }
 
 # Repair timing on extracted wires, rerouting each round
