@@ -90,7 +90,7 @@ POST_INPUTS := $(SDC_FILE) flow/corners.tcl flow/load.tcl flow/settings.mk flow/
 # Clock tree
 cts: $(OUT)/cts/cts.odb
 $(OUT)/cts/inputs.sha: $(OUT)/place/place.odb FORCE
-	$(call stamp,$< flow/cts.tcl $(POST_INPUTS))
+	$(call stamp,$< flow/cts.tcl flow/clock_trunk.tcl $(POST_INPUTS))
 $(OUT)/cts/cts.odb: $(OUT)/cts/inputs.sha
 	$(call run_stage,cts,PREVIOUS_DB=$(OUT)/place/place.odb $(PNR) $(FLOW_DIR)/cts.tcl)
 
@@ -138,6 +138,14 @@ $(OUT)/final/routed.png: $(OUT)/final/$(TOP).odb flow/picture.tcl
 	@echo "picture: drawing $@"
 	@cd $(OUT)/final && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(OUT)/final/$(TOP).def PICTURE=$@ \
 	  $(OPENROAD) $(FLOW_DIR)/picture.tcl > picture.log 2>&1 || { tail -n 20 picture.log; exit 1; }
+	@test -s $@
+
+.PHONY: picture-clock
+picture-clock: $(OUT)/final/clock.png
+$(OUT)/final/clock.png: $(OUT)/final/$(TOP).odb flow/picture.tcl
+	@echo "picture: drawing $@"
+	@cd $(OUT)/final && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(OUT)/final/$(TOP).def PICTURE=$@ PICTURE_CLOCK=1 \
+	  $(OPENROAD) $(FLOW_DIR)/picture.tcl > picture-clock.log 2>&1 || { tail -n 20 picture-clock.log; exit 1; }
 	@test -s $@
 
 # Floorplan and scan targets of the placed design

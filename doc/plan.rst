@@ -409,12 +409,31 @@ flop has only an inverted output, so each stage inverts the shifted bit.
 ``scan_out`` is tied low in the RTL until stitching. While ``scan_en`` is
 high, the SRAM wrappers hold chip enable low.
 
-The clock enters at the north centre. The tree builder balances the core
-clock from that pin to every register region, and the gated branches behind
-the clock gates. The SRAM clock pins are taken off the clock net before the
-tree is built. Afterwards each SRAM gets a buffer of its own beside its clock
-pin, driven from the branch above the nearest register leaf, so the SRAMs sit
-on the register tree at the depth of the register leaves. Clock skew within
+The clock enters at the north centre and runs down to a trunk just under the
+descriptor buffer, 56 um above the south edge. From there the trunk is an
+H-tree of large buffers: a root at the centre drives a repeater and a buffer
+at the middle of each half, each half drives a buffer at the middle of each of
+its two columns (108 um wide), and each column buffer drives one tap 10 um
+above and one 10 um below the trunk. Every path from the pin to a tap has the
+same buffers and the same length of wire. The eight taps are the roots of the
+region trees, which the tree builder builds over the free-running flops of
+each region.
+
+The registers behind one clock gate lie all over the block, so each clock gate
+is copied for every region that holds at least 32 of its registers, and a
+larger group is halved until each copy drives at most 96. A copy takes the
+gate's enable and test enable, so the gating does not change. The copies of a
+region are driven from the buffer of the half above it, without a tree of
+their own, and the tree builder builds a small tree behind each copy.
+
+The tree builder balances only inside each tree it builds. The flow therefore
+measures, at the slow corner, the mean late arrival of each region's free
+flops and of each copy's flops, and puts a chain of small buffers ahead of
+every group that arrives early, until each group lies within 7 ps of the
+latest. The SRAM clock pins are taken off the clock net before the trees are
+built. Afterwards each SRAM gets a buffer of its own beside its clock pin,
+driven from the branch above the nearest register leaf, so the SRAMs sit on
+the register tree at about the depth of the register leaves. Clock skew within
 the core domain must be at most 60 ps, and the registers of the descriptor and
 die ports must be clocked within 30 ps of the mean arrival.
 

@@ -22,10 +22,20 @@ foreach inst [$block getInsts] {
 }
 puts "Macro clock pins taken off: [llength $macro_clocks]"
 
-# Build the trees
+# Build the trunk, then the trees of the regions and the clock gates
 # The sink slew aim is set at the slow corner, so that routed leaves stay within the typical-corner limit.
+source $::env(FLOW_DIR)/clock_trunk.tcl
 build_clock_trees $::env(CTS_ROOT_BUFFER) $::env(CTS_BUFFERS) $::env(CTS_MAX_SKEW) $::env(CTS_CLUSTER_SIZE) \
-  $::env(CTS_CLUSTER_DIAMETER) $::env(CTS_MAX_SINK_SLEW) $::env(CTS_NDR)
+  $::env(CTS_CLUSTER_DIAMETER) $::env(CTS_MAX_SINK_SLEW) $::env(CTS_NDR) $::clock_tree_nets
+
+# Balance the groups, then buffer the copied gates' enables
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+balance_clock_groups $::env(CLOCK_BALANCE_ROUNDS) $::env(CLOCK_BALANCE_TOLERANCE) $::env(CLOCK_DELAY_BUFFER) \
+  $::env(CLOCK_DELAY_STEP)
+estimate_parasitics -placement
+repair_design
 
 # Find the register tree's leaf nets outside the clock gates
 proc behind_gate {net} {
@@ -129,9 +139,6 @@ global_connect
 detailed_placement
 
 # Time the tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1 > $::env(STAGE_DIR)/clock_latency.rpt

@@ -7,6 +7,7 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_def $::env(LAYOUT_DEF)
 
 # Draw cells, macros, blockages and pins, with the supply straps hidden
+# The clock picture shows only the macros and the clock nets' wires.
 proc draw_picture {} {
   gui::fit
   gui::set_display_controls "*" visible false
@@ -18,6 +19,11 @@ proc draw_picture {} {
   gui::set_display_controls "Misc/Instances/Names" visible false
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  if {[info exists ::env(PICTURE_CLOCK)] && $::env(PICTURE_CLOCK)} {
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Nets/Clock" visible true
+  }
   save_image -width 2400 $::env(PICTURE)
 }
 
