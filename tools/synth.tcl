@@ -45,8 +45,13 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 # Read constraints
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# Aim past the layout derate
+# Paths between registers are built 5% longer than the constraints make them, to leave room for the wires and clock
+# skew that the layout adds.
+set_layout_estimate -figures {derate 0.05}
+
 # Build
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 report_results
 report_cell_usage > $out/cell_usage.rpt
 report_checks -path_count 20 > $out/checks.rpt
