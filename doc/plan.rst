@@ -420,11 +420,14 @@ region trees, which the tree builder builds over the free-running flops of
 each region.
 
 The registers behind one clock gate lie all over the block, so each clock gate
-is copied for every region that holds at least 32 of its registers, and a
-larger group is halved until each copy drives at most 96. A copy takes the
-gate's enable and test enable, so the gating does not change. The copies of a
-region are driven from the buffer of the half above it, without a tree of
-their own, and the tree builder builds a small tree behind each copy.
+is copied for every region that holds at least 48 of its registers, and a
+larger group is halved until each copy drives at most 192. A copy takes the
+gate's enable and test enable, so the gating does not change. The 32 gates
+become 127. The gates of a region are driven from the buffer of the half
+above it, without a tree of their own, and the tree builder builds a small
+tree behind each gate, with a BUFx12f root. A gate that is not split, such as
+a die queue's, stays where placement put it, outside the channels between the
+banks, where the static drop is highest.
 
 The tree builder balances only inside each tree it builds. The flow therefore
 measures, at the slow corner, the mean late arrival of each region's free

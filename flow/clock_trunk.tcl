@@ -48,7 +48,10 @@ proc new_clock_net {name} {
 # Sort the sinks of clk_core
 # Flops hang on their region's tree. The registers behind one clock gate can lie all over the block, so each gate is
 # copied for every region that holds enough of them, and large groups are halved until each copy drives a small
-# local tree. A copy takes the gate's enable and test enable, so the gating is unchanged.
+# local tree. A copy takes the gate's enable and test enable, so the gating is unchanged. Gates go to the middle of
+# their registers, but a gate that is not split stays where placement put it: the centre of a die queue's registers
+# lies in the narrow channels between its banks, where a gate, its tree's root and the balancing buffers raised the
+# static drop over the limit.
 set flop_groups [dict create]
 set gates {}
 foreach iterm [$core_net getITerms] {
@@ -161,7 +164,9 @@ foreach gate $gates {
         $iterm connect $net
       }
     }
-    place_at $copy $x $y
+    if {$copy ne $gate || [llength $split] > 1} {
+      place_at $copy $x $y
+    }
     dict lappend gate_groups [region_of $x $y] $copy
   }
 }

@@ -4,10 +4,14 @@ include = ["signoff/mcs.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 3
 
+# Build folder of the flow, changed by -D build=FOLDER for a trial layout
+[vars]
+build = "build/mcs"
+
 [files]
-synth = "build/mcs/synth/mcs_top.v"
-def = "build/mcs/final/mcs_top.def"
-gds = "build/mcs/final/mcs_top.gds"
+synth = "$build/synth/mcs_top.v"
+def = "$build/final/mcs_top.def"
+gds = "$build/final/mcs_top.gds"
 
 # Modes
 [[mode]]
