@@ -28,9 +28,10 @@ Clocks and timing
 
 Port budgets count from the mean clock arrival at the block's registers, as
 sign-off measures them. Balance the parent's clock to that mean insertion
-delay, which is 321 ps for ``clk_core`` in the routed block (run signoff-2,
-an estimate while the block's setup timing is open). The registers of the
-descriptor and die ports lie within 17 ps of that mean.
+delay, which is 420 ps for ``clk_core`` at SS in the routed block (312 ps at
+TT and 251 ps at FF, run signoff-4, an estimate while the block's setup
+timing is open). The registers of the descriptor and die ports lie within
+14 ps of that mean.
 
 .. table:: Port budgets
 

@@ -7,16 +7,16 @@ mcs,bench_latency_excess_single_draw_cycles,0
 mcs,bench_meshlets_per_lane_cycle,0.5
 mcs,bench_virus_end_ns,2596.12
 mcs,bench_virus_start_ns,829.725
-mcs,cell_area_um2,17461.4
+mcs,cell_area_um2,17832
 mcs,core_area_um2,45205.3
 mcs,die_area_um2,46656
 mcs,excepted_endpoints,1640
 mcs,exceptions,18
-mcs,hold_slack_ns,0.003529
+mcs,hold_slack_ns,0.007078
 mcs,max_delays_ns,0.689
 mcs,period_ns,0.68965
-mcs,power_mw,189.643
-mcs,setup_slack_ns,-0.123129
-mcs,synth_cells,92954
-mcs,timed_endpoints,74242
-mcs,wire_length_um,989667
+mcs,power_mw,196.606
+mcs,setup_slack_ns,-0.122501
+mcs,synth_cells,91553
+mcs,timed_endpoints,74432
+mcs,wire_length_um,1.00049e+06

@@ -7,55 +7,65 @@ and writes every survivor, in API order, into the queue of each die whose
 screen region it overlaps. It is one flat ASAP7 block (`mcs_top`) clocked at
 1.45 GHz, with two culling lanes and 18 SRAM macros.
 
-![Routed layout, run flow-2](doc/images/routed.png)
+![Routed layout, run flow-4](doc/images/routed.png)
 
-The final layout of run flow-2, drawn by `make picture-routed` with its cells
+The final layout of run flow-4, drawn by `make picture-routed` with its cells
 and macros (wires and power straps are too fine to show at this scale): the
 two descriptor-buffer macros at the north centre, the sixteen queue banks
-along the south edge in mirrored pairs, the lanes and rebase unit in the band
-between, and the retire unit in the middle of the south edge.
+along the south edge in mirrored pairs, and the lanes, rebase unit and queue
+logic in the band between. The middle 80 um of the south edge is kept free
+of banks for the retire unit, but placement puts the retire unit's registers
+at the west end, beside the register block.
+
+![Clock nets, run flow-4](doc/images/clock.png)
+
+The clock nets of the same layout (`make picture-clock`): the trunk from the
+north-centre pin down to the spine under the descriptor buffer, the H-tree
+along it, and the region and clock gate trees.
 
 ## Status
 
 The design is not signed off. It has been taken from the frozen RTL through
-scan stitching, clock tree, routing, a timing ECO, fill and the GDS merge, and
-the whole sign-off has run on the result in both modes (`func` and `shift`)
-at every corner, with the power-virus run as the workload. Every sign-off
-check passes except setup timing in `func` at SS, which misses by 123 ps on
-1,178 of 36,840 endpoints. The core clock's skew is also over the
-specification's 60 ps. Both stand in `signoff/pending`, with their causes.
+scan stitching, the clock trunk and region trees, routing, a timing ECO, fill
+and the GDS merge, and the whole sign-off has run on the result in both modes
+(`func` and `shift`) at every corner, with the power-virus run as the
+workload. Every sign-off check passes except setup timing in `func` at SS,
+which misses by 122.5 ps on 975 of 36,935 endpoints. It stands in
+`signoff/pending`, with its cause.
 
 The RTL was frozen at commit 308ecc6 (see the specification's Floorplan
 section). The block is one flat level, so sign-off's timing is its flat
 timing: there are no partitions and no timing models.
 
-Figures below come from runs flow-2 and signoff-2 (see `runs/flow-2.rst`). The
-flow at commit c559706 rebuilds the same final DEF, byte for byte, and the
-project's own checks (the CI steps named in the table) ran on that rebuild.
+Figures below come from runs flow-4 and signoff-4 (see `runs/flow-4.rst`).
+A clean clone of commit 5428405 rebuilt the same final DEF, byte for byte, in
+its CI run, and the project's own checks (the CI steps named in the table)
+ran on that rebuild. Power and IR figures rest on the SRAMs' typical-only
+views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput (power-virus run) | at least 0.5 meshlets per lane per cycle | 0.5000 | signoff-2 bench |
-| Latency beyond 16 cycles plus culling time | at most 0 cycles | 0 | signoff-2 bench |
-| Draw header before every group | LANES/2 meshlets per cycle | 1.0 | signoff-2 bench |
-| Line and branch coverage | 90% | 100% | signoff-2 coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff-2 mutants |
-| Cells at synthesis | planned 85,000 | 92,954 (two lanes) | signoff-2 size |
-| Placed cells (with scan, tree, repair) | | 121,032 | signoff-2 placement |
-| Utilization | 62% at RTL freeze | 61.9% at freeze, 70.7% routed | flow-2, signoff-2 |
-| Outline aspect | 4:1 | 4.000:1 (432 x 108 um) | flow-2 |
-| Setup slack, `func`, SS | at least 0 | -123.1 ps (1,178 endpoints) | signoff-2 slack |
-| Setup slack, `shift`, SS | at least 0 | +103.8 ps | signoff-2 slack |
-| Hold slack, every mode and corner | at least 0 | +3.5 ps | signoff-2 slack |
-| Clock skew in the core domain | at most 60 ps | 64.6 ps (own check), 61.4 ps (sign-off) | CI clocks step, signoff-2 |
-| Port registers from the mean arrival | within 30 ps | 18.1 ps (own check), 16.7 ps (sign-off) | CI clocks step, signoff-2 |
-| Clock pin slew at TT | at most 60 ps | 25.5 ps | signoff-2 clocks |
-| Mean clock insertion delay | | 321 ps | signoff-2 clocks |
-| SLVT share | at most 35% of cells | 19.3% | CI layout step |
-| Power, virus run at TT (estimate) | | 189.6 mW, 112.8 mW of it in SRAMs | signoff-2 power |
-| Static IR drop at the virus power | at most 2.4% (3% at 1.25 times) | 2.34% (16.4 mV) | signoff-2 ir |
-| DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules) | signoff-2 |
-| Equivalence, final netlist to RTL | proven | proven (scan_en held at 0) | CI equivalence step |
+| Throughput (power-virus run) | at least 0.5 meshlets per lane per cycle | 0.5000 | signoff-4 bench |
+| Latency beyond 16 cycles plus culling time | at most 0 cycles | 0 | signoff-4 bench |
+| Draw header before every group | LANES/2 meshlets per cycle | 1.0 | signoff-4 bench |
+| Line and branch coverage | 90% | 100% lines, 100% branches | signoff-4 coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 100%, 100% in control | signoff-4 mutants |
+| Cells at synthesis | planned 85,000 | 91,553 (two lanes) | signoff-4 size |
+| Placed cells (with scan, tree, repair) | | 122,035 | signoff-4 placement |
+| Utilization | 62% at RTL freeze | 61.9% at freeze, 71.6% routed | flow-2, signoff-4 |
+| Outline aspect | 4:1 | 4.000:1 (432 x 108 um) | flow-4 |
+| Setup slack, `func`, SS | at least 0 | -122.5 ps (975 endpoints) | signoff-4 slack |
+| Setup slack, `shift`, SS | at least 0 | +93.4 ps | signoff-4 slack |
+| Hold slack, every mode and corner | at least 0 | +7.1 ps | signoff-4 slack |
+| Clock skew in the core domain | at most 60 ps | 31.4 ps SS, 22.5 ps FF (own check), 32.7 ps (sign-off) | CI clocks step, signoff-4 |
+| Port registers from the mean arrival | within 30 ps | 13.8 ps (own check), 14.2 ps (sign-off) | CI clocks step, signoff-4 |
+| Clock pin slew at TT | at most 60 ps | 24.9 ps | signoff-4 clocks |
+| Mean clock insertion delay at SS | | 420 ps (312 ps at TT) | signoff-4 clocks |
+| SLVT share | at most 35% of cells | 21.6% | CI layout step |
+| Power, virus run at TT (estimate) | | 196.6 mW, 112.8 mW in SRAMs, 26.7 mW in the clock | signoff-4 power |
+| Static IR drop at the virus power | at most 2.4% (3% at 1.25 times) | 2.33% (16.3 mV) | signoff-4 ir |
+| DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules) | signoff-4 |
+| Equivalence, final netlist to RTL | proven | proven (scan_en held at 0, clock gate copies merged) | CI equivalence step |
 | Scan shift through all 16 chains | every chain | 16 of 16, 17,715 flops | CI scan-shift step |
 
 Power and IR figures rest on the SRAMs' typical-only views and are estimates.
