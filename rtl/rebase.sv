@@ -41,15 +41,16 @@ module rebase
 
   // Control. Each plane takes three cycles: the low Booth digits with D, the
   // high digits, then the limit. Planes 4 to 7 follow planes 0 to 3 by one
-  // cycle. step[k] is high k cycles after the cycle that follows the take,
-  // and the set is written at the edge that ends step[3].
+  // cycle. step[k] is high k cycles after the cycle that follows the take.
+  // The set is written at the edge that ends step[3], except planes 4 to 7,
+  // which are written from their own register one edge later.
   logic [3:0] step;
   logic [2:0] write_pointer;
   logic draw_take;
   logic group_take;
 
-  assign busy = |step;
-  assign draw_ready = !busy;
+  assign busy = |step | set_done;
+  assign draw_ready = !(|step);
   assign group_ready = !step[0] && !step[1] && !step[2] && sets_in_use != 4'(PLANE_SETS);
   assign draw_take = draw_valid && draw_ready;
   assign group_take = group_valid && group_ready;
@@ -130,7 +131,7 @@ module rebase
 
   clock_gate rebase_gate (
     .clk(clk),
-    .enable(step[0] | step[1] | step[2] | !rst_n | gate_open),
+    .enable(step[0] | step[1] | step[2] | step[3] | !rst_n | gate_open),
     .test_enable(scan_en),
     .gated_clk(rebase_clk)
   );
@@ -312,18 +313,34 @@ module rebase
     end
   end
 
+  // Hold the limits of planes 4 to 7 and the index of their set for the
+  // write one edge after the rest of the set
+  logic [UNITS-1:0][29:0] limited_second;
+  logic [1:0] inexact_second;
+  logic [2:0] done_index;
+
+  always_ff @(posedge rebase_clk) begin
+    if (step[3]) begin
+      limited_second <= limited;
+      inexact_second <= inexact;
+      done_index <= target;
+    end
+  end
+
   // Plane sets, each behind its own clock gate
   plane_set_t [PLANE_SETS-1:0] sets;
 
   for (genvar index = 0; index < PLANE_SETS; index++) begin : plane_set
     logic selected;
+    logic second_selected;
     logic set_clk;
 
     assign selected = target == 3'(index);
+    assign second_selected = done_index == 3'(index);
 
     clock_gate set_gate (
       .clk(clk),
-      .enable(selected & step[3] | !rst_n | gate_open),
+      .enable(selected & step[3] | second_selected & set_done | !rst_n | gate_open),
       .test_enable(scan_en),
       .gated_clk(set_clk)
     );
@@ -342,16 +359,41 @@ module rebase
         stored.camera_z <= camera_rebased[2];
         stored.camera_y <= camera_rebased[1];
         stored.camera_x <= camera_rebased[0];
-        stored.split_inexact <= inexact;
-        stored.distance[PLANES-1:UNITS] <= limited;
         stored.normal[UNITS-1:0] <= normal_first;
         stored.normal[PLANES-1:UNITS] <= normal_second;
+      end
+      if (second_selected & set_done) begin
+        stored.split_inexact <= inexact_second;
+        stored.distance[PLANES-1:UNITS] <= limited_second;
       end
     end
 
     assign sets[index] = stored;
   end
 
-  assign read_set = sets[read_index];
+  // Read a set, with planes 4 to 7 of the set written last taken from their
+  // register in the one cycle before they are stored. The lane feeder can
+  // start a group in that cycle, and a lane loads them at its start edge.
+  logic bypass;
+
+  assign bypass = set_done && read_index == done_index;
+
+  always_comb begin
+    read_set = sets[read_index];
+    if (bypass) begin
+      read_set.split_inexact = inexact_second;
+      read_set.distance[PLANES-1:UNITS] = limited_second;
+    end
+  end
+
+  // Check that planes 4 to 7 of a set are stored at the edge after the rest
+  // of the set, and that a read of that set in between goes to their register
+  for (genvar index = 0; index < PLANE_SETS; index++) begin : upper_check
+    upper_stored_next: assert property (@(posedge clk) disable iff (!rst_n)
+      target == 3'(index) && step[3] |=> done_index == 3'(index) && set_done);
+    upper_read_bypassed: assert property (@(posedge clk) disable iff (!rst_n)
+      $past(target == 3'(index) && step[3]) && read_index == 3'(index)
+      |-> read_set.distance[PLANES-1:UNITS] == limited_second && read_set.split_inexact == inexact_second);
+  end
 
 endmodule
