@@ -161,6 +161,7 @@ edge ``6 + floor(m / 2)`` with four.
    =====================================================  ============  ============
    Group header transfers                                 0             0
    Plane set complete, ``set_done`` high after this edge  5             5
+   Planes 4 to 7 stored in the set                        6             6
    First issue                                            6             6
    Last issue                                             37            21
    Last lane result loads                                 42            26
@@ -177,6 +178,12 @@ of a group of ``n`` meshlets is ``2 * ceil(n / LANES)`` cycles. The first issue
 can slip one edge when the lane phase does not match, which takes the budget's
 one spare cycle. The latency therefore meets the requirement with no cycle to
 spare, and any stage added to the path must be paid for elsewhere.
+
+The rebase unit is on this path, because the first issue can use the plane
+set in the cycle in which ``set_done`` is high. A lane loads planes 4 to 7 at
+its start edge (edge 6), the same edge at which they are written into the set,
+so it receives them through the rebase unit's bypass and the first issue stays
+at edge 6.
 
 Input stage
 ~~~~~~~~~~~
@@ -244,11 +251,21 @@ header is taken when a set is free, rebased as given under Culling arithmetic,
 and written to the next set in order with the draw ID, the enables of that
 moment (frustum, cone, die enables) and the count. Each plane takes three
 pipeline stages (low Booth digits, high digits, then the shift and limit),
-with planes 0 to 3 a cycle ahead of planes 4 to 7. The set is complete five
-edges after the header transferred, when the unit was idle, and the unit takes
-at most one group header every four cycles. A set is freed by the lane
-feeder once the group's last slot has been issued. A draw header is taken only
-when no group is being rebased.
+with planes 0 to 3 a cycle ahead of planes 4 to 7. Every stage ends in a
+register of the unit, so the plane sets are loaded by plain register
+transfers. The set is complete five edges after the header transferred, when
+the unit was idle, and the unit takes at most one group header every four
+cycles. A set is freed by the lane feeder once the group's last slot has been
+issued. A draw header is taken only when no group is being rebased.
+
+Planes 4 to 7 and the two inexact bits are written into the set one edge
+after the rest of it, from their own register. In the cycle between the two
+writes (the cycle in which ``set_done`` is high), a read of that set takes
+planes 4 to 7 and the inexact bits from that register instead of the set. The
+select depends only on registers (``set_done``, the read index and the index
+of the set just written). An assertion in the unit checks that the second
+write follows the first by exactly one edge and that every read in between
+goes through the bypass.
 
 Lane feeder
 ~~~~~~~~~~~

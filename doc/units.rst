@@ -81,9 +81,12 @@ rebase
 
 Sets are written in order 0, 1, ... 7, 0. With the header transferring at edge
 0 and taken at edge 1, the set is written by edge 5 and ``set_done`` is high in
-the cycle after. ``draw_ready`` is low, and ``group_ready`` too, for four
-cycles after a header is taken. ``read_set`` is valid only while the set at
-``read_index`` is complete.
+the cycle after. Planes 4 to 7 and ``split_inexact`` are written one edge later
+(edge 6), and in the cycle while ``set_done`` is high ``read_set`` gives them
+from the unit's own register when ``read_index`` names the set just written.
+``draw_ready`` is low for four cycles after a header is taken, and
+``group_ready`` for three. ``busy`` stays high until planes 4 to 7 are stored.
+``read_set`` is valid only while the set at ``read_index`` is complete.
 
 lane_feeder
 -----------
