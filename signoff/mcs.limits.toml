@@ -84,3 +84,8 @@ min = 0.5
 [[goal]]
 figure = "bench_max_latency_excess_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 4:1 at 62% starting utilization of the frozen netlist (432 x 108 um)
+[[goal]]
+figure = "die_area_um2"
+max = 46656
