@@ -30,15 +30,22 @@ module desc_input
   output logic                     busy
 );
 
-  // Skid entries, head first
+  // Skid entries, written in turn and read in turn
   logic [1:0]   skid_count;
   logic         skid_ready;
+  logic         read_pointer;
+  logic         write_pointer;
+  logic [1:0]   entry_open;
+  logic [1:0][1:0] entry_kind;
+  logic [1:0][511:0] entry_data;
+  logic [1:0]   entry_count_bad;
+
+  // Head and tail, selected by the read pointer
   logic [1:0]   head_kind;
   logic [511:0] head_data;
   logic         head_count_bad;
   logic [1:0]   tail_kind;
-  logic [511:0] tail_data;
-  logic         tail_count_bad;
+  logic [279:0] tail_data;
 
   // Stream state
   logic         has_draw;
@@ -68,8 +75,14 @@ module desc_input
   logic         pop_two;
   logic         push;
   logic [1:0]   kept;
-  logic [1:0]   next_count;
   logic [ERRORS-1:0] events;
+
+  // Select the head and tail entries
+  assign head_kind = entry_kind[read_pointer];
+  assign head_count_bad = entry_count_bad[read_pointer];
+  assign tail_kind = entry_kind[!read_pointer];
+  assign head_data = entry_data[read_pointer];
+  assign tail_data = entry_data[!read_pointer][279:0];
 
   // Decode the head beat
   assign head_present = skid_count != 2'd0;
@@ -121,46 +134,49 @@ module desc_input
   assign push = desc_valid && desc_ready;
 
   assign kept = skid_count - {pop_two, pop_one};
-  assign next_count = kept + {1'b0, push};
 
   // Ready from registers only. The reset term holds it low in the first reset
   // cycle, before skid_ready clears, so that no beat is taken into a reset.
   assign desc_ready = skid_ready && enable && rst_n;
 
+  // Advance the pointers
+  // Each next value is formed from registers and downstream ready, and push only chooses between two of them,
+  // because the input pins arrive late in the cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_count <= 2'd0;
       skid_ready <= 1'b0;
-      head_kind <= KIND_DESC;
-      head_count_bad <= 1'b0;
-      tail_kind <= KIND_DESC;
-      tail_count_bad <= 1'b0;
+      read_pointer <= 1'b0;
+      write_pointer <= 1'b0;
+      entry_open <= 2'b01;
     end else begin
-      skid_count <= next_count;
-      skid_ready <= next_count != 2'd2;
-      if (pop_one && tail_present) begin
-        head_kind <= tail_kind;
-        head_count_bad <= tail_count_bad;
-      end else if (push && kept == 2'd0) begin
-        head_kind <= desc_kind;
-        head_count_bad <= arriving_bad;
+      if (pop_one) begin
+        read_pointer <= !read_pointer;
       end
-      if (push && kept == 2'd1) begin
-        tail_kind <= desc_kind;
-        tail_count_bad <= arriving_bad;
+      if (push) begin
+        skid_count <= kept + 2'd1;
+        skid_ready <= kept == 2'd0;
+        write_pointer <= !write_pointer;
+        entry_open <= kept == 2'd0 ? {!write_pointer, write_pointer} : 2'b00;
+      end else begin
+        skid_count <= kept;
+        skid_ready <= kept != 2'd2;
+        entry_open <= kept != 2'd2 ? {write_pointer, !write_pointer} : 2'b00;
       end
     end
   end
 
-  // Skid data, valid only with the count
+  // Load the open entry from the pins
+  // The entry at the write pointer follows the pins in every cycle while the skid has room, whether or not a
+  // beat is offered, so that its load enable is a register alone. Its content counts only once push moves
+  // the write pointer past it.
   always_ff @(posedge clk) begin
-    if (pop_one && tail_present) begin
-      head_data <= tail_data;
-    end else if (push && kept == 2'd0) begin
-      head_data <= desc_data;
-    end
-    if (push && kept == 2'd1) begin
-      tail_data <= desc_data;
+    for (int entry = 0; entry < 2; entry++) begin
+      if (entry_open[entry]) begin
+        entry_kind[entry] <= desc_kind;
+        entry_data[entry] <= desc_data;
+        entry_count_bad[entry] <= arriving_bad;
+      end
     end
   end
 
