@@ -34,6 +34,7 @@ module desc_input
   logic [1:0]   skid_count;
   logic         skid_ready;
   logic         read_pointer;
+  logic         data_pointer;
   logic         write_pointer;
   logic [1:0]   entry_open;
   logic [1:0][1:0] entry_kind;
@@ -78,11 +79,13 @@ module desc_input
   logic [ERRORS-1:0] events;
 
   // Select the head and tail entries
+  // The data selects hang on their own copy of the read pointer, so that the pointer that the head decode
+  // reads drives only a few gates.
   assign head_kind = entry_kind[read_pointer];
   assign head_count_bad = entry_count_bad[read_pointer];
   assign tail_kind = entry_kind[!read_pointer];
-  assign head_data = entry_data[read_pointer];
-  assign tail_data = entry_data[!read_pointer][279:0];
+  assign head_data = entry_data[data_pointer];
+  assign tail_data = entry_data[!data_pointer][279:0];
 
   // Decode the head beat
   assign head_present = skid_count != 2'd0;
@@ -147,11 +150,13 @@ module desc_input
       skid_count <= 2'd0;
       skid_ready <= 1'b0;
       read_pointer <= 1'b0;
+      data_pointer <= 1'b0;
       write_pointer <= 1'b0;
       entry_open <= 2'b01;
     end else begin
       if (pop_one) begin
         read_pointer <= !read_pointer;
+        data_pointer <= !data_pointer;
       end
       if (push) begin
         skid_count <= kept + 2'd1;
