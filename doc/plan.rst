@@ -232,6 +232,38 @@ One beat can set several bits (a draw beat 0 that closes a group and is itself
 cut short, for example). The error counter counts beats that set at least one
 bit.
 
+The descriptor pins arrive 280 ps into the cycle, so no register that they
+reach may wait on a select from downstream ready. The two skid entries are
+therefore written in turn at a write pointer and read in turn at a read
+pointer, and a beat never moves from one entry to the other. The entry at the
+write pointer loads the pins in every cycle while the skid has room, and a beat
+stays in it once ``desc_valid`` and ``desc_ready`` move the write pointer on.
+Its load enable is a register alone. The count, the write pointer and
+``entry_open`` take ``desc_valid`` only as the select between two next values
+that are formed from registers and downstream ready. The group count of a header is judged on the
+pins as the beat enters (a small compare of ``desc_data[111:104]``), and the
+result is kept with the entry, so that ``group_valid`` does not wait for the
+compare behind the read select. The beat, draw and group outputs are selected
+from the entries by the read pointer, with a copy of the pointer for the data
+so that the head decode sees a lightly loaded one.
+
+.. table:: Input stage registers
+
+   =========================  ===================================  ================================
+   Register                   Loads                                Select
+   =========================  ===================================  ================================
+   ``entry_data`` (2)         ``desc_data``                        ``entry_open``
+   ``entry_kind`` (2)         ``desc_kind``                        ``entry_open``
+   ``entry_count_bad`` (2)    count of 0 or above 32 on the pins   ``entry_open``
+   ``entry_open``             entry at the write pointer, none     ``desc_valid`` and ``desc_ready``
+                              while the skid is full
+   ``write_pointer``          advances on each beat taken          ``desc_valid`` and ``desc_ready``
+   ``skid_count``,            beats held, room for a beat          ``desc_valid`` and ``desc_ready``
+   ``skid_ready``
+   ``read_pointer``,          advances when the head leaves        head handling and downstream
+   ``data_pointer``           alone                                ready
+   =========================  ===================================  ================================
+
 Descriptor buffer
 ~~~~~~~~~~~~~~~~~
 

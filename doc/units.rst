@@ -41,9 +41,10 @@ desc_input
    ===================  ===  ==============================  =====================================
 
 The three outputs (draw, group, beat) come from the head of the skid in
-order, so at most one transfers a cycle. The ``draw_*`` and ``group_*`` values
-may be combinational from the skid's registers, as long as they are stable
-while valid is high.
+order, so at most one transfers a cycle. The ``draw_*``, ``group_*`` and
+``beat_*`` values are combinational from the skid's registers, through the
+select of the head and tail entries by a registered read pointer, and they are
+stable while valid is high.
 
 desc_buffer
 -----------
