@@ -57,8 +57,8 @@ test-check-layout:
 	$(call expect_failure,bad_slvt_share,LAYOUT_DEF=$(CURDIR)/tests/cases/slvt_over_share.def \
 	  $(CHECK_OPENROAD) scripts/check_layout.tcl,slvt_share)
 
-# The skew case delays the clock of one die port register in the layout under test, and the parasitics case
-# gives it a SPEF without clock nets.
+# The skew case delays the clock of one die port register in the layout under test, the SRAM case the clock pin of
+# one die queue bank, which the flops alone would pass, and the parasitics case gives it a SPEF without clock nets.
 test-check-clocks:
 	@mkdir -p $(CHECK_DIR)
 	@echo "bad_clock: writing $(CHECK_DIR)/delayed_clock.def"
@@ -72,6 +72,18 @@ test-check-clocks:
 	    echo "bad_clock: $$name is the latest flop and the worst port register"; \
 	  else \
 	    echo "bad_clock: the delayed register '$$name' is not the one reported"; exit 1; \
+	  fi
+	@echo "bad_sram_clock: writing $(CHECK_DIR)/delayed_sram_clock.def"
+	@LAYOUT_DEF=$(abspath $(CLOCKS_DEF)) DELAYED_DEF=$(CHECK_DIR)/delayed_sram_clock.def \
+	  $(CHECK_OPENROAD) tests/cases/delay_sram_clock_pin.tcl > $(CHECK_DIR)/delay_sram_clock_pin.log 2>&1 \
+	  || { tail -n 5 $(CHECK_DIR)/delay_sram_clock_pin.log; exit 1; }
+	$(call expect_failure,bad_sram_clock,CORNER=slow LAYOUT_DEF=$(CHECK_DIR)/delayed_sram_clock.def SPEF= \
+	  $(CHECK_OPENROAD) scripts/check_clocks.tcl,clk_core_skew)
+	@name=$$(sed -n 's/^Delayed SRAM: //p' $(CHECK_DIR)/delay_sram_clock_pin.log); \
+	  if grep -qF "latest $$name)" $(CHECK_DIR)/bad_sram_clock.log; then \
+	    echo "bad_sram_clock: $$name is the latest sink of clk_core"; \
+	  else \
+	    echo "bad_sram_clock: the delayed SRAM '$$name' is not the one reported"; exit 1; \
 	  fi
 	$(call expect_failure,bad_clock_parasitics,CORNER=fast LAYOUT_DEF=$(abspath $(CLOCKS_DEF)) \
 	  SPEF=$(CURDIR)/tests/cases/one_data_net.spef $(CHECK_OPENROAD) scripts/check_clocks.tcl,clock_parasitics)

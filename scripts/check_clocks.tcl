@@ -141,6 +141,11 @@ foreach clock {clk_core clk_reg} {
   }
 }
 set unclocked 0
+foreach cell [get_cells -filter "is_macro == 1"] {
+  if {![dict exists $register_clock [get_full_name $cell]]} {
+    lappend odd "SRAM [get_full_name $cell] takes neither clock on a rising edge"
+  }
+}
 foreach cell [get_cells -filter "ref_name =~ SDF*"] {
   if {![dict exists $register_clock [get_full_name $cell]]} {
     incr unclocked
@@ -159,25 +164,32 @@ verdict registers [expr {[llength $odd] == 0}] \
   [dict size [dict get $flop_pins clk_reg]] flops and [dict size [dict get $sram_pins clk_reg]] SRAMs on clk_reg[expr {[llength $odd] ? ": [lrange $odd 0 4]" : ""}]"
 
 # Measure each domain
+# The skew counts every sink of the clock, flops and SRAM clock pins alike. The mean, against which the port registers
+# are held, is that of the flops, as the port budgets take it.
 set means [dict create]
 foreach clock {clk_core clk_reg} {
-  set arrivals [dict values [dict get $flop_pins $clock]]
-  if {[llength $arrivals] == 0} {
+  set flops [dict get $flop_pins $clock]
+  if {[dict size $flops] == 0} {
     error "$clock reaches no flops"
   }
+  set sinks [dict merge $flops [dict get $sram_pins $clock]]
+  set arrivals [dict values $sinks]
   set low [tcl::mathfunc::min {*}$arrivals]
   set high [tcl::mathfunc::max {*}$arrivals]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $flops]] / double([dict size $flops])}]
   dict set means $clock $mean
-  set earliest [lindex [lsort -real -stride 2 -index 1 [dict get $flop_pins $clock]] 0]
-  set latest [lindex [lsort -real -decreasing -stride 2 -index 1 [dict get $flop_pins $clock]] 0]
-  set summary [format "%s corner, %d flops, arrival %.1f to %.1f ps, mean %.1f ps, skew %.1f ps (earliest %s, latest %s)" \
-    $corner [llength $arrivals] $low $high $mean [expr {$high - $low}] $earliest $latest]
+  set earliest [lindex [lsort -real -stride 2 -index 1 $sinks] 0]
+  set latest [lindex [lsort -real -decreasing -stride 2 -index 1 $sinks] 0]
+  set summary [format "%s corner, %d flops and %d SRAM clock pins, arrival %.1f to %.1f ps, flop mean %.1f ps, skew %.1f ps (earliest %s, latest %s)" \
+    $corner [dict size $flops] [dict size [dict get $sram_pins $clock]] $low $high $mean [expr {$high - $low}] $earliest $latest]
   if {$clock eq "clk_core"} {
     verdict clk_core_skew [expr {$high - $low <= 60.0}] "$summary, limit 60 ps"
   } else {
     puts "clk_reg: $summary, no skew limit"
   }
+  set flop_arrivals [dict values $flops]
+  puts [format "%s flops alone: arrival %.1f to %.1f ps, skew %.1f ps" $clock [tcl::mathfunc::min {*}$flop_arrivals] \
+    [tcl::mathfunc::max {*}$flop_arrivals] [expr {[tcl::mathfunc::max {*}$flop_arrivals] - [tcl::mathfunc::min {*}$flop_arrivals]}]]
   set macros [dict get $sram_pins $clock]
   if {[dict size $macros] > 0} {
     set arrivals [dict values $macros]
