@@ -460,34 +460,41 @@ high, the SRAM wrappers hold chip enable low.
 
 The clock enters at the north centre and runs down to a trunk just under the
 descriptor buffer, 56 um above the south edge. From there the trunk is an
-H-tree of large buffers: a root at the centre drives a repeater and a buffer
-at the middle of each half, each half drives a buffer at the middle of each of
-its two columns (108 um wide), and each column buffer drives one tap 10 um
-above and one 10 um below the trunk. Every path from the pin to a tap has the
-same buffers and the same length of wire. The eight taps are the roots of the
-region trees, which the tree builder builds over the free-running flops of
-each region.
+H-tree of large buffers: a root at the centre drives a buffer at the middle of
+each half, and each half buffer drives four region taps, one 10 um above and
+one 10 um below the trunk at the middle of each of its two columns (108 um
+wide). Every path from the pin to a tap has the same buffers and nearly the
+same length of wire. Each tap is the root of its region: the tree builder
+builds the tree of the region's free-running flops under it, and the region's
+clock gates and SRAM clock pins are then joined to the tap's own net. Every
+register of a region therefore shares the clock path down to its tap, and only
+the part below the tap is timed with the full 5% derate on each side of a path
+inside the region.
 
 The registers behind one clock gate lie all over the block, so each clock gate
 is copied for every region that holds at least 48 of its registers, and a
 larger group is halved until each copy drives at most 192. A copy takes the
 gate's enable and test enable, so the gating does not change. The 32 gates
-become 127. The gates of a region are driven from the buffer of the half
-above it, without a tree of their own, and the tree builder builds a small
-tree behind each gate, with a BUFx12f root. A gate that is not split, such as
-a die queue's, stays where placement put it, outside the channels between the
-banks, where the static drop is highest.
+become 127. The tree builder builds a small tree behind each gate, with a
+BUFx12f root. A gate that is not split, such as a die queue's, stays where
+placement put it.
+
+Each SRAM gets a buffer of its own just outside the bank rows, above its clock
+pin, driven from its region's tap. The static drop is highest in the pin
+channels between the banks, so no clock buffer is put there: the delay chain
+of a gate that placement left in a channel stands at the channel's mouth.
 
 The tree builder balances only inside each tree it builds. The flow therefore
-measures, at the slow corner, the mean late arrival of each region's free
-flops and of each copy's flops, and puts a chain of small buffers ahead of
-every group that arrives early, until each group lies within 7 ps of the
-latest. The SRAM clock pins are taken off the clock net before the trees are
-built. Afterwards each SRAM gets a buffer of its own beside its clock pin,
-driven from the branch above the nearest register leaf, so the SRAMs sit on
-the register tree at about the depth of the register leaves. Clock skew within
-the core domain must be at most 60 ps, and the registers of the descriptor and
-die ports must be clocked within 30 ps of the mean arrival.
+measures, at the slow corner, the mean late arrival of each group of
+registers: a region's free flops, the flops of one gate, or one SRAM. Inside
+each region, every group that arrives early gets a chain of small buffers
+ahead of its root, until it lies within about half a buffer step of the
+region's latest flop group. Each region as a whole is then brought to the
+latest region by a chain ahead of its tap, so that the delay that a whole
+region needs is added once, above all its registers. Clock skew within the
+core domain, counted over every flop and SRAM clock pin, must be at most
+60 ps, and the registers of the descriptor and die ports must be clocked
+within 30 ps of the mean flop arrival.
 
 Floorplan
 ---------
