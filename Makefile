@@ -148,6 +148,13 @@ $(OUT)/final/clock.png: $(OUT)/final/$(TOP).odb flow/picture.tcl
 	  $(OPENROAD) $(FLOW_DIR)/picture.tcl > picture-clock.log 2>&1 || { tail -n 20 picture-clock.log; exit 1; }
 	@test -s $@
 
+# Picture of the global route's overflow, from the report written before detailed routing
+.PHONY: picture-congestion
+picture-congestion: $(OUT)/route/congestion.png
+$(OUT)/route/congestion.png: $(OUT)/route/route.odb scripts/congestion_picture.py
+	python3 scripts/congestion_picture.py --report $(OUT)/route/congestion_repaired.rpt --def $(OUT)/route/route.def \
+	  --lef $(filter %fakeram7_64x256.lef %fakeram_256x64.lef,$(ADDITIONAL_LEFS)) --output $@
+
 # Floorplan and scan targets of the placed design
 CHECK_SETTINGS ?= flow/settings.mk
 check-floorplan: $(OUT)/place/place.odb

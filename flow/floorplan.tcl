@@ -99,7 +99,8 @@ set centre_dbu [expr {round($centre_x * $dbu)}]
 # Place the descriptor buffer at the centre of the north edge
 # Both macros keep R0 or its mirror, because their pins are on M4, which runs east-west. The west one keeps its pins
 # on its west edge and the east one is mirrored, so that both pin edges face outward to channels. The macro of the
-# low half of each beat goes west, nearer the low bits of desc_data.
+# low half of each beat goes west, nearer the low bits of desc_data. A channel between the buffer and the north edge
+# carries wires from one side of the buffer to the other, which can cross the macros themselves only on M6.
 set west_ram [lsearch -all -inline -glob $desc_rams $::env(DESC_BUFFER_WEST)]
 if {[llength $west_ram] != 1} {
   error "DESC_BUFFER_WEST ($::env(DESC_BUFFER_WEST)) matches [llength $west_ram] of $desc_rams"
@@ -107,17 +108,20 @@ if {[llength $west_ram] != 1} {
 set west_ram [lindex $west_ram 0]
 set east_ram [lindex [lsearch -all -inline -not -exact $desc_rams $west_ram] 0]
 lassign [master_size $west_ram] ram_width ram_height
-set ram_y [expr {(($core_ury_dbu - $ram_height) / $pin_pitch) * $pin_pitch}]
-place_at $west_ram [expr {$centre_dbu - $ram_width}] $ram_y R0
-place_at $east_ram $centre_dbu $ram_y MY
+set ram_y [expr {(($core_ury_dbu - round($::env(DESC_TOP_CHANNEL) * $dbu) - $ram_height) / $pin_pitch) * $pin_pitch}]
+set spacing [expr {round($::env(MACRO_SPACING) * $dbu)}]
+place_at $west_ram [expr {$centre_dbu - $ram_width - $spacing / 2}] $ram_y R0
+place_at $east_ram [expr {$centre_dbu + $spacing - $spacing / 2}] $ram_y MY
 
 # Place the die queue banks along the south edge
 # Each die gets one slot of the south edge, die 0 westmost, with the middle of the edge left to the retire unit.
-# A slot holds two mirrored pairs of banks, each pair facing a pin channel, and the pairs abut back to back.
+# A slot holds two mirrored pairs of banks, each pair facing a pin channel, and the pairs stand back to back. The
+# macros' abstracts carry no abutment rule, so every macro keeps the macro spacing from its neighbours, inside a slot
+# and across the slot boundaries.
 lassign [master_size [lindex $banks 0]] bank_width bank_height
 set retire_width [expr {round($::env(RETIRE_AREA_WIDTH) * $dbu)}]
 set slot_width [expr {($core_urx_dbu - $core_llx_dbu - $retire_width) / 4}]
-set channel [expr {($slot_width - 4 * $bank_width) / 2}]
+set channel [expr {($slot_width - 4 * $bank_width - 2 * $spacing) / 2}]
 puts [format "Bank slot %.3f um, pin channels %.3f um" [expr {double($slot_width) / $dbu}] \
   [expr {double($channel) / $dbu}]]
 if {$channel < 3 * $dbu} {
@@ -131,8 +135,8 @@ for {set die 0} {$die < 4} {incr die} {
   }
   lappend slot_starts $start
 }
-set offsets [list 0 [expr {$bank_width + $channel}] [expr {2 * $bank_width + $channel}] \
-  [expr {3 * $bank_width + 2 * $channel}]]
+set offsets [list 0 [expr {$bank_width + $channel}] [expr {2 * $bank_width + $channel + $spacing}] \
+  [expr {3 * $bank_width + 2 * $channel + $spacing}]]
 set orientations {MY R0 MY R0}
 set bank_y [expr {(($core_lly_dbu + $pin_pitch - 1) / $pin_pitch) * $pin_pitch}]
 
@@ -175,6 +179,130 @@ foreach name [concat $desc_rams $banks] {
     [expr {double([$box yMin]) / $dbu}]]
 }
 
+# Find a unit's cells: its registers by name, and the logic whose every load lies in the unit
+proc unit_cells {patterns depth} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  for {set level 0} {$level < $depth} {incr level} {
+    set added {}
+    foreach inst [dict values $cells] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          set candidate [$driver getInst]
+          if {![$driver isOutputSignal] || [dict exists $cells [$candidate getName]] \
+            || [dict exists $added [$candidate getName]] || [[$candidate getMaster] isBlock] \
+            || [[$candidate getMaster] isSequential]} {
+            continue
+          }
+          set inside 1
+          foreach output [$candidate getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+              continue
+            }
+            if {[llength [[$output getNet] getBTerms]] > 0} {
+              set inside 0
+            }
+            foreach load [[$output getNet] getITerms] {
+              if {[$load isInputSignal] && ![dict exists $cells [[$load getInst] getName]]} {
+                set inside 0
+              }
+            }
+          }
+          if {$inside} {
+            dict set added [$candidate getName] $candidate
+          }
+        }
+      }
+    }
+    if {[dict size $added] == 0} {
+      break
+    }
+    set cells [dict merge $cells $added]
+  }
+  return $cells
+}
+
+# Fence a unit's cells into boxes given in database units
+proc fence_unit {name cells boxes} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  set box_area 0.0
+  foreach box $boxes {
+    lassign $box llx lly urx ury
+    odb::dbBox_create $region $llx $lly $urx $ury
+    set box_area [expr {$box_area + double($urx - $llx) * ($ury - $lly) / $dbu / $dbu}]
+    puts [format "Fence %s box %.3f %.3f %.3f %.3f" $name [expr {double($llx) / $dbu}] [expr {double($lly) / $dbu}] \
+      [expr {double($urx) / $dbu}] [expr {double($ury) / $dbu}]]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [dict values $cells] {
+    $group addInst $inst
+  }
+  set area [cells_area $cells]
+  puts [format "Fence %s: %d cells, %.1f um2 in %.1f um2 (%.0f%% full)" $name [dict size $cells] $area $box_area \
+    [expr {100.0 * $area / $box_area}]]
+}
+
+proc cells_area {cells} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [dict values $cells] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+
+# Hold the retire unit in the middle of the south edge
+# Its registers serve all four die queues, and the placer would else draw them toward the register block. The fence
+# sits on the south edge, sized for the unit's cells at the fence density.
+set retire [unit_cells $::env(RETIRE_INSTANCES) $::env(FENCE_DEPTH)]
+set fence_width [expr {round($::env(RETIRE_FENCE_WIDTH) * $dbu)}]
+set row_dbu [expr {round($row_height * $dbu)}]
+set fence_height [expr {int(ceil([cells_area $retire] / $::env(FENCE_DENSITY) / $::env(RETIRE_FENCE_WIDTH) \
+  / $row_height)) * $row_dbu}]
+set fence_llx [expr {$core_llx_dbu + 2 * $slot_width + ($retire_width - $fence_width) / 2}]
+fence_unit retire $retire [list [list $fence_llx $core_lly_dbu [expr {$fence_llx + $fence_width}] \
+  [expr {$core_lly_dbu + $fence_height}]]]
+
+# Hold the rebase unit's limit stage under the descriptor buffer
+# The held limits drive the plane sets of both lanes, which lie all over the block, and the placer would spread
+# them after their loads, hundreds of microns from the product registers that feed them. The fence keeps the
+# product registers, the limit logic and the held limits together above the retire fence.
+set limit [unit_cells $::env(LIMIT_INSTANCES) $::env(FENCE_DEPTH)]
+set limit_height [expr {int(ceil([cells_area $limit] / $::env(FENCE_DENSITY) / $::env(RETIRE_AREA_WIDTH) \
+  / $row_height)) * $row_dbu}]
+set limit_llx [expr {$core_llx_dbu + 2 * $slot_width}]
+set limit_lly [expr {$core_lly_dbu + $fence_height + $row_dbu}]
+fence_unit limit $limit [list [list $limit_llx $limit_lly [expr {$limit_llx + $retire_width}] \
+  [expr {$limit_lly + $limit_height}]]]
+
+# Keep a channel beside the descriptor buffer's pin edges
+# Each macro has over 500 pins on its outer edge, and the wires that join them to the logic turn there and around
+# the buffer's lower corners. A soft blockage along each pin edge and under its corner keeps the placer's cells out,
+# and leaves the tracks to those wires, while repair buffers may still go in.
+set band [expr {round($::env(DESC_EDGE_BAND) * $dbu)}]
+set west_edge [expr {$centre_dbu - $spacing / 2 - $ram_width - round($halo_x * $dbu)}]
+set east_edge [expr {$centre_dbu + $spacing - $spacing / 2 + $ram_width + round($halo_x * $dbu)}]
+set band_lly [expr {$ram_y - round($halo_y * $dbu) - $band}]
+foreach {x0 x1} [list [expr {$west_edge - $band}] [expr {$west_edge + $band}] [expr {$east_edge - $band}] \
+  [expr {$east_edge + $band}]] {
+  create_blockage -region [list [expr {double($x0) / $dbu}] [expr {double($band_lly) / $dbu}] \
+    [expr {double($x1) / $dbu}] $core_ury] -soft
+}
+
 # Place pins evenly along a stretch of one edge, in the order given
 proc spread_pins {pins edge start end} {
   global die_width die_height
@@ -202,12 +330,16 @@ place_pin -pin_name clk_core -layer $::env(IO_PLACER_V) -location [list $centre_
 place_pin -pin_name rst_core_n -layer $::env(IO_PLACER_V) -location [list [expr {$centre_x + 1.0}] $die_height] \
   -force_to_die_boundary
 
-# Spread the descriptor stream along the north edge in bit order, the low half west of the clock
+# Spread the descriptor stream along the north edge in bit order, the low half west of the buffer
+# No pin stands over the buffer macros, since the skid registers behind the pins can't sit under them. The stream's
+# control pins end the low half, at the buffer's west edge.
 set desc_span $::env(DESC_PIN_SPAN)
+set buffer_west [expr {double($centre_dbu - $spacing / 2 - $ram_width) / $dbu - $halo_x}]
+set buffer_east [expr {double($centre_dbu + $spacing - $spacing / 2 + $ram_width) / $dbu + $halo_x}]
 spread_pins [concat [bus desc_data 256] desc_valid desc_kind\[0\] desc_kind\[1\]] north \
-  [expr {$centre_x - $desc_span}] [expr {$centre_x - 3.0}]
-spread_pins [concat desc_ready [lrange [bus desc_data 512] 256 end]] north \
-  [expr {$centre_x + 3.0}] [expr {$centre_x + $desc_span}]
+  [expr {$centre_x - $desc_span}] $buffer_west
+spread_pins [concat desc_ready [lrange [bus desc_data 512] 256 end]] north $buffer_east \
+  [expr {$centre_x + $desc_span}]
 
 # Put each die port on the south edge above its own banks
 for {set die 0} {$die < 4} {incr die} {

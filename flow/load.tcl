@@ -21,9 +21,30 @@ proc read_physical_views {} {
 proc load_stage {db} {
   read_db $db
   read_libraries
-  read_sdc $::env(SDC_FILE)
+  read_constraints
   set_wire_values
   set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Read the constraints, with the clock tree's expected cost added while the clocks are ideal
+# Ideal clocks carry no insertion delay, so the derates that the tree will bring and its spread of latencies are
+# missing before it is built. The stages before the tree judge setup against the constraints' uncertainty plus that
+# allowance. The constraints' own figure is read from the file, so that the two never drift apart.
+proc read_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    return
+  }
+  set file [open $::env(SDC_FILE)]
+  set text [read $file]
+  close $file
+  if {![regexp {set_clock_uncertainty -setup ([0-9.]+) \[all_clocks\]} $text -> uncertainty]} {
+    error "no setup uncertainty for all clocks in $::env(SDC_FILE)"
+  }
+  set total [expr {$uncertainty + $::env(CLOCK_TREE_SETUP_ALLOWANCE)}]
+  set_clock_uncertainty -setup $total [all_clocks]
+  puts [format "Setup uncertainty before the clock tree: %.1f ps (constraints %.1f, tree allowance %.1f)" $total \
+    $uncertainty $::env(CLOCK_TREE_SETUP_ALLOWANCE)]
 }
 
 # Set the wire values, M8 and M9 too

@@ -27,7 +27,7 @@ estimate_parasitics -placement
 # that scan_en gets a buffer tree like any other net.
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 repair_design
-read_sdc $::env(SDC_FILE)
+read_constraints
 repair_tie_fanout -separation 0.5 [lindex [get_lib_pins TIELOx1_ASAP7_75t_R/L] 0]
 
 # Legalize

@@ -5,7 +5,9 @@ load_corners $::env(PREVIOUS_DB)
 set_propagated_clock [all_clocks]
 
 # Route globally
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+foreach {layers adjustment} $::env(ROUTE_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing global_route

@@ -36,9 +36,16 @@ foreach inst $flops {
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
 
+  # Keep the flop and its tie in the flop's fence
   set scan_flop [odb::dbInst_create $block $master $name]
+  set tie [odb::dbInst_create $block $tie_master "scan_tie_$swapped"]
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+    $group addInst $tie
+  }
   foreach pin {CLK D QN} {
     set net [dict get $nets $pin]
     if {$net ne "NULL"} {
@@ -46,8 +53,6 @@ foreach inst $flops {
     }
   }
   [$scan_flop findITerm SE] connect $scan_enable
-
-  set tie [odb::dbInst_create $block $tie_master "scan_tie_$swapped"]
   set tie_net [odb::dbNet_create $block "scan_tie_net_$swapped"]
   [$tie findITerm L] connect $tie_net
   [$scan_flop findITerm SI] connect $tie_net

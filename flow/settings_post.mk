@@ -26,7 +26,9 @@ export HOLD_SLACK_MARGIN = 5
 export HOLD_BUFFER_PERCENT = 20
 
 # Routing
-export ROUTE_ADJUSTMENT = 0.25
+# Share of each layer's tracks that global routing leaves to detailed routing. M2 to M4 hold the cells' and
+# macros' pin access, while M5 to M7 carry only through wires and their vias, so they keep a smaller reserve.
+export ROUTE_ADJUSTMENT = M2-M4 0.25 M5-M7 0.15
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # Routed timing repair

@@ -37,7 +37,7 @@ define expect_failure
 endef
 
 .PHONY: check-layout check-clocks check-clocks-slow check-clocks-fast
-.PHONY: test-layout-checks test-check-layout test-check-clocks test-check-scan test-check-routing
+.PHONY: test-layout-checks test-check-layout test-check-clocks test-check-scan test-check-routing test-check-macros
 
 # SLVT share
 check-layout:
@@ -51,7 +51,7 @@ check-clocks-slow check-clocks-fast: check-clocks-%:
 	  $(CHECK_OPENROAD) scripts/check_clocks.tcl)
 
 # Bad inputs that each check must refuse
-test-layout-checks: test-check-layout test-check-clocks test-check-scan test-check-routing
+test-layout-checks: test-check-layout test-check-clocks test-check-scan test-check-routing test-check-macros
 
 test-check-layout:
 	$(call expect_failure,bad_slvt_share,LAYOUT_DEF=$(CURDIR)/tests/cases/slvt_over_share.def \
@@ -99,6 +99,12 @@ test-check-scan:
 	  PLACED_DEF=$(CHECK_DIR)/broken_scan/place.def SCAN_CHAINS=$(CHECK_DIR)/broken_scan/scan_chains.csv \
 	  SETTINGS_FILE=$(abspath $(CHECK_SETTINGS)) ROUTED_DEF= \
 	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl,scan_chain_coverage scan_chain_clocks scan_chain_links scan_chain_ends)
+
+# The macro case asks for more room between the macros than the pin channels
+test-check-macros:
+	$(call expect_failure,bad_macros,FLOORPLAN_DEF=$(OUT)/floorplan/floorplan.def PLACED_DEF=$(OUT)/place/place.def \
+	  SETTINGS_FILE=$(CURDIR)/tests/cases/settings_macro_spacing.mk ROUTED_DEF= \
+	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl,macro_spacing)
 
 test-check-routing:
 	$(call expect_failure,bad_routing,FLOORPLAN_DEF=$(OUT)/floorplan/floorplan.def PLACED_DEF=$(OUT)/place/place.def \

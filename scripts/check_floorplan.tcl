@@ -269,6 +269,25 @@ verdict macro_halos [expr {[llength $no_halo] == 0}] "[llength $no_halo] macros 
 verdict keepout_blockages [expr {[llength $open_keepout] == 0}] \
   "[llength $open_keepout] macros without a hard placement blockage over their halo"
 
+# Keep every macro apart from its neighbours
+# The macros' abstracts give no abutment rule, so no two macros may stand closer than the macro spacing.
+set spacing [expr {round([setting MACRO_SPACING] * $dbu)}]
+set close {}
+for {set first 0} {$first < [llength $macros]} {incr first} {
+  set box [[lindex $macros $first] getBBox]
+  for {set second [expr {$first + 1}]} {$second < [llength $macros]} {incr second} {
+    set other [[lindex $macros $second] getBBox]
+    set gap_x [expr {max([$other xMin] - [$box xMax], [$box xMin] - [$other xMax])}]
+    set gap_y [expr {max([$other yMin] - [$box yMax], [$box yMin] - [$other yMax])}]
+    if {$gap_x < $spacing && $gap_y < $spacing} {
+      lappend close [format "%s and %s %.3f um apart" [[lindex $macros $first] getName] \
+        [[lindex $macros $second] getName] [expr {double(max($gap_x, $gap_y)) / $dbu}]]
+    }
+  }
+}
+verdict macro_spacing [expr {[llength $close] == 0}] \
+  "[llength $close] macro pairs closer than [setting MACRO_SPACING] um[expr {[llength $close] ? ": [lrange $close 0 2]" : ""}]"
+
 # Keep cells out of the halos
 set intruders {}
 foreach inst [$block getInsts] {
