@@ -191,6 +191,7 @@ check-bump-sources: $(OUT)/pdn/pdn.odb
 	  || { echo "check-bump-sources: signoff/bumps.toml differs from the power grid, run make bump-sources"; exit 1; }
 
 include mk/checks-layout.mk
+include mk/handoff.mk
 include mk/checks-sim.mk
 include tools/eqcheck.mk
 

@@ -1,0 +1,93 @@
+# Hand-off views
+
+HANDOFF_DIR := $(OUT)/handoff
+HANDOFF_WORK := $(OUT)/handoff-work
+FINAL_DIR := $(OUT)/final
+export HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+EXTRACTION_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Sign-off run whose reports go with the views
+SIGNOFF_RUN ?= build/signoff/$(LEVEL)
+
+# Power-virus activity of the final netlist
+# Set VIRUS_ACTIVITY to the activity file, in a make include of its own or on the command line. A rule for that
+# file, where one exists, is run first. While it is unset, the hand-off goes without the activity and says so.
+VIRUS_ACTIVITY ?=
+
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+HANDOFF_LIB := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef \
+  $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC)
+HANDOFF_ENV := FINAL_DB=$(FINAL_DIR)/$(TOP).odb HANDOFF_DIR=$(HANDOFF_DIR) TOP=$(TOP)
+
+# Run one session of the layout tool, keeping its log
+define run_view
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@echo "handoff: $(1), log in $(HANDOFF_WORK)/$(1).log"
+	@cd $(HANDOFF_WORK) && $(2) > $(1).log 2>&1 || { tail -n 30 $(1).log; echo "handoff: $(1) failed"; exit 1; }
+endef
+
+.PHONY: handoff handoff-views handoff-reports handoff-activity
+handoff: handoff-views handoff-reports handoff-activity
+	@echo "handoff: done, views in $(HANDOFF_DIR)"
+
+handoff-views: $(HANDOFF_VIEWS)
+
+# Take the final layout as it stands
+# The hand-off never rebuilds the layout, so the views stay those of the database that was signed off.
+$(HANDOFF_WORK)/inputs.sha: FORCE
+	@for file in $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v; do \
+	  test -s $$file || { echo "handoff: $$file is missing, build the layout first"; exit 1; }; \
+	done
+	$(call stamp,$(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v)
+
+# Copy the GDS
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_WORK)/inputs.sha
+	@mkdir -p $(@D)
+	@cp $(FINAL_DIR)/$(TOP).gds $@
+	@echo "handoff: copied $(TOP).gds"
+
+# Abstract, netlist and parasitics
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEF) &: $(HANDOFF_WORK)/inputs.sha flow/handoff_layout.tcl
+	$(call run_view,layout,$(HANDOFF_ENV) EXTRACTION_RULES=$(EXTRACTION_RULES) \
+	  $(PNR) $(FLOW_DIR)/handoff_layout.tcl)
+	@for file in $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEF); do \
+	  test -s $$file || { echo "handoff: $$file was not written"; exit 1; }; \
+	done
+
+# Stand-alone constraints of each mode
+$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(HANDOFF_SPEF) flow/handoff_sdc.tcl flow/views.tcl
+	$(call run_view,sdc_$*,$(HANDOFF_ENV) MODE_SDC=$(CURDIR)/$< OUTPUT_SDC=$@ \
+	  $(PNR) $(FLOW_DIR)/handoff_sdc.tcl)
+	@if grep -n -E '^\s*source\b' $@; then echo "handoff: $@ still sources a file"; exit 1; fi
+
+# Functional constraints without port drivers, for the timing models
+$(HANDOFF_WORK)/func_views.sdc: $(HANDOFF_DIR)/$(TOP)_func.sdc
+	@grep -v '^set_driving_cell' $< > $@
+	@if grep -q 'set_driving_cell' $@; then echo "handoff: a driving cell is left in $@"; exit 1; fi
+
+# Timing model at each corner, one corner to a session
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_WORK)/func_views.sdc $(HANDOFF_DIR)/$(TOP)_%.spef flow/handoff_liberty.tcl \
+  flow/views.tcl
+	$(call run_view,liberty_$*,$(HANDOFF_ENV) CORNER=$* VIEWS_SDC=$< $(PNR) $(FLOW_DIR)/handoff_liberty.tcl)
+	@test -s $@
+
+# Timing and IR reports of the sign-off run
+handoff-reports: $(HANDOFF_DIR)/$(TOP).gds
+	@python3 scripts/signoff_reports.py --run $(SIGNOFF_RUN) --gds $(HANDOFF_DIR)/$(TOP).gds \
+	  --output $(HANDOFF_DIR)/reports
+
+# Power-virus activity
+handoff-activity: $(VIRUS_ACTIVITY)
+ifeq ($(strip $(VIRUS_ACTIVITY)),)
+	@rm -f $(HANDOFF_DIR)/virus_activity.*
+	@echo "handoff: VIRUS_ACTIVITY is not set, so the power-virus activity is left out"
+else
+	@mkdir -p $(HANDOFF_DIR)
+	@rm -f $(HANDOFF_DIR)/virus_activity.*
+	@cp $(VIRUS_ACTIVITY) $(HANDOFF_DIR)/virus_activity$(suffix $(VIRUS_ACTIVITY))
+	@echo "handoff: copied the power-virus activity $(VIRUS_ACTIVITY)"
+endif
+
