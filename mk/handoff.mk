@@ -91,3 +91,38 @@ else
 	@echo "handoff: copied the power-virus activity $(VIRUS_ACTIVITY)"
 endif
 
+# Timing models against flat timing of the routed netlist
+# Each corner's model is compared with the delivered netlist, that corner's SPEF and the functional constraints
+# that the model was written from. A model's check arc takes the worst register behind its port, so a few arcs read
+# up to about 5 ps pessimistic, and the tolerance is 10 ps either way.
+VIEWS_TOLERANCE_PS ?= 10
+CHECK_STA := timeout 1800 sta -no_init -no_splash -threads 4 -exit
+corner_tag_ss := _SS_
+corner_tag_tt := _TT_
+corner_tag_ff := _FF_
+corner_libraries = $(subst _SS_,$(corner_tag_$(1)),$(LIB_FILES))
+
+.PHONY: check-views $(addprefix check-views-,$(HANDOFF_CORNERS)) test-check-views
+check-views: $(addprefix check-views-,$(HANDOFF_CORNERS))
+
+$(HANDOFF_WORK)/flat_%.tsv: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_WORK)/func_views.sdc \
+  scripts/flat_port_timing.tcl scripts/port_arcs.tcl
+	$(call run_check,flat_timing_$*,CORNER=$* CORNER_LIBS="$(call corner_libraries,$*)" TOP=$(TOP) \
+	  NETLIST=$(HANDOFF_DIR)/$(TOP).v SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef MODE_SDC=$(HANDOFF_WORK)/func_views.sdc \
+	  FLAT_TIMING=$@.new WRAPPER=$(HANDOFF_WORK)/wrapper_$*.v $(CHECK_STA) scripts/flat_port_timing.tcl)
+	@mv $@.new $@
+
+$(addprefix check-views-,$(HANDOFF_CORNERS)): check-views-%: $(HANDOFF_WORK)/flat_%.tsv $(HANDOFF_DIR)/$(TOP)_%.lib scripts/check_views.tcl
+	$(call run_check,check_views_$*,CORNER=$* TOP=$(TOP) MODEL=$(HANDOFF_DIR)/$(TOP)_$*.lib \
+	  FLAT_TIMING=$< WRAPPER=$(HANDOFF_WORK)/wrapper_$*.v MODE_SDC=$(HANDOFF_WORK)/func_views.sdc \
+	  TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) $(CHECK_STA) scripts/check_views.tcl)
+
+# The bad model delays die0_valid from the clock by 40 ps in the slow view.
+test-check-views: $(HANDOFF_WORK)/flat_ss.tsv $(HANDOFF_DIR)/$(TOP)_ss.lib
+	@mkdir -p $(CHECK_DIR)
+	@python3 tests/cases/shift_liberty_arc.py --input $(HANDOFF_DIR)/$(TOP)_ss.lib \
+	  --output $(CHECK_DIR)/shifted_arc_ss.lib --pin die0_valid --related-pin clk_core --shift 40
+	$(call expect_failure,bad_view,CORNER=ss TOP=$(TOP) MODEL=$(CHECK_DIR)/shifted_arc_ss.lib \
+	  FLAT_TIMING=$(HANDOFF_WORK)/flat_ss.tsv WRAPPER=$(HANDOFF_WORK)/wrapper_ss.v \
+	  MODE_SDC=$(HANDOFF_WORK)/func_views.sdc TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) \
+	  $(CHECK_STA) scripts/check_views.tcl,die0_valid_output_max)
