@@ -58,3 +58,82 @@ Power
 
 The block expects bumps at a 50 um pitch over its whole outline, centred on
 it, alternating VDD and VSS, landing on its M9 straps.
+
+Hand-off views
+--------------
+
+The views are built from the final layout of a build folder. They are not
+kept in the repository, so you rebuild them from the layout that was signed
+off.
+
+.. table:: Hand-off views
+
+   ==========================  ===================================================
+   File                        Contents
+   ==========================  ===================================================
+   ``mcs_top.gds``             routed layout with the standard cells merged in;
+                               the SRAM macros are empty cells, as the kit has
+                               only their abstracts
+   ``mcs_top.lef``             abstract of 432 um by 108 um, signal pins on M4
+                               and M5, ``VDD`` and ``VSS`` on the M9 straps, and
+                               M1 to M9 obstructed over the whole outline
+   ``mcs_top.v``               final scan netlist, without fill, decap and tap
+                               cells
+   ``mcs_top_<corner>.lib``    timing model of the functional mode at ``ss``,
+                               ``tt`` and ``ff``
+   ``mcs_top_<corner>.spef``   parasitics of the routed wires for each corner
+   ``mcs_top_<mode>.sdc``      stand-alone constraints of ``func`` and ``shift``
+   ``virus_activity.*``        switching activity of the power-virus run on the
+                               final netlist
+   ``reports/``                timing, power and IR reports and ``report.json``
+                               of the sign-off run
+   ==========================  ===================================================
+
+The kit has one set of extraction rules, so the three SPEF files hold the
+same values. Each timing model was written in a session with only its own
+corner loaded, from the functional constraints without their driving cells,
+so your own drivers count once.
+
+Timing against the views
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the parent level, time the block by ``mcs_top_ss.lib`` for setup and by
+``mcs_top_ff.lib`` for hold, with propagated clocks. Each model carries the
+block's clock insertion delay, which the timer drops from every arc when the
+clock is ideal. The models' delays are nominal and take your 5% derate, as the
+block's own cells would, while their setup and hold values already hold the
+block's derate. The models time only the functional mode, with ``scan_en``
+held low.
+
+For a flat run of the whole chip, read ``mcs_top.v`` with the parent's
+netlist and each corner's SPEF with ``read_spef -path`` on the block's
+instance. To time the block alone as sign-off does, read ``mcs_top.v``, the
+corner's SPEF and ``mcs_top_func.sdc`` or ``mcs_top_shift.sdc``. These
+constraints source no file. Their port delays count from the clock pin of one
+register (``-reference_pin``), the one nearest the mean clock arrival at every
+corner, so the same file serves at SS, TT and FF.
+
+The SRAM macros have a typical view only, so arcs through them are estimates
+at SS and FF.
+
+Rebuilding the views
+~~~~~~~~~~~~~~~~~~~~
+
+Build the layout first (``make gds``), then run::
+
+   make handoff BUILD=build/mcs SIGNOFF_RUN=build/signoff/mcs VIRUS_ACTIVITY=FILE
+
+The views are written to ``BUILD/handoff``. The target never rebuilds the
+layout, and it rebuilds a view only when the final database or the view's
+script has changed. It fails when ``SIGNOFF_RUN`` has no ``report.json``,
+``timing`` or ``ir``, or when the run read another GDS. Without
+``VIRUS_ACTIVITY`` the views go out without the activity, and make says so.
+
+To check the models against the routed netlist, run ``make check-views``.
+It times setup and hold at a few inputs (``desc_valid``, ``desc_kind``,
+``desc_data``, ``die0_ready``, ``die3_ready``) and the clock-to-output delays of
+``desc_ready``, ``die<d>_valid`` and ``die<d>_data`` in each model, and compares
+them with flat timing of ``mcs_top.v`` with that corner's SPEF and the
+functional constraints. Every arc must agree within 10 ps.
+``make test-check-views`` shows that the comparison fails on a slow model with
+one arc 40 ps late.
