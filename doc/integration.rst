@@ -125,9 +125,11 @@ Build the layout first (``make gds``), then run::
 
 The views are written to ``BUILD/handoff``. The target never rebuilds the
 layout, and it rebuilds a view only when the final database or the view's
-script has changed. It fails when ``SIGNOFF_RUN`` has no ``report.json``,
-``timing`` or ``ir``, or when the run read another GDS. Without
-``VIRUS_ACTIVITY`` the views go out without the activity, and make says so.
+script has changed. It copies the reports of ``SIGNOFF_RUN`` without the
+run's scripts and logs, and fails when the run has no ``report.json``, no
+setup or hold report for a mode and corner, or no IR report, or when it read
+another GDS or DEF than the final layout. Without ``VIRUS_ACTIVITY`` the views
+go out without the activity, and make says so.
 
 To check the models against the routed netlist, run ``make check-views``.
 It times setup and hold at a few inputs (``desc_valid``, ``desc_kind``,

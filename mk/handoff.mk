@@ -38,10 +38,10 @@ handoff-views: $(HANDOFF_VIEWS)
 # Take the final layout as it stands
 # The hand-off never rebuilds the layout, so the views stay those of the database that was signed off.
 $(HANDOFF_WORK)/inputs.sha: FORCE
-	@for file in $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v; do \
+	@for file in $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds; do \
 	  test -s $$file || { echo "handoff: $$file is missing, build the layout first"; exit 1; }; \
 	done
-	$(call stamp,$(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v)
+	$(call stamp,$(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).gds)
 
 # Copy the GDS
 $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_WORK)/inputs.sha
@@ -75,8 +75,8 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_WORK)/func_views.sdc $(HANDOFF_DIR)/$(TOP
 	@test -s $@
 
 # Timing and IR reports of the sign-off run
-handoff-reports: $(HANDOFF_DIR)/$(TOP).gds
-	@python3 scripts/signoff_reports.py --run $(SIGNOFF_RUN) --gds $(HANDOFF_DIR)/$(TOP).gds \
+handoff-reports: $(HANDOFF_WORK)/inputs.sha
+	@python3 scripts/signoff_reports.py --run $(SIGNOFF_RUN) --layout $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def \
 	  --output $(HANDOFF_DIR)/reports
 
 # Power-virus activity

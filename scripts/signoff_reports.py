@@ -8,6 +8,8 @@ import shutil
 import sys
 from pathlib import Path
 
+REPORT_SUFFIXES = {".rpt", ".tsv", ".csv", ".json", ".txt"}
+
 
 def sha256(path):
     digest = hashlib.sha256()
@@ -17,13 +19,15 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def fail(message):
+    sys.exit(f"signoff_reports: {message}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True, help="sign-off run folder")
-    parser.add_argument("--gds", required=True, help="GDS that is handed off")
+    parser.add_argument("--layout", nargs="+", required=True, help="final GDS and DEF that are handed off")
     parser.add_argument("--output", required=True, help="folder for the copies")
-    parser.add_argument("--require", nargs="+", default=["report.json", "timing", "ir"])
-    parser.add_argument("--optional", nargs="*", default=["power"])
     args = parser.parse_args()
     run = Path(args.run)
 
@@ -34,32 +38,47 @@ def main():
 
     # Check that the run and each named report exist
     if not run.is_dir():
-        sys.exit(f"signoff_reports: no sign-off run folder {run}")
-    missing = [name for name in args.require if not (run / name).exists()]
-    if missing:
-        sys.exit(f"signoff_reports: {run} has no {', '.join(missing)}")
+        fail(f"no sign-off run folder {run}")
+    if not (run / "report.json").is_file():
+        fail(f"{run} has no report.json")
+    timing_folders = sorted(path.parent for path in run.glob("timing/*/*/sta.log"))
+    if not timing_folders:
+        fail(f"{run} has no timing reports (timing/MODE/CORNER)")
+    for folder in timing_folders:
+        for name in ("setup.rpt", "hold.rpt"):
+            if not (folder / name).is_file():
+                fail(f"{folder} has no {name}")
+    rails = sorted(path.stem for path in run.glob("ir/*.log"))
+    if not rails:
+        fail(f"{run} has no IR reports (ir/NET.voltage.csv)")
+    for rail in rails:
+        if not (run / "ir" / f"{rail}.voltage.csv").is_file():
+            fail(f"{run}/ir has no {rail}.voltage.csv")
     report = json.loads((run / "report.json").read_text())
     print(f"signoff_reports: run {run}, verdict {report.get('verdict')}")
 
-    # Check that the run read the GDS that is handed off
-    gds_inputs = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(".gds")}
-    if gds_inputs:
-        own = sha256(args.gds)
-        if own not in gds_inputs.values():
-            sys.exit(f"signoff_reports: the GDS that the run read ({', '.join(gds_inputs)}) differs from {args.gds}")
-        print(f"signoff_reports: the run read this GDS ({own[:12]})")
-    else:
-        print("signoff_reports: note: the run lists no GDS among its inputs, so its match to this layout is unchecked")
+    # Check that the run read the layout that is handed off
+    hashes = {}
+    for path in args.layout:
+        hashes.setdefault(Path(path).suffix, set()).add(sha256(path))
+    read = {name: digest for name, digest in report.get("inputs", {}).items() if Path(name).suffix in hashes}
+    if not read:
+        print("signoff_reports: note: the run lists no layout among its inputs, so its match to this layout is unchecked")
+    for name, digest in read.items():
+        if digest not in hashes[Path(name).suffix]:
+            fail(f"the run read another {name} than the layout handed off")
+        print(f"signoff_reports: the run read this layout's {Path(name).suffix[1:].upper()} ({name})")
 
-    # Copy the reports
+    # Copy the reports, leaving out the run's scripts and logs
     output.mkdir(parents=True)
-    for name in args.require + [name for name in args.optional if (run / name).exists()]:
-        source = run / name
-        if source.is_dir():
-            shutil.copytree(source, output / name)
-        else:
-            shutil.copy2(source, output / name)
-        print(f"signoff_reports: copied {name}")
+    shutil.copy2(run / "report.json", output / "report.json")
+    for name in ("timing", "ir", "power"):
+        if (run / name).is_dir():
+            shutil.copytree(run / name, output / name, ignore=lambda folder, names: [
+                entry for entry in names
+                if not (Path(folder) / entry).is_dir() and Path(entry).suffix not in REPORT_SUFFIXES])
+            count = sum(1 for path in (output / name).rglob("*") if path.is_file())
+            print(f"signoff_reports: copied {count} reports of {name}")
 
 
 if __name__ == "__main__":
