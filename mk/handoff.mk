@@ -112,7 +112,8 @@ $(HANDOFF_WORK)/flat_%.tsv: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.spef
 	  FLAT_TIMING=$@.new WRAPPER=$(HANDOFF_WORK)/wrapper_$*.v $(CHECK_STA) scripts/flat_port_timing.tcl)
 	@mv $@.new $@
 
-$(addprefix check-views-,$(HANDOFF_CORNERS)): check-views-%: $(HANDOFF_WORK)/flat_%.tsv $(HANDOFF_DIR)/$(TOP)_%.lib scripts/check_views.tcl
+$(addprefix check-views-,$(HANDOFF_CORNERS)): check-views-%: $(HANDOFF_WORK)/flat_%.tsv $(HANDOFF_DIR)/$(TOP)_%.lib \
+  scripts/check_views.tcl
 	$(call run_check,check_views_$*,CORNER=$* TOP=$(TOP) MODEL=$(HANDOFF_DIR)/$(TOP)_$*.lib \
 	  FLAT_TIMING=$< WRAPPER=$(HANDOFF_WORK)/wrapper_$*.v MODE_SDC=$(HANDOFF_WORK)/func_views.sdc \
 	  TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) $(CHECK_STA) scripts/check_views.tcl)
