@@ -58,5 +58,9 @@ step scan-shift-bad make test-check-scan-shift
 # Bump feed points for sign-off match the power grid
 step bump-sources make check-bump-sources
 
+# Timing models of the hand-off against flat timing, and a model with one arc late that must fail
+step views make check-views
+step views-bad make test-check-views
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
