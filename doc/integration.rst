@@ -99,9 +99,9 @@ Timing against the views
 
 At the parent level, time the block by ``mcs_top_ss.lib`` for setup and hold
 and by ``mcs_top_ff.lib`` for hold, with propagated clocks. ``mcs_top_tt.lib``
-serves power and typical timing. Each model carries the
-block's clock insertion delay, which the timer drops from every arc when the
-clock is ideal. The models' delays are nominal and take your 5% derate, as the
+serves typical timing only, as the models carry no power. Each model carries
+the block's clock insertion delay, which the timer drops from every arc when
+the clock is ideal. The models' delays are nominal and take your 5% derate, as the
 block's own cells would, while their setup and hold values already hold the
 block's derate. The models time only the functional mode, with ``scan_en``
 held low.
