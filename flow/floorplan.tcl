@@ -277,18 +277,6 @@ set fence_llx [expr {$core_llx_dbu + 2 * $slot_width + ($retire_width - $fence_w
 fence_unit retire $retire [list [list $fence_llx $core_lly_dbu [expr {$fence_llx + $fence_width}] \
   [expr {$core_lly_dbu + $fence_height}]]]
 
-# Hold the rebase unit's limit stage under the descriptor buffer
-# The held limits drive the plane sets of both lanes, which lie all over the block, and the placer would spread
-# them after their loads, hundreds of microns from the product registers that feed them. The fence keeps the
-# product registers, the limit logic and the held limits together above the retire fence.
-set limit [unit_cells $::env(LIMIT_INSTANCES) $::env(FENCE_DEPTH)]
-set limit_height [expr {int(ceil([cells_area $limit] / $::env(FENCE_DENSITY) / $::env(RETIRE_AREA_WIDTH) \
-  / $row_height)) * $row_dbu}]
-set limit_llx [expr {$core_llx_dbu + 2 * $slot_width}]
-set limit_lly [expr {$core_lly_dbu + $fence_height + $row_dbu}]
-fence_unit limit $limit [list [list $limit_llx $limit_lly [expr {$limit_llx + $retire_width}] \
-  [expr {$limit_lly + $limit_height}]]]
-
 # Keep a channel beside the descriptor buffer's pin edges
 # Each macro has over 500 pins on its outer edge, and the wires that join them to the logic turn there and around
 # the buffer's lower corners. A soft blockage along each pin edge and under its corner keeps the placer's cells out,

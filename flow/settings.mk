@@ -28,7 +28,6 @@ export DESC_BUFFER_WEST = *u_low.u_macro
 export DESC_PIN_SPAN = 125
 export RETIRE_AREA_WIDTH = 80
 export RETIRE_INSTANCES = u_retire.*
-export LIMIT_INSTANCES = u_rebase.product* u_rebase.limited* u_rebase.inexact_second*
 export RETIRE_FENCE_WIDTH = 40
 export FENCE_DEPTH = 24
 export FENCE_DENSITY = 0.5
