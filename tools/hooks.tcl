@@ -17,9 +17,13 @@ proc build_clock_trees {root buffers max_skew cluster_size cluster_diameter sink
 }
 
 # Repair timing on extracted wires, rerouting each round
+# Every end is worked on, the worst too, since the routed misses are small; the close-reachable setting that
+# placement stores in the design would else leave the worst ends where they stand. Each round may take any gain,
+# shorten late nets that go round, and move the clocks of late registers.
 proc repair_routed {rounds setup_margin hold_margin rules} {
+  set_opt_config -close_reachable 0
   repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] -more_rounds -all_gains
 }
 
 # Extract every net with its couplings and hand the result to the timer
