@@ -10,7 +10,9 @@ extract_with_couplings $rules
 report_stage_timing routed
 
 # Repair what is left on the routed database
-free_scan_enable
+# scan_en stays held by case analysis here. Freed, its input delay on the register clock makes every scan enable
+# pin miss by over 5 ns in this mode's constraints, and the repair spends its rounds on those ends. The shift paths'
+# hold was repaired on global routes with scan_en free, and the shift mode's own constraints time them.
 repair_routed $::env(ECO_ROUNDS) $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) $rules
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
