@@ -496,6 +496,20 @@ core domain, counted over every flop and SRAM clock pin, must be at most
 60 ps, and the registers of the descriptor and die ports must be clocked
 within 30 ps of the mean flop arrival.
 
+Placement runs before the tree, on ideal clocks that carry no insertion delay,
+so it can't see what the tree will cost a path. The stages before the tree
+therefore judge setup against the constraints' uncertainty (20 ps) plus an
+allowance of 50 ps, which the flow adds to whatever the constraints give. A
+path between two regions shares only the root, so with the tree's mean
+insertion of about 380 ps at SS and 5% derates on each side, the derates cost
+about 0.05 x 2 x 350 = 35 ps, counting the shared part above the halves as
+common. The arrivals of two groups differ by up to the skew (38 ps), about
+15 ps on a typical path. The allowance is the sum, rounded to 50 ps. On the
+routed layouts of the closure runs, the clock term of the 20 worst register
+paths (the capture latency less the launch latency, with pessimism removed)
+averaged -38 ps (flow-5). The constraints themselves are unchanged, and the
+stages after the tree use them as they are.
+
 Floorplan
 ---------
 
@@ -511,21 +525,39 @@ margin. The die height is now a setting of the flow, so later netlists change
 the utilization, not the outline. An RTL change after the freeze needs a
 reason from a timing or sign-off report, a review or a failing test.
 
-The two 64x256 macros sit side by side at the centre of the north edge, under
-the descriptor pins. The rebase unit and the lane feeder sit below them, and
-the lanes fill the middle band. The sixteen 256x64 banks stand along the south
-edge in four groups of four, one group under each die port's pins, each group
-as two mirrored pairs around a pin channel. The middle 80 um of the south edge
-holds the retire unit. The register block sits at the west end. No macro is
-rotated, because their pins are on M4, which runs east-west.
+The two 64x256 macros sit side by side at the centre of the north edge, with
+their pin edges facing outward. The descriptor pins stand on the north edge on
+either side of them, the low half and the stream's control pins to the west and
+the high half to the east, and none over the macros, because the skid
+registers behind the pins can't be placed under a macro. A soft placement
+blockage 4 um wide runs along each pin edge of the buffer and under its lower
+corner, so that the wires of the macro pins have tracks where they turn. The
+rebase unit and the lane feeder sit below the buffer, and the lanes fill the
+middle band. The sixteen 256x64 banks stand along the south edge in four
+groups of four, one group under each die port's pins, each group as two
+mirrored pairs around a pin channel. The middle 80 um of the south edge holds
+the retire unit, in a fence 40 um wide on the south edge sized for its cells
+at half density, since its registers serve all four die queues and would
+otherwise be drawn toward the register block at the west end. The register
+block sits at the west end. No macro is rotated, because their pins are on
+M4, which runs east-west.
+
+The macros' abstracts give no abutment rule, so every macro stands at least
+0.288 um from its neighbour, four times the widest spacing rule of M1 to M4
+(0.072 um, for wide M4). The pairs inside a die's group and the groups of dies
+0 and 1 and of dies 2 and 3 are spaced so, as are the two buffer macros, and
+the pin channels give up that width.
 
 Signals use M1 to M7. M8 and M9 carry power only, as dense meshes over the
 whole outline, fed by bumps at a 50 um pitch in a VDD and VSS checkerboard.
 Each bump is a 16 um square pad that feeds the M9 straps of its own rail under
 it. M9 straps run north-south in VSS and VDD pairs every 5.0 um (1.4 um wide),
 and M8 straps east-west in pairs every 6.0 um (2.0 um wide, the layer's
-widest), each pair centred on a bump row. M5 to M7 are sparse, since signals
-share them.
+widest), each pair centred on a bump row. M6 and M7 are sparse, since signals
+share them. M5 carries a VDD and VSS pair every 2.7 um (0.12 um wide), which
+is where the cells' M1 and M2 rails climb to the grid. In the 9.9 um pin
+channels between the banks a pitch of 5.4 um left one M5 strap of each rail,
+and those channels were the block's hot spots (see the record ``ir-channels``).
 
 The static drop must be at most 3% at 1.25 times the virus power, that is
 2.4% at the virus power itself. The first virus power figure was 188.7 mW at
