@@ -83,6 +83,12 @@ package mcs_bench;
     bit poll_status;
     int status_reads;
     int status_judged;
+    int group_sent [int];
+    bit virus_watch;
+    bit virus_have_beat;
+    logic [511:0] virus_beat;
+    longint virus_beats;
+    int virus_group [4];
 
     function new(longint seed);
       source = new(seed);
@@ -106,6 +112,9 @@ package mcs_bench;
       poll_status = 1'b0;
       status_reads = 0;
       status_judged = 0;
+      virus_watch = 1'b0;
+      virus_have_beat = 1'b0;
+      virus_beats = 0;
       for (int i = 0; i < HISTORY; i++) begin
         inside_at[i] = 1'b0;
       end
@@ -115,6 +124,7 @@ package mcs_bench;
         sent_count[d] = 0;
         stalled_before[d] = 1'b0;
         held_data[d] = '0;
+        virus_group[d] = -1;
       end
     endfunction
 
@@ -164,6 +174,7 @@ package mcs_bench;
       end
 
       for (int d = 0; d < DIES; d++) begin
+        check_virus_read(d, die_valid[d], die_ready[d]);
         check_die(d, die_valid[d], die_ready[d], die_data[d]);
       end
 
@@ -184,6 +195,9 @@ package mcs_bench;
       beats_before = group_before >= 0 ? model.records[group_before].beats_seen : 0;
       model.accept(kind, data, ctrl_shadow, cycle);
       beats_taken++;
+      if (virus_watch && kind == KIND_DESC) begin
+        check_virus_beat(data);
+      end
       if (stream.size() > 0) begin
         void'(stream.pop_front());
       end
@@ -262,6 +276,11 @@ package mcs_bench;
       end
       void'(model.expected[d].pop_front());
       sent_count[d]++;
+      if (group_sent.exists(key)) begin
+        group_sent[key]++;
+      end else begin
+        group_sent[key] = 1;
+      end
       if (!first_cycle.exists(key)) begin
         first_cycle[key] = cycle;
         first_time[key] = $realtime;
@@ -270,6 +289,42 @@ package mcs_bench;
       if (item.group > released_upto) begin
         released_upto = item.group;
         check_credits();
+      end
+    endfunction
+
+    // Every sphere and cone bit of each descriptor inverts from one descriptor beat to the next
+    function void check_virus_beat(logic [511:0] data);
+      logic [79:0] changed;
+      if (virus_have_beat) begin
+        for (int j = 0; j < 4; j++) begin
+          changed = data[128 * j + 32 +: 80] ^ virus_beat[128 * j + 32 +: 80];
+          if (changed !== '1) begin
+            fail($sformatf("virus: descriptor %0d of descriptor beat %0d keeps sphere and cone bits %h of the beat before",
+                           j, virus_beats, ~changed));
+          end
+        end
+      end
+      virus_beat = data;
+      virus_have_beat = 1'b1;
+      virus_beats++;
+    endfunction
+
+    // Retire releases a whole group at once, so from a group's first entry on a die port until its last,
+    // that die's queue holds a released entry. The port must then send one in every cycle. A queue that holds
+    // only unreleased entries, or none, is not read, so at two lanes each queue is read in about half the cycles.
+    function void check_virus_read(int d, logic valid, logic ready);
+      if (!virus_watch) begin
+        return;
+      end
+      if (ready !== 1'b1) begin
+        fail($sformatf("virus: die %0d not ready", d));
+      end
+      if (virus_group[d] >= 0 && model.expected[d].size() > 0 && model.expected[d][0].group == virus_group[d]
+          && valid !== 1'b1) begin
+        fail($sformatf("virus: die %0d holds released entries of group %0d but sends none", d, virus_group[d]));
+      end
+      if (valid === 1'b1 && model.expected[d].size() > 0) begin
+        virus_group[d] = model.expected[d][0].group;
       end
     endfunction
 
@@ -476,6 +531,9 @@ package mcs_bench;
       longint start;
       done = 1'b0;
       read_data = '0;
+      if (write && address[15:2] == ADDR_CTRL[15:2] && state.virus_watch) begin
+        fail("virus: CTRL written while the virus runs");
+      end
       reg_cycle();
       port.reg_req = 1'b1;
       port.reg_write = write;
@@ -856,6 +914,18 @@ package mcs_bench;
       return real'(meshlets_per_group * (last_group - first_group)) / real'(cycles);
     endfunction
 
+    // Wait for a group's first entry at die 0
+    task wait_group_seen(int group, int limit);
+      longint begin_cycle;
+      begin_cycle = state.cycle;
+      while (!state.first_cycle.exists(group * 4)) begin
+        pass_time();
+        if (state.cycle - begin_cycle > limit) begin
+          fail($sformatf("group %0d not seen at die 0 within %0d cycles", group, limit));
+        end
+      end
+    endtask
+
     // Power virus
     task test_virus();
       logic [511:0] draw0;
@@ -876,6 +946,7 @@ package mcs_bench;
       longint die_cycles;
       longint begin_cycle;
       real rate;
+      int key;
 
       // Every clock gate open
       write_ctrl(8'hFF);
@@ -912,6 +983,13 @@ package mcs_bench;
       for (int d = 0; d < DIES; d++) begin
         state.ready_percent[d] = 100;
       end
+      wait_core(2);
+      for (int d = 0; d < DIES; d++) begin
+        state.virus_group[d] = -1;
+      end
+      state.virus_have_beat = 1'b0;
+      state.virus_beats = 0;
+      state.virus_watch = 1'b1;
 
       // Groups of 32 back to back, every sphere and cone bit toggling on every beat
       groups = 120;
@@ -930,10 +1008,37 @@ package mcs_bench;
         push_whole_group(origin_header(32), meshlets);
       end
       begin_cycle = state.cycle;
+
+      // Read the force-open bit at both ends of the window. Every clock gate's enable includes it, and the
+      // gates lie inside the block, where the bench does not look.
+      wait_group_seen(first + 20, stretch(20000));
+      reg_expect(ADDR_CTRL, 32'h0000_00FF, "CTRL at the start of the virus window");
+      wait_group_seen(first + 100, stretch(20000));
+      reg_expect(ADDR_CTRL, 32'h0000_00FF, "CTRL at the end of the virus window");
       drain(stretch(20000));
+      state.virus_watch = 1'b0;
+      if (state.virus_beats != groups * 8) begin
+        fail($sformatf("virus: %0d descriptor beats checked, %0d sent", state.virus_beats, groups * 8));
+      end
+
+      // Half of each group survives, and every survivor goes to all four dies
       if (model.survivors != groups * 16) begin
         fail($sformatf("virus survivors %0d, planned %0d", model.survivors, groups * 16));
       end
+      for (int g = first; g < first + groups; g++) begin
+        for (int d = 0; d < DIES; d++) begin
+          key = g * 4 + d;
+          if (model.records[g].to_die[d] != 16 || !state.group_sent.exists(key) || state.group_sent[key] != 16) begin
+            fail($sformatf("virus: group %0d has %0d survivors for die %0d and sent %0d there, 16 planned",
+                           g - first, model.records[g].to_die[d], d,
+                           state.group_sent.exists(key) ? state.group_sent[key] : 0));
+          end
+        end
+      end
+
+      $display("virus: %0d descriptor beats, each inverting every sphere and cone bit of the beat before",
+               state.virus_beats);
+      $display("virus: 16 of 32 meshlets of every group sent to each die, gate_open set at both ends of the window");
 
       // Steady window from group 20 to group 100
       rate = window_rate(first + 20, first + 100, 0, 32, cycles) / real'(state.lanes);
