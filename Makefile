@@ -202,6 +202,7 @@ PENDING_FILE ?= signoff/pending
 check-flow: $(OUT)/final/$(TOP).odb
 	@mkdir -p $(OUT)/check-flow
 	@cd $(OUT)/check-flow && CHECK_DB=$(abspath $(CHECK_DB)) PENDING_FILE=$(abspath $(PENDING_FILE)) \
+	  CONGESTION_REPORT=$(OUT)/route/congestion_repaired.rpt \
 	  CHECK_DIR=$(OUT)/check-flow $(PNR) $(CURDIR)/scripts/check_flow.tcl 2>&1 | tee check_flow.log \
 	  | grep -E '^(PASS|FAIL|OPEN) |^check_flow:|^Unused|^Bounded|Error'; \
 	  grep -q '^check_flow: PASS' $(OUT)/check-flow/check_flow.log

@@ -137,6 +137,25 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 verdict router_drc [expr {$markers == 0}] "$markers router rule markers, listed in $drc_report"
 
+# Global-route overflow left when detailed routing began
+# The congestion report of the last global route before detailed routing lists each gcell edge over the adjusted
+# capacity. A missing report means the route stage did not run as the flow runs it.
+set congestion_report $::env(CONGESTION_REPORT)
+if {![file exists $congestion_report]} {
+  verdict route_overflow 0 "no congestion report at $congestion_report"
+} else {
+  set edges 0
+  set handle [open $congestion_report]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr edges
+    }
+  }
+  close $handle
+  verdict route_overflow [expr {$edges == 0}] \
+    "$edges gcells over the adjusted capacity when detailed routing began, listed in $congestion_report"
+}
+
 # Slack on extracted wires at both corners
 set_propagated_clock [all_clocks]
 extract_with_couplings $::env(PLATFORM_DIR)/rcx_patterns.rules
