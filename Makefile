@@ -193,6 +193,8 @@ check-bump-sources: $(OUT)/pdn/pdn.odb
 include mk/checks-layout.mk
 include mk/handoff.mk
 include mk/checks-sim.mk
+include tools/activity.mk
+include mk/virus.mk
 include tools/eqcheck.mk
 
 # Timing, routing, macros and supplies of the routed design against the open items
