@@ -140,3 +140,71 @@ them with flat timing of ``mcs_top.v`` with that corner's SPEF and the
 functional constraints. Every arc must agree within 10 ps.
 ``make test-check-views`` shows that the comparison fails on a slow model with
 one arc 40 ps late.
+
+Power-virus stimulus
+--------------------
+
+The testbench's ``virus`` run is the power-virus stimulus, and its activity
+drives the static IR analysis. After one draw header it offers 120 groups of
+32 meshlets back to back, with ``CTRL`` set to ``0xFF`` and every die port
+ready in every cycle. The power window runs from the first entry of group 20
+at die 0 to that of group 100, which the run prints as ``virus_start_ns`` and
+``virus_end_ns`` (831.1 ns and 2597.5 ns, 2,560 core cycles).
+
+The run fails unless each of these holds:
+
+* Every sphere and cone bit of each descriptor is inverted from one
+  descriptor beat to the next.
+* 16 of the 32 meshlets of every group survive, and each survivor is sent to
+  all four dies.
+* ``CTRL.gate_open`` reads set at the start and at the end of the window, and
+  ``CTRL`` is not written in between. The bench sees only the ports, so it
+  cannot observe a clock gate itself. Every clock gate's enable includes
+  ``gate_open``, and ``make virus-activity`` checks each gate of the final
+  netlist.
+* Every die port is ready in every cycle, and once a die has started to send
+  a group, it sends one entry in every cycle until that group is done.
+
+The last item is the form in which "every queue is read every cycle" can
+hold. The retire unit releases a whole group at once, so a die's queue holds
+a released entry from the group's first entry on its port to its last, and
+the queue is read in each of those cycles. With two lanes each die's queue
+receives only 0.5 entries a cycle, so it is read in about half the cycles
+and holds nothing to read in the rest. Sign-off's power check charges each
+SRAM its full-rate power (4 mW for a 64x256 macro, 2 mW for a 256x64 bank) on
+top of its Liberty power, so the SRAM share of the virus power does not
+depend on how often the queues are read.
+
+Virus activity
+~~~~~~~~~~~~~~
+
+``make virus-activity`` runs the virus test on the final netlist of a build
+(``$(OUT)/final/mcs_top.v``, zero delay) twice. The first run must end in
+``BENCH PASS`` and gives the window. The second stops at the window's end
+and writes the switching activity of ``mcs_tb/dut`` inside the window as
+SAIF, in picoseconds. The target then passes only if every clock gate of the
+netlist passed the clock in every cycle of the window (133 of 133 gates on
+the layout of ``runs/virus-power.rst``). Rerun it on another build with
+``BUILD``, or on another netlist with ``VIRUS_NETLIST``::
+
+   make virus-activity BUILD=build/mcs
+
+.. table:: Outputs in ``$(OUT)/virus/``
+
+   ================  =====================================================
+   File              Contents
+   ================  =====================================================
+   ``mcs_top.saif``  activity of the window, named by ``VIRUS_ACTIVITY``
+   ``run.log``       the whole run on the netlist, with its figures
+   ``window.txt``    start and end of the window in ps
+   ``window.log``    the run that wrote the activity
+   ================  =====================================================
+
+``make test-virus-activity`` holds the gate check to a 400 ns window of the
+``throughput`` run, which leaves the gates to the units' activity, and
+passes only when the check refuses it.
+
+The virus power of the final netlist at TT, with extracted parasitics, is
+195.1 mW, of which 112.8 mW is in the SRAMs (an estimate, because the SRAM
+views are typical-only). ``runs/virus-power.rst`` compares it with the other
+sustained runs of the bench.

@@ -119,6 +119,13 @@ failed:
 
 A clean run takes about 20 minutes.
 
+The bench's `virus` run is the power-virus stimulus, and `make virus-activity`
+writes its activity for the final netlist to `build/mcs/virus/mcs_top.saif`
+(see `doc/integration.rst`). With two lanes each die queue receives only 0.5
+entries a cycle, so the run asserts that a queue is read in every cycle in
+which it holds a released entry, not in every cycle. Sign-off charges each
+SRAM its full-rate power either way.
+
 The whole sign-off and the project's own checks, rebuilding from the sources
 to the GDS (about 50 minutes, up to about 36 GB):
 
