@@ -182,9 +182,11 @@ Virus activity
 (``$(OUT)/final/mcs_top.v``, zero delay) twice. The first run must end in
 ``BENCH PASS`` and gives the window. The second stops at the window's end
 and writes the switching activity of ``mcs_tb/dut`` inside the window as
-SAIF, in picoseconds. The target then passes only if every clock gate of the
-netlist passed the clock in every cycle of the window (133 of 133 gates on
-the layout of ``runs/virus-power.rst``). Rerun it on another build with
+SAIF, in picoseconds, for every net of the netlist and every pin of its
+cells. Read it with the scope ``mcs_tb/dut``. The target passes only if every
+clock gate of the netlist passed the clock in every cycle of the window (133
+of 133 gates on the layout of ``runs/virus-power.rst``) and at least 95% of
+the cell pins have activity. Rerun it on another build with
 ``BUILD``, or on another netlist with ``VIRUS_NETLIST``::
 
    make virus-activity BUILD=build/mcs

@@ -21,7 +21,7 @@ virus_files = $(abspath $(VIRUS_BENCH)) $(wildcard $(VIRUS_CELLS)/asap7sc7p5t_*_
 # Run the virus test on the netlist, then again to the end of its window with activity, and judge the gates
 virus-activity: $(VIRUS_ACTIVITY)
 
-$(VIRUS_ACTIVITY): $(VIRUS_NETLIST) $(VIRUS_BENCH) $(wildcard tb/models/*.sv) mk/virus.mk scripts/virus_gates.py
+$(VIRUS_ACTIVITY): $(VIRUS_NETLIST) $(VIRUS_BENCH) $(wildcard tb/models/*.sv) mk/virus.mk scripts/virus_gates.py scripts/saif_pins.py
 	@mkdir -p $(VIRUS_DIR)
 	@rm -f $@
 
@@ -52,7 +52,11 @@ $(VIRUS_ACTIVITY): $(VIRUS_NETLIST) $(VIRUS_BENCH) $(wildcard tb/models/*.sv) mk
 # Every clock gate must pass the clock in every cycle of the window
 	@python3 scripts/virus_gates.py --netlist $(VIRUS_DIR)/netlist.v --activity $(VIRUS_DIR)/window.saif \
 	  --scope $(VIRUS_TOP)/dut --period-ns $(VIRUS_PERIOD_NS)
-	@mv $(VIRUS_DIR)/window.saif $@
+
+# Give every cell pin its net's activity, since the simulator writes nets alone
+	@python3 scripts/saif_pins.py --netlist $(VIRUS_NETLIST) --activity $(VIRUS_DIR)/window.saif --scope dut \
+	  --output $(VIRUS_DIR)/pins.saif
+	@mv $(VIRUS_DIR)/pins.saif $@
 	@echo "virus: activity in $@"
 
 # The throughput run leaves the gates to the units' activity, so the gate check must refuse its window
