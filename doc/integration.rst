@@ -208,5 +208,8 @@ passes only when the check refuses it.
 
 The virus power of the final netlist at TT, with extracted parasitics, is
 195.1 mW, of which 112.8 mW is in the SRAMs (an estimate, because the SRAM
-views are typical-only). ``runs/virus-power.rst`` compares it with the other
-sustained runs of the bench.
+views are typical-only). It is the highest of the bench's sustained runs,
+whose next is 179.1 mW under random one-group draws (``runs/virus-power.rst``).
+The random draws work the rebase unit and the lanes' arithmetic harder,
+though, and draw up to 16% more logic power than the virus in one 54 um
+square of the block.

@@ -10,3 +10,4 @@ synthesis-effort,2026-12-23,d922a07,gds,-68.1,-17314,20.2,942,8,27672,91571,high
 port-regions,2026-12-23,d922a07,route,-319.3,-225363,,8825,1631,,,placement regions over the die banks met the ready paths at placement but overflowed routing; not taken
 flow-3,2026-12-23,b25bcf3,gds,-128.1,-84460,2.0,866,8,17958,124527,clock trunk and balanced region trees; skew 31.2 ps; sign-off signoff-3 fails on IR (2.72%)
 flow-4,2026-12-23,5428405,gds,-122.5,-41480,7.1,1161,8,17832,122035,high-effort synthesis; unsplit gates kept in place and BUFx12f gated roots; sign-off signoff-4 open on setup only (IR 2.33%)
+virus-power,2026-12-24,95c250d,gds,,,,,,,,power of one layout under each sustained run; virus 195.1 mW highest (next 179.1 mW) but beaten locally over the arithmetic; estimates
