@@ -11,3 +11,13 @@ port-regions,2026-12-23,d922a07,route,-319.3,-225363,,8825,1631,,,placement regi
 flow-3,2026-12-23,b25bcf3,gds,-128.1,-84460,2.0,866,8,17958,124527,clock trunk and balanced region trees; skew 31.2 ps; sign-off signoff-3 fails on IR (2.72%)
 flow-4,2026-12-23,5428405,gds,-122.5,-41480,7.1,1161,8,17832,122035,high-effort synthesis; unsplit gates kept in place and BUFx12f gated roots; sign-off signoff-4 open on setup only (IR 2.33%)
 virus-power,2026-12-24,95c250d,gds,,,,,,,,power of one layout under each sustained run; virus 195.1 mW highest (next 179.1 mW) but beaten locally over the arithmetic; estimates
+flow-5,2026-12-24,de6a7d1,gds,-3.6,-3.6,7.0,123,0,17825,120275,new rebase and skid RTL; with the floorplan work later committed in 9261fc8 (retire fence; macro spacing; tree allowance; upper-layer route reserve) but descriptor pins still over the buffer
+flow-6,2026-12-24,de6a7d1,eco,-11.5,-237.1,7.1,34,0,17943,122113,as flow-5 with the descriptor pins beside the buffer; soft channels at its pin edges; 2.4 um channel above it (all later in 9261fc8)
+flow-7,2026-12-24,7376c5f,gds,-28.4,-341.4,6.1,120,0,17350,114206,clock gates and SRAMs on their region's tap; whole sign-off open on setup only (-22.5 ps on 26 endpoints) and IR 2.395%
+rebase-sets,2026-12-24,b2984ca,gds,-3.6,-3.6,7.0,123,0,,,planes 4 to 7 written from their own register with a bypass; into the sets -121.5 to +68.3 ps; figures of flow-5
+desc-skid,2026-12-24,b5bcef4,gds,-3.6,-3.6,7.0,123,0,,,skid entries loaded under register selects; descriptor inputs -81.3 to +7.2 ps; figures of flow-5
+retire-fence,2026-12-24,9261fc8,gds,-3.6,-3.6,7.0,123,0,,,retire unit fenced in the middle of the south edge; die ready -23.3 to +3.4 ps; figures of flow-5
+macro-spacing,2026-12-24,9261fc8,gds,-3.6,-3.6,7.0,123,0,,,every macro 0.288 um from its neighbours; router markers 448 to 0; figures of flow-5
+congestion,2026-12-24,9261fc8,route,,,,70,0,,,overflow at the descriptor buffer 795 to 34-120 edges; not zero; figures of base to flow-8
+clock-regions,2026-12-24,e314f56,gds,-110.1,-52500,3.5,,0,,,gates and SRAMs on their region's tap; skew over every sink 67.8 to 38.2 ps on the flow-4 placement
+tree-allowance,2026-12-24,9261fc8,place,,,,,,,,50 ps added to the setup uncertainty before the tree; placed-to-routed gap 85 to about 20 ps

@@ -1,0 +1,77 @@
+congestion: global-route overflow at the descriptor buffer
+==========================================================
+
+Flows 2, 3 and 4 started detailed routing with 656, 866 and 1,161 gcell edges
+over the global router's adjusted capacity. Build ``base`` (commit 257607e,
+the flow-4 layout rebuilt) gave 1,085 edges after the first global route and
+795 after the repair on global routes. Every one of them had free tracks, so
+detailed routing coped, but the router was routing to no margin. The picture
+``doc/images/congestion-before.png`` (from ``scripts/congestion_picture.py``,
+``make picture-congestion``) shows where::
+
+    Layer  Congestion edges (base)
+    M2     96
+    M4     139
+    M6     872
+
+Nearly all of it lay over the two descriptor buffer macros, in the first 10 um
+inside their pin edges, from the north edge down to their lower corners. The
+macros block M1 to M4, so wires from one side of the buffer to the other can
+cross it only on M6, and the wires that join the upper corners of the block to
+the logic under the buffer turn over it. Tracing the wires of the routed
+layout over the east pin edge found 584 nets with M6 there: 217 join the two
+upper sides of the buffer, 130 the space under the buffer to the upper east
+side. Most were the skid's data into the buffer's write data, its cut-through
+registers and the rebase unit's draw header, and the buffer's read data into
+the lanes.
+
+The fixes, in the order they were tried, each judged at global route:
+
+* Upper layers keep a smaller reserve. M2 to M4 hold the cells' and macros'
+  pin access, while M5 to M7 carry only through wires and their vias, so the
+  adjustment is 0.25 on M2 to M4 and 0.15 on M5 to M7 (was 0.25 on all). On
+  the same placement (build ``base``) this alone took the first route from
+  1,085 to 206 edges.
+* No descriptor pin stands over the buffer. The skid registers of those pins
+  had to sit beside or under the macros, up to 76 um from their pins.
+* A soft placement blockage 4 um wide along each pin edge and under each lower
+  corner keeps the placer's cells back, and leaves the tracks to the macros'
+  wires. A partial blockage (40% density) was tried first and refused by the
+  legality check, because the rows' fixed tap and end cells lie under it.
+* A channel of 2.4 um between the buffer and the north edge gives the wires
+  across the buffer M2, M4 and M6 tracks above it.
+* A fence for the rebase unit under the buffer was tried and dropped. It drew
+  the draw header's 760 wires from both sides under the buffer, and raised
+  the overflow (1,286 edges) and the global-route miss (-231 ps).
+
+.. table:: Gcell edges over the adjusted capacity, first global route and after the repair on it
+
+   =======================================  ===========  ===========  ==============
+   Layout                                   First route  Repaired     Repaired WNS
+   =======================================  ===========  ===========  ==============
+   base (flow-4 rebuilt)                    1,085        795          -147.9 ps
+   flow-5: new RTL, retire fence, reserve   167          123          -3.0 ps
+   Pins beside the buffer, 4 um channels    78           68           -12.6 ps
+   Same, 2.4 um channel above               41           34           -33.4 ps
+   Same, 4.8 um channel above               58           109          -5.7 ps
+   Same, 2.4 um above, 8 um channels        90           60           -3.1 ps
+   flow-7: region taps for the clock        45           120          -41.8 ps
+   flow-8: M5 straps every 2.7 um           78           76           -50.9 ps
+   =======================================  ===========  ===========  ==============
+
+Each row is one placement. The spread between rows is as large as the effect of
+the last three changes, so the 2.4 um channel and the 4 um bands were kept as
+the measured best, not as an optimum. What is left overflows by one track on
+each edge, mostly on M6 at the buffer's edges and under it, and on M2 and M4
+where gcells are cut by a macro's edge. Global routing with 150 rounds in place
+of 50, or without timing, gave the same or more, and a reserve of 0.10 on
+M5 to M7 still left 13 edges. Two placement changes were tried and dropped: a
+stronger timing weight on the placer's critical nets (10 for 5) gave 125 edges
+and a worse repaired slack (-40.0 ps against -41.8 ps in flow-7), and a step
+that pulled 1,110 late registers part of the way toward their inputs after
+global placement gave 8,104 edges.
+
+Zero overflow is not reached. The flow check now reports it (``route_overflow``,
+70 gcells listed in the congestion report of flow-8), and it stands open in
+``signoff/pending``. Detailed routing of every closure run ended with no
+router markers. ``doc/images/congestion.png`` is the picture of flow-8.
