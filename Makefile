@@ -155,6 +155,17 @@ $(OUT)/route/congestion.png: $(OUT)/route/route.odb scripts/congestion_picture.p
 	python3 scripts/congestion_picture.py --report $(OUT)/route/congestion_repaired.rpt --def $(OUT)/route/route.def \
 	  --lef $(filter %fakeram7_64x256.lef %fakeram_256x64.lef,$(ADDITIONAL_LEFS)) --output $@
 
+# Static drop maps of both rails, from the voltages of a sign-off run on the final layout
+.PHONY: picture-drop
+picture-drop: $(OUT)/final/$(TOP).odb scripts/drop_picture.py
+	@for net in VDD VSS; do \
+	  supply=$$( [ $$net = VDD ] && echo 0.7 || echo 0 ); \
+	  python3 scripts/drop_picture.py --voltage $(SIGNOFF_RUN)/ir/$$net.voltage.csv --supply $$supply --limit 2.4 \
+	    --nominal 0.7 --def $(OUT)/final/$(TOP).def \
+	    --lef $(filter %fakeram7_64x256.lef %fakeram_256x64.lef,$(ADDITIONAL_LEFS)) \
+	    --output $(OUT)/final/drop_$$net.png || exit 1; \
+	done
+
 # Floorplan and scan targets of the placed design
 CHECK_SETTINGS ?= flow/settings.mk
 check-floorplan: $(OUT)/place/place.odb

@@ -124,36 +124,35 @@ foreach net [$block getNets] {
 verdict routed_nets [expr {[llength $unrouted] == 0 && $routed > 0}] \
   "$routed nets routed, [llength $unrouted] unrouted [lrange $unrouted 0 9]"
 
+# Count the entries of a report in the router's report format
+proc report_entries {file} {
+  set entries 0
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr entries
+    }
+  }
+  close $handle
+  return $entries
+}
+
 # Router rules
 set drc_report $::env(CHECK_DIR)/drc.rpt
 drt::check_drc -output_file $drc_report
-set markers 0
-set handle [open $drc_report]
-foreach line [split [read $handle] "\n"] {
-  if {[string match "violation type:*" $line]} {
-    incr markers
-  }
-}
-close $handle
+set markers [report_entries $drc_report]
 verdict router_drc [expr {$markers == 0}] "$markers router rule markers, listed in $drc_report"
 
 # Global-route overflow left when detailed routing began
-# The congestion report of the last global route before detailed routing lists each gcell edge over the adjusted
+# The congestion report of the last global route before detailed routing lists each gcell over the adjusted
 # capacity. A missing report means the route stage did not run as the flow runs it.
 set congestion_report $::env(CONGESTION_REPORT)
 if {![file exists $congestion_report]} {
   verdict route_overflow 0 "no congestion report at $congestion_report"
 } else {
-  set edges 0
-  set handle [open $congestion_report]
-  foreach line [split [read $handle] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr edges
-    }
-  }
-  close $handle
-  verdict route_overflow [expr {$edges == 0}] \
-    "$edges gcells over the adjusted capacity when detailed routing began, listed in $congestion_report"
+  set gcells [report_entries $congestion_report]
+  verdict route_overflow [expr {$gcells == 0}] \
+    "$gcells gcells over the adjusted capacity when detailed routing began, listed in $congestion_report"
 }
 
 # Slack on extracted wires at both corners
