@@ -284,10 +284,8 @@ and written to the next set in order with the draw ID, the enables of that
 moment (frustum, cone, die enables) and the count. Each plane takes three
 pipeline stages (low Booth digits, high digits, then the shift and limit),
 with planes 0 to 3 a cycle ahead of planes 4 to 7. Every stage ends in a
-register of the unit. The shift and limit stage holds the low 30 bits of
-``F``, whether ``F`` fits and its sign, and the saturation to 30 bits is a
-single select between the held registers and the sets, whose inputs have
-time to spare. The set is complete five edges after the header transferred, when
+register of the unit, so the plane sets are loaded by plain register
+transfers. The set is complete five edges after the header transferred, when
 the unit was idle, and the unit takes at most one group header every four
 cycles. A set is freed by the lane feeder once the group's last slot has been
 issued. A draw header is taken only when no group is being rebased.

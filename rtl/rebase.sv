@@ -236,39 +236,26 @@ module rebase
 
   // F = floor(G / 2^e), X when G is not a multiple of 2^e, S = F limited to
   // 30 bits. The limit is decided on G itself, beside the shift: F fits when
-  // G[49:29+e] are all equal. The low 30 bits of F, the fit and the sign are
-  // held, and the saturation is applied after the held values, on the way into
-  // the sets, whose inputs have time to spare.
-  logic [UNITS-1:0][29:0] floor_value;
-  logic [UNITS-1:0] fitting;
-  logic [UNITS-1:0] negative;
+  // G[49:29+e] are all equal.
+  logic [UNITS-1:0][29:0] limited;
   logic [1:0] inexact;
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : plane_limit
     logic [SUM_WIDTH-1:0] rebased;
+    logic [29:0] floor_value;
     logic [15:0] fits;
     logic sign;
     assign rebased = product[unit][0] + product[unit][1];
     assign sign = rebased[SUM_WIDTH-1];
-    assign floor_value[unit] = 30'(rebased >> scale);
+    assign floor_value = 30'(rebased >> scale);
     for (genvar shift = 0; shift < 16; shift++) begin : fit
       assign fits[shift] = rebased[SUM_WIDTH-1:29+shift] == {(SUM_WIDTH-29-shift){sign}};
     end
-    assign fitting[unit] = fits[scale];
-    assign negative[unit] = sign;
+    assign limited[unit] = fits[scale] ? floor_value : {sign, {29{!sign}}};
     if (unit >= UNITS - 2) begin : split
       assign inexact[unit-(UNITS-2)] = |(rebased & ~({SUM_WIDTH{1'b1}} << scale));
     end
   end
-
-  // Limit a held value to 30 bits
-  function automatic logic [UNITS-1:0][29:0] saturate(input logic [UNITS-1:0][29:0] value,
-                                                      input logic [UNITS-1:0] fit,
-                                                      input logic [UNITS-1:0] below);
-    for (int unit = 0; unit < UNITS; unit++) begin
-      saturate[unit] = fit[unit] ? value[unit] : {below[unit], {29{!below[unit]}}};
-    end
-  endfunction
 
   // Q = floor((P - O) / 2^e) per component, kept in 24 bits when all fit.
   // It loads with the limits of planes 0 to 3.
@@ -316,43 +303,29 @@ module rebase
   end
 
   // Hold the limits of planes 0 to 3 and the camera until the set is written
-  logic [UNITS-1:0][29:0] floor_first;
-  logic [UNITS-1:0] fitting_first;
-  logic [UNITS-1:0] negative_first;
   logic [UNITS-1:0][29:0] limited_first;
 
   always_ff @(posedge rebase_clk) begin
     if (step[2]) begin
-      floor_first <= floor_value;
-      fitting_first <= fitting;
-      negative_first <= negative;
+      limited_first <= limited;
       camera_rebased <= camera_rebased_next;
       camera_in_range <= camera_in_range_next;
     end
   end
 
-  assign limited_first = saturate(floor_first, fitting_first, negative_first);
-
   // Hold the limits of planes 4 to 7 and the index of their set for the
   // write one edge after the rest of the set
-  logic [UNITS-1:0][29:0] floor_second;
-  logic [UNITS-1:0] fitting_second;
-  logic [UNITS-1:0] negative_second;
   logic [UNITS-1:0][29:0] limited_second;
   logic [1:0] inexact_second;
   logic [2:0] done_index;
 
   always_ff @(posedge rebase_clk) begin
     if (step[3]) begin
-      floor_second <= floor_value;
-      fitting_second <= fitting;
-      negative_second <= negative;
+      limited_second <= limited;
       inexact_second <= inexact;
       done_index <= target;
     end
   end
-
-  assign limited_second = saturate(floor_second, fitting_second, negative_second);
 
   // Plane sets, each behind its own clock gate
   plane_set_t [PLANE_SETS-1:0] sets;
