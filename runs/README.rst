@@ -2,7 +2,10 @@ Runs
 ====
 
 ``runs.csv`` holds one row for each run that decided something, failed ones
-too. Each such run has a short record here, named after its row. Figures come
+too. Each such run has a short record here, named after its row, or is
+described in the record of the change that it judged (the closure layouts
+flow-5 to flow-7 in ``rebase-sets``, ``congestion`` and ``clock-regions``,
+the sign-off runs in ``flow-8``). Figures come
 from the run named in the row, at the commit it names.
 
 Columns: run, date, commit, stage reached, WNS (ps, ``func`` at SS), TNS (ps),

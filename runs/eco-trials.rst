@@ -40,6 +40,16 @@ their outputs, on the routed layout before the repair, brought the routed miss
 from -26.7 to -19.6 ps but left -7.1 ps after the repair, against -5.9 ps
 without it. Neither is in the flow.
 
-Sign-off of flow-8 (run signoff-5) then read -12.6 ps on 17 endpoints,
+Sign-off of flow-8 (run signoff-6) then read -12.6 ps on 17 endpoints,
 85 ps in all, from ``u_rebase.product`` to ``u_rebase.limited_second``: the
-limit stage, whose held limits spread after the plane sets.
+limit stage, whose held limits spread after the plane sets. Its worst path
+has 57 ps between the launch clock (425 ps, late) and the capture clock
+(369 ps, early) and ends in the fit select's fanout to 30 multiplexers and a
+long wire.
+
+An RTL change that held the value before the saturation and saturated on the
+way into the sets (commit aa00002, 16 more registers, bench, coverage and
+mutants passing) was built once: its placement differed, its global route
+ended with 812 overflowing edges and its ECO at -59.5 ps. It was withdrawn
+(commit 158fed9), and its effect on the limit stage is unmeasured on a
+comparable placement.

@@ -21,3 +21,8 @@ macro-spacing,2026-12-24,9261fc8,gds,-3.6,-3.6,7.0,123,0,,,every macro 0.288 um 
 congestion,2026-12-24,9261fc8,route,,,,70,0,,,overflow at the descriptor buffer 795 to 34-120 edges; not zero; figures of base to flow-8
 clock-regions,2026-12-24,e314f56,gds,-110.1,-52500,3.5,,0,,,gates and SRAMs on their region's tap; skew over every sink 67.8 to 38.2 ps on the flow-4 placement
 tree-allowance,2026-12-24,9261fc8,place,,,,,,,,50 ps added to the setup uncertainty before the tree; placed-to-routed gap 85 to about 20 ps
+flow-8,2026-12-24,b94beb7,gds,-5.9,-12.9,6.9,76,0,17554,116489,M5 straps every 2.7 um; ECO with scan_en held and every end worked on; sign-off signoff-6 open on setup only (-12.6 ps on 17 endpoints); IR 2.06%
+signoff-5,2026-12-24,7376c5f,signoff,-22.5,-164,1.6,,0,17185,,whole sign-off of flow-7; open on setup (26 endpoints); IR 2.395%; not recorded
+signoff-6,2026-12-24,b94beb7,signoff,-12.6,-85,5.6,,0,17554,116489,whole sign-off of flow-8; open on setup only (17 endpoints); IR 2.06%; skew 45.4 ps; power 196.0 mW (estimate); recorded in signoff.csv
+ir-channels,2026-12-24,b94beb7,signoff,,,,,,,,bank pin channels held one M5 strap a rail; M5 pitch 5.4 to 2.7 um; VSS drop 2.395% to 2.062%
+eco-trials,2026-12-24,256df51,eco,-5.9,-12.9,,,,,,ECO with scan_en held and every end worked on; register moves and clock delays dropped; saturation after the held limits withdrawn

@@ -1,22 +1,22 @@
 name,figure,value
-mcs,bench_cycles,3875
+mcs,bench_cycles,3876
 mcs,bench_draw_per_group_meshlets_per_cycle,1
 mcs,bench_latency_excess_cycles,0
 mcs,bench_latency_excess_draw_ahead_cycles,0
 mcs,bench_latency_excess_single_draw_cycles,0
 mcs,bench_meshlets_per_lane_cycle,0.5
-mcs,bench_virus_end_ns,2596.12
-mcs,bench_virus_start_ns,829.725
-mcs,cell_area_um2,17832
+mcs,bench_virus_end_ns,2597.51
+mcs,bench_virus_start_ns,831.105
+mcs,cell_area_um2,17554.5
 mcs,core_area_um2,45205.3
 mcs,die_area_um2,46656
 mcs,excepted_endpoints,1640
 mcs,exceptions,18
-mcs,hold_slack_ns,0.007078
+mcs,hold_slack_ns,0.005598
 mcs,max_delays_ns,0.689
 mcs,period_ns,0.68965
-mcs,power_mw,196.606
-mcs,setup_slack_ns,-0.122501
-mcs,synth_cells,91553
-mcs,timed_endpoints,74432
-mcs,wire_length_um,1.00049e+06
+mcs,power_mw,196.032
+mcs,setup_slack_ns,-0.01261
+mcs,synth_cells,93026
+mcs,timed_endpoints,74950
+mcs,wire_length_um,950309

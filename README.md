@@ -7,71 +7,90 @@ and writes every survivor, in API order, into the queue of each die whose
 screen region it overlaps. It is one flat ASAP7 block (`mcs_top`) clocked at
 1.45 GHz, with two culling lanes and 18 SRAM macros.
 
-![Routed layout, run flow-4](doc/images/routed.png)
+![Routed layout, run flow-8](doc/images/routed.png)
 
-The final layout of run flow-4, drawn by `make picture-routed` with its cells
+The final layout of run flow-8, drawn by `make picture-routed` with its cells
 and macros (wires and power straps are too fine to show at this scale): the
-two descriptor-buffer macros at the north centre, the sixteen queue banks
-along the south edge in mirrored pairs, and the lanes, rebase unit and queue
-logic in the band between. The middle 80 um of the south edge is kept free
-of banks for the retire unit, but placement puts the retire unit's registers
-at the west end, beside the register block.
+two descriptor-buffer macros at the north centre with the descriptor pins on
+either side of them, the sixteen queue banks along the south edge in mirrored
+pairs, each macro spaced from its neighbours, and the lanes, rebase unit and
+queue logic in the band between. The retire unit is fenced in the middle of
+the south edge.
 
-![Clock nets, run flow-4](doc/images/clock.png)
+![Static drop of VSS, run signoff-6](doc/images/drop-vss.png)
 
-The clock nets of the same layout (`make picture-clock`): the trunk from the
-north-centre pin down to the spine under the descriptor buffer, the H-tree
-along it, and the region and clock gate trees.
+The static drop of VSS under the virus run, from sign-off's drop analysis of
+the same layout (`make picture-drop`), green for none to red at the limit of
+2.4%. The worst points lie in the pin channels between the banks (see
+`runs/ir-channels.rst`). The clock nets (`doc/images/clock.png`), the drop of
+VDD and the global route's overflow (`doc/images/congestion.png`) are drawn
+beside it.
 
 ## Status
 
 The design is not signed off. It has been taken from the frozen RTL through
-scan stitching, the clock trunk and region trees, routing, a timing ECO, fill
-and the GDS merge, and the whole sign-off has run on the result in both modes
-(`func` and `shift`) at every corner, with the power-virus run as the
+scan stitching, the clock tree, routing, a timing ECO, fill and the GDS
+merge, and the whole sign-off (run signoff-6) has run on the result in both
+modes (`func` and `shift`) at every corner, with the power-virus run as the
 workload. Every sign-off check passes except setup timing in `func` at SS,
-which misses by 122.5 ps on 975 of 36,935 endpoints. It stands in
-`signoff/pending`, with its cause.
+which misses by 12.6 ps on 17 of 37,194 endpoints, all in the rebase unit's
+limit stage. It stands in `signoff/pending` with its cause, as do two items of
+the project's own flow check: the same paths on the flow's extraction
+(-5.9 ps) and the global route's overflow (70 gcells, each by one track, none
+without free tracks). The hand-off views (`make handoff`) build from the
+final layout, but no release has been made, because the block is not signed
+off.
 
 The RTL was frozen at commit 308ecc6 (see the specification's Floorplan
-section). The block is one flat level, so sign-off's timing is its flat
-timing: there are no partitions and no timing models.
+section). Two units changed since, each for a failing timing report: the
+rebase unit writes planes 4 to 7 into its plane sets from a register of
+their own, and the input stage loads its skid entries under register
+selects. The block is one flat level, so sign-off's timing is its flat
+timing.
 
-Figures below come from runs flow-4 and signoff-4 (see `runs/flow-4.rst`).
-A clean clone of commit 5428405 rebuilt the same final DEF, byte for byte, in
-its CI run, and the project's own checks (the CI steps named in the table)
-ran on that rebuild. Power and IR figures rest on the SRAMs' typical-only
-views and are estimates.
+Figures below come from runs flow-8 and signoff-6 (see `runs/flow-8.rst`),
+built from commit b94beb7; later commits change records, documents and
+scripts that the layout does not read. Power and IR figures rest on the SRAMs'
+typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput (power-virus run) | at least 0.5 meshlets per lane per cycle | 0.5000 | signoff-4 bench |
-| Latency beyond 16 cycles plus culling time | at most 0 cycles | 0 | signoff-4 bench |
-| Draw header before every group | LANES/2 meshlets per cycle | 1.0 | signoff-4 bench |
-| Line and branch coverage | 90% | 100% lines, 100% branches | signoff-4 coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 100%, 100% in control | signoff-4 mutants |
-| Cells at synthesis | planned 85,000 | 91,553 (two lanes) | signoff-4 size |
-| Placed cells (with scan, tree, repair) | | 122,035 | signoff-4 placement |
-| Utilization | 62% at RTL freeze | 61.9% at freeze, 71.6% routed | flow-2, signoff-4 |
-| Outline aspect | 4:1 | 4.000:1 (432 x 108 um) | flow-4 |
-| Setup slack, `func`, SS | at least 0 | -122.5 ps (975 endpoints) | signoff-4 slack |
-| Setup slack, `shift`, SS | at least 0 | +93.4 ps | signoff-4 slack |
-| Hold slack, every mode and corner | at least 0 | +7.1 ps | signoff-4 slack |
-| Clock skew in the core domain | at most 60 ps | 31.4 ps SS, 22.5 ps FF (own check), 32.7 ps (sign-off) | CI clocks step, signoff-4 |
-| Port registers from the mean arrival | within 30 ps | 13.8 ps (own check), 14.2 ps (sign-off) | CI clocks step, signoff-4 |
-| Clock pin slew at TT | at most 60 ps | 24.9 ps | signoff-4 clocks |
-| Mean clock insertion delay at SS | | 420 ps (312 ps at TT) | signoff-4 clocks |
-| SLVT share | at most 35% of cells | 21.6% | CI layout step |
-| Power, virus run at TT (estimate) | | 196.6 mW, 112.8 mW in SRAMs, 26.7 mW in the clock | signoff-4 power |
-| Static IR drop at the virus power | at most 2.4% (3% at 1.25 times) | 2.33% (16.3 mV) | signoff-4 ir |
-| DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules) | signoff-4 |
-| Equivalence, final netlist to RTL | proven | proven (scan_en held at 0, clock gate copies merged) | CI equivalence step |
-| Scan shift through all 16 chains | every chain | 16 of 16, 17,715 flops | CI scan-shift step |
+| Throughput (power-virus run) | at least 0.5 meshlets per lane per cycle | 0.5000 | signoff-6 bench |
+| Latency beyond 16 cycles plus culling time | at most 0 cycles | 0 | signoff-6 bench |
+| Draw header before every group | LANES/2 meshlets per cycle | 1.0 | signoff-6 bench |
+| Line and branch coverage | 90% | 100% lines, 100% branches | signoff-6 coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 100%, 100% in control | signoff-6 mutants |
+| Cells at synthesis | planned 85,000 | 92,411 (two lanes) | signoff-6 size |
+| Placed cells (with scan, tree, repair) | | 116,489 | signoff-6 placement |
+| Utilization | 62% at RTL freeze | 61.9% at freeze, 70.9% routed | flow-2, signoff-6 |
+| Outline | 4:1, at most 46,656 um2 | 432 x 108 um, 46,656 um2 | signoff-6 goals |
+| Setup slack, `func`, SS | at least 0 | -12.6 ps (17 endpoints, 85 ps in all) | signoff-6 slack |
+| Setup slack, `func`, TT and FF | at least 0 | +104.4 ps, +147.8 ps | signoff-6 slack |
+| Setup slack, `shift`, SS | at least 0 | +77.7 ps | signoff-6 slack |
+| Hold slack, every mode and corner | at least 0 | +5.6 ps (FF) | signoff-6 slack |
+| Clock skew in the core domain | at most 60 ps | 43.5 ps SS, 31.7 ps FF over flops and SRAM pins (own check), 45.4 ps (sign-off) | CI clocks step, signoff-6 |
+| Port registers from the mean arrival | within 30 ps | 18.2 ps (own check), 16.9 ps (sign-off) | CI clocks step, signoff-6 |
+| Clock pin slew at TT | at most 60 ps | 24.0 ps | signoff-6 clocks |
+| Mean clock insertion delay at SS | | 394 ps (295 ps at TT, 238 ps at FF) | signoff-6 clocks |
+| SLVT share | at most 35% of cells | 30.5% | CI layout step |
+| Power, virus run at TT (estimate) | | 196.0 mW, 112.9 mW in SRAMs, 25.5 mW in the clock | signoff-6 power |
+| Static IR drop at the virus power | at most 2.4% (3% at 1.25 times) | 2.06% VSS (14.4 mV), 1.96% VDD | signoff-6 ir |
+| Global-route overflow before detailed routing | none | 70 gcells (76 edges), one track each | CI flow-check step |
+| DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules) | signoff-6 |
+| Router markers | none | 0 | CI flow-check step |
+| Equivalence, final netlist to RTL | proven | proven (scan_en held at 0, clock gate copies merged) | CI equivalence step, signoff-6 equiv |
+| Scan shift through all 16 chains | every chain | 16 of 16, 17,845 flops | CI scan-shift step |
 
 Power and IR figures rest on the SRAMs' typical-only views and are estimates.
-Open items are listed in `signoff/pending`. The lane count was set to 2 by
-trial synthesis (see `runs/trial-synthesis.rst`); at four lanes the block
-was 122,262 cells.
+The virus run draws the most total power of the bench's sustained runs
+(`runs/virus-power.rst`), but over the rebase unit and the lanes a run with a
+new draw of random planes before every group draws up to 16% more logic power
+locally, and its drop was not computed. At two lanes each queue gets 0.5
+entries a cycle in the virus run, so "every queue is read every cycle" holds
+only as far as entries exist, while sign-off charges each SRAM at its
+full-rate power. Open items are listed in `signoff/pending`. The lane count
+was set to 2 by trial synthesis (see `runs/trial-synthesis.rst`); at four
+lanes the block was 122,262 cells.
 
 ## Documents
 
@@ -105,9 +124,9 @@ failed:
 - the flow at full size from synthesis to the GDS (about 6 minutes on 8
   threads),
 - the flow check of the routed design (unconstrained endpoints, constraints
-  that match nothing, macros, supplies, unrouted nets, router markers and
-  slack at SS and FF), which fails on any miss that `signoff/pending` does not
-  list, and its bad input,
+  that match nothing, macros, supplies, unrouted nets, router markers, the
+  global route's overflow and slack at SS and FF), which fails on any miss
+  that `signoff/pending` does not list, and its bad input,
 - the equivalence check of the final netlist against the RTL, and a changed
   netlist that must fail,
 - the early sign-off of the placed design,
@@ -115,9 +134,11 @@ failed:
   skew and port-register check at SS and FF, and their bad inputs,
 - the scan-shift simulation through every chain of the final netlist, and its
   bad inputs,
-- a check that the bump feed points given to sign-off match the power grid.
+- a check that the bump feed points given to sign-off match the power grid,
+- the hand-off timing models against flat timing of the routed netlist, and a
+  model with one arc changed that must fail.
 
-A clean run takes about 20 minutes.
+A clean run takes about 25 minutes.
 
 The bench's `virus` run is the power-virus stimulus, and `make virus-activity`
 writes its activity for the final netlist to `build/mcs/virus/mcs_top.saif`
@@ -134,7 +155,11 @@ to the GDS (about 50 minutes, up to about 36 GB):
 Each stage (`synth`, `floorplan`, `tapcell`, `pdn`, `scan`, `place`, `cts`,
 `route`, `eco`, `final`, `gds`) writes its database under `build/mcs/` and
 reruns only when the content of its inputs changes. `make picture` draws the
-routed layout. `make bump-sources` rewrites `signoff/bumps.toml` after a change
+placed layout, `make picture-routed` the routed one, `make picture-congestion`
+the global route's overflow and `make picture-drop` the static drop of both
+rails from a sign-off run.
+`make handoff` builds the hand-off views (see `doc/integration.rst`).
+`make bump-sources` rewrites `signoff/bumps.toml` after a change
 of the power grid.
 
 Sign-off's timing is flat timing of the whole block. The project's own checks
