@@ -28,10 +28,12 @@ Clocks and timing
 
 Port budgets count from the mean clock arrival at the block's registers, as
 sign-off measures them. Balance the parent's clock to that mean insertion
-delay, which is 420 ps for ``clk_core`` at SS in the routed block (312 ps at
-TT and 251 ps at FF, run signoff-4, an estimate while the block's setup
+delay, which is 394 ps for ``clk_core`` at SS in the routed block (295 ps at
+TT and 238 ps at FF, run signoff-6, an estimate while the block's setup
 timing is open). The registers of the descriptor and die ports lie within
-14 ps of that mean.
+17 ps of that mean. The descriptor pins stand on the north edge on either
+side of the descriptor buffer, none over it, and the die ports on the south
+edge above their own banks.
 
 .. table:: Port budgets
 
