@@ -48,18 +48,84 @@ edge above their own banks.
 
 Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load.
 
+The register clock ``clk_reg`` (10 ns) is asynchronous to ``clk_core``. A
+register access is a four-phase handshake inside the block: the register side
+raises a request, holds the address, write flag and data stable, and the core
+side answers with an acknowledge, each level through a two-stage
+synchronizer. You see only the register port (``reg_req`` and ``reg_ack``),
+which is timed on ``clk_reg`` with 45% of its period outside the block. The
+interface specification gives the port's protocol.
+
+.. table:: Clock insertion and skew at each corner, run signoff-6
+
+   ======  ====================  ====================  ===========================
+   Corner  ``clk_core`` mean     ``clk_reg`` mean      Core skew (flops and SRAMs)
+   ======  ====================  ====================  ===========================
+   SS      394 ps                162 ps                45.4 ps (sign-off)
+   TT      295 ps                122 ps
+   FF      238 ps                99 ps                 31.7 ps (own check)
+   ======  ====================  ====================  ===========================
+
 Resets
 ------
 
 Both resets are asynchronous at the pins and synchronized inside. Hold
 ``rst_core_n`` low for at least 50 ns and ``rst_reg_n`` for at least 40 ns,
-with both clocks running.
+with both clocks running. Their order is free: a core reset alone drops what
+is in flight and keeps ``desc_ready`` and every ``die<d>_valid`` low until it
+ends, and a register reset alone ends any register access. An access that the
+core side had not acknowledged when a core reset began is performed after it.
+
+Scan
+----
+
+Scan is full, with 16 chains stitched by location. Chains 0 to 14 hold the
+core flops (1,183 to 1,185 each) on ``clk_core``, chain 15 the 85 flops of
+the register domain on ``clk_reg``. Every chain starts at ``scan_in[n]`` and
+ends at ``scan_out[n]`` on the west edge. ASAP7's scan flop has an inverted
+output only, so each stage inverts the shifted bit: a chain of odd length
+returns the complement. Hold ``scan_en`` high to shift; the shift mode's
+constraints clock both domains at 10 ns. While ``scan_en`` is high every
+clock gate is open and the SRAMs' chip enables are held low. The final scan
+netlist and the chain list are among the hand-off views, and ``make
+check-scan-shift`` shifts a pattern through every chain of the final netlist.
 
 Power
 -----
 
 The block expects bumps at a 50 um pitch over its whole outline, centred on
-it, alternating VDD and VSS, landing on its M9 straps.
+it, alternating VDD and VSS, landing on its M9 straps. On the 432 x 108 um
+outline that is 9 columns of 2 rows, at x 16 to 416 um and y 29 and 79 um;
+the bump at the west end of the lower row is VDD. Each is taken as a 16 um
+pad over the M9 straps of its rail (``signoff/bumps.toml`` lists the feed
+points). The virus run draws 196.0 mW at TT (112.9 mW in the SRAMs, an
+estimate), and the static drop is 2.06% on VSS and 1.96% on VDD against 2.4%
+(run signoff-6), about 2.58% at 1.25 times the virus power against 3%.
+
+Outline and keep-outs
+---------------------
+
+The outline is 432 x 108 um. Signals use M1 to M7 inside it, and M8 and M9
+carry the block's power meshes over the whole outline, so the parent may not
+route signals over the block on M8 or M9. The LEF abstract blocks every layer
+over the outline.
+
+SRAM views
+----------
+
+The SRAMs (two 64x256 and sixteen 256x64) have a typical timing view only. The
+block's constraints give their own delays twice the cell derate (10%), and
+every path through them, and their power (4 mW and 2 mW at full rate), is an
+estimate at SS and FF.
+
+Open items
+----------
+
+The block is not signed off. Setup in ``func`` at SS misses by 12.6 ps on 17
+endpoints inside the rebase unit (run signoff-6), and global routing leaves
+70 gcells one track over its adjusted capacity. Both stand in
+``signoff/pending``. No port path misses. The views' arcs can still change
+slightly when those internal paths are repaired.
 
 Hand-off views
 --------------
