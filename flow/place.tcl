@@ -15,6 +15,86 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 }
 global_placement {*}$placer_options
 
+# Keep the held limits beside the logic that computes them
+# The rebase unit's held limits end the limit stage, the unit's deepest logic, and drive the plane sets and both
+# lanes across the block with over 250 ps to spare. Placed by wire length, they follow those loads far from the limit
+# logic. Each listed register, with the cells that feed it alone (its load enable), moves to the mean place of the
+# cells that drive that cone's data inputs, then legalization and repair go on as for every cell. Nets with more
+# loads than HELD_SOURCE_FANOUT are taken for enables, not data.
+proc draw_to_sources {patterns max_fanout} {
+  set moved 0
+  set distance 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set listed 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set listed 1
+        break
+      }
+    }
+    if {!$listed || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [$inst isFixed]} {
+      continue
+    }
+    set cone {}
+    set sources {}
+    set nets [list [[$inst findITerm D] getNet]]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver ""
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$driver eq "" || [$driver getName] eq [$inst getName] || $loads > $max_fanout} {
+        continue
+      }
+      if {$loads == 1 && ![regexp {^(SDF|DFF)} [[$driver getMaster] getName]] && [llength $cone] < 4} {
+        lappend cone $driver
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend nets [$iterm getNet]
+          }
+        }
+      } else {
+        lappend sources $driver
+      }
+    }
+    if {[llength $sources] == 0} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach source $sources {
+      set box [$source getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {round($sum_x / [llength $sources])}]
+    set y [expr {round($sum_y / [llength $sources])}]
+    set from [$inst getLocation]
+    set distance [expr {$distance + abs([lindex $from 0] - $x) + abs([lindex $from 1] - $y)}]
+    foreach cell [concat [list $inst] $cone] {
+      $cell setLocation $x $y
+    }
+    incr moved
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  puts [format "Held registers drawn to their sources: %d, by %.1f um on average" $moved \
+    [expr {$moved > 0 ? $distance / $moved / $dbu : 0}]]
+  if {$moved == 0} {
+    error "no register matches HELD_REGISTERS ($patterns)"
+  }
+}
+draw_to_sources $::env(HELD_REGISTERS) $::env(HELD_SOURCE_FANOUT)
+
 # Stitch the scan chains by location
 source $::env(FLOW_DIR)/stitch.tcl
 

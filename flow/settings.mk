@@ -72,4 +72,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
 export CLOCK_TREE_SETUP_ALLOWANCE = 50
+export HELD_REGISTERS = u_rebase.limited_first* u_rebase.limited_second* u_rebase.inexact_second*
+export HELD_SOURCE_FANOUT = 8
 export SLVT_MAX_SHARE = 0.34
