@@ -26,9 +26,10 @@ export HOLD_SLACK_MARGIN = 5
 export HOLD_BUFFER_PERCENT = 20
 
 # Routing
-# Share of each layer's tracks that global routing leaves to detailed routing. M2 to M4 hold the cells' and
-# macros' pin access, while M5 to M7 carry only through wires and their vias, so they keep a smaller reserve.
-export ROUTE_ADJUSTMENT = M2-M4 0.25 M5-M7 0.15
+# Share of each layer's tracks that global routing leaves to detailed routing, rounded down to whole tracks on each
+# gcell edge. M2 to M4 hold the cells' and macros' pin access. M5 to M7 carry only through wires and their vias, and
+# 0.05 leaves one of the 9 to 12 tracks of each gcell edge there (0.15 left two).
+export ROUTE_ADJUSTMENT = M2-M4 0.25 M5-M7 0.05
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # Routed timing repair
