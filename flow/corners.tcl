@@ -56,3 +56,31 @@ proc report_stage_timing {name} {
   report_tns -digits 1
   report_design_area
 }
+
+# Give late registers the SLVT flavour
+# Repair sizes and swaps the logic but leaves each register in the flavour that synthesis mapped. At SS an RVT scan
+# register asks about 12 ps more setup than its SLVT twin, which has the same footprint and pins, so the swap needs
+# no new wires. Registers whose data inputs end within the margin at the slow corner take the twin.
+proc speed_up_late_registers {margin} {
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 20000 \
+    -endpoint_path_count 1] {
+    set pin [$path endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    if {![string match */D [get_full_name $pin]]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(SDF|DFF)\w*_ASAP7_75t_(R|L)$} $master]} {
+      continue
+    }
+    regsub {_(R|L)$} $master _SL twin
+    replace_cell [get_full_name $cell] $twin
+    incr swapped
+  }
+  puts "Registers given the SLVT flavour: $swapped (inputs within $margin ps at SS)"
+  return $swapped
+}

@@ -9,6 +9,9 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_with_couplings $rules
 report_stage_timing routed
 
+# Give the registers that end late paths the fastest flavour
+speed_up_late_registers $::env(LATE_REGISTER_MARGIN)
+
 # Repair what is left on the routed database
 # scan_en stays held by case analysis here. Freed, its input delay on the register clock makes every scan enable
 # pin miss by over 5 ns in this mode's constraints, and the repair spends its rounds on those ends. The shift paths'

@@ -34,6 +34,7 @@ export DETAILED_ROUTE_END_ITERATION = 64
 
 # Routed timing repair
 export ECO_ROUNDS = 3
+export LATE_REGISTER_MARGIN = 10
 
 # Fill and GDS
 export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
