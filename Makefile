@@ -202,10 +202,10 @@ check-bump-sources: $(OUT)/pdn/pdn.odb
 	  || { echo "check-bump-sources: signoff/bumps.toml differs from the power grid, run make bump-sources"; exit 1; }
 
 include mk/checks-layout.mk
-include mk/handoff.mk
-include mk/checks-sim.mk
 include tools/activity.mk
 include mk/virus.mk
+include mk/handoff.mk
+include mk/checks-sim.mk
 include tools/eqcheck.mk
 
 # Timing, routing, macros and supplies of the routed design against the open items
