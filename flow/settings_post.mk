@@ -34,6 +34,7 @@ export DETAILED_ROUTE_END_ITERATION = 64
 
 # Routed timing repair
 export ECO_ROUNDS = 3
+export SCAN_ENABLE_SLEW_MARGIN = 10
 export LATE_REGISTER_MARGIN = 10
 
 # Fill and GDS
