@@ -7,16 +7,16 @@ mcs,bench_latency_excess_single_draw_cycles,0
 mcs,bench_meshlets_per_lane_cycle,0.5
 mcs,bench_virus_end_ns,2597.51
 mcs,bench_virus_start_ns,831.105
-mcs,cell_area_um2,17554.5
+mcs,cell_area_um2,17413.6
 mcs,core_area_um2,45205.3
 mcs,die_area_um2,46656
 mcs,excepted_endpoints,1640
 mcs,exceptions,18
-mcs,hold_slack_ns,0.005598
+mcs,hold_slack_ns,0.007162
 mcs,max_delays_ns,0.689
 mcs,period_ns,0.68965
-mcs,power_mw,196.032
-mcs,setup_slack_ns,-0.01261
+mcs,power_mw,193.274
+mcs,setup_slack_ns,0.005655
 mcs,synth_cells,93026
-mcs,timed_endpoints,74950
-mcs,wire_length_um,950309
+mcs,timed_endpoints,74948
+mcs,wire_length_um,951920
