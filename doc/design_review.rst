@@ -2,9 +2,11 @@ Mullein-MCS design review
 =========================
 
 The plan was read against the requirements, with concrete cases worked through
-it. A second reading of the plan found five more cases (rows 11 to 15). Each fault below is fixed in
-the specification, and the last column names the testbench run
-(``+test=NAME``) or flow run that shows the fix holds.
+it. A second reading of the plan found five more cases (rows 11 to 15). Each
+fault below is fixed in the specification. The last column names what shows
+that the fix holds at release 1.0. A testbench run (``+test=NAME``) ran in the
+release sign-off run (release-1.0) on the RTL and on the synthesized and final
+netlists. A ``make`` target runs in CI, and a run record is under ``runs/``.
 
 .. list-table:: Faults and their fixes
    :header-rows: 1
@@ -34,7 +36,8 @@ the specification, and the last column names the testbench run
      - Five lanes would need 2.5 meshlets a cycle, which the single-port
        buffer and the die ports cannot carry.
      - The lane count is set within 2 to 4. Trial synthesis chose 2.
-     - trial synthesis record
+     - runs trial-synthesis-2 and trial-synthesis-4 (record
+       ``trial-synthesis``)
    * - 4
      - medium
      - With the lanes stalled, headers had room for about two groups, and a
@@ -77,13 +80,15 @@ the specification, and the last column names the testbench run
        the 340 ps output budget.
      - Port budgets count from the mean clock arrival, and port registers are
        clocked within 30 ps of it.
-     - sign-off timing and the port skew report (after the clock tree)
+     - release-1.0: output setup at SS in ``slack`` and port skew at every
+       corner in ``clocks``; the CI clocks step (``make check-clocks``)
    * - 10
      - medium
      - Virus power near the IR limit with M8 straps only under bump rows.
      - Dense M8 and M9 meshes over the whole outline, sized from the first
        virus power figure.
-     - sign-off ir and the hot-spot record (after routing)
+     - release-1.0: ``ir`` at the virus power; records ``ir-channels`` and
+       ``virus-power``
    * - 11
      - high
      - Wholly culled groups behind a waiting group fill any retire table,

@@ -28,10 +28,9 @@ Clocks and timing
 
 Port budgets count from the mean clock arrival at the block's registers, as
 sign-off measures them. Balance the parent's clock to that mean insertion
-delay, which is 394 ps for ``clk_core`` at SS in the routed block (295 ps at
-TT and 238 ps at FF, run signoff-6, an estimate while the block's setup
-timing is open). The registers of the descriptor and die ports lie within
-17 ps of that mean. The descriptor pins stand on the north edge on either
+delay, which is 403 ps for ``clk_core`` at SS in the routed block (300 ps at
+TT and 241 ps at FF, run signoff-8). The registers of the descriptor and die
+ports lie within 19 ps of that mean. The descriptor pins stand on the north edge on either
 side of the descriptor buffer, none over it, and the die ports on the south
 edge above their own banks.
 
@@ -56,14 +55,14 @@ synchronizer. You see only the register port (``reg_req`` and ``reg_ack``),
 which is timed on ``clk_reg`` with 45% of its period outside the block. The
 interface specification gives the port's protocol.
 
-.. table:: Clock insertion and skew at each corner, run signoff-6
+.. table:: Clock insertion and skew at each corner, run signoff-8
 
    ======  ====================  ====================  ===========================
    Corner  ``clk_core`` mean     ``clk_reg`` mean      Core skew (flops and SRAMs)
    ======  ====================  ====================  ===========================
-   SS      394 ps                162 ps                45.4 ps (sign-off)
-   TT      295 ps                122 ps
-   FF      238 ps                99 ps                 31.7 ps (own check)
+   SS      403 ps                160 ps                46.5 ps (sign-off)
+   TT      300 ps                119 ps
+   FF      241 ps                97 ps                 30.6 ps (own check)
    ======  ====================  ====================  ===========================
 
 Resets
@@ -98,9 +97,9 @@ it, alternating VDD and VSS, landing on its M9 straps. On the 432 x 108 um
 outline that is 9 columns of 2 rows, at x 16 to 416 um and y 29 and 79 um;
 the bump at the west end of the lower row is VDD. Each is taken as a 16 um
 pad over the M9 straps of its rail (``signoff/bumps.toml`` lists the feed
-points). The virus run draws 196.0 mW at TT (112.9 mW in the SRAMs, an
-estimate), and the static drop is 2.06% on VSS and 1.96% on VDD against 2.4%
-(run signoff-6), about 2.58% at 1.25 times the virus power against 3%.
+points). The virus run draws 193.3 mW at TT (112.9 mW in the SRAMs, an
+estimate), and the static drop is 2.04% on VDD and 2.00% on VSS against 2.4%
+(run signoff-8), about 2.56% at 1.25 times the virus power against 3%.
 
 Outline and keep-outs
 ---------------------
@@ -121,11 +120,12 @@ estimate at SS and FF.
 Open items
 ----------
 
-The block is not signed off. Setup in ``func`` at SS misses by 12.6 ps on 17
-endpoints inside the rebase unit (run signoff-6), and global routing leaves
-70 gcells one track over its adjusted capacity. Both stand in
-``signoff/pending``. No port path misses. The views' arcs can still change
-slightly when those internal paths are repaired.
+The block is signed off at release 1.0 (run release-1.0). Setup at SS has
+4.3 ps in hand and hold 7.2 ps, so keep the parent's clock within the
+insertion and skew figures above. Global routing of the block ended with 11
+gcell edges one track over its adjusted capacity, each with free tracks, and
+detailed routing ended clean. That item stands in ``signoff/pending``. No
+port path misses.
 
 Hand-off views
 --------------
@@ -190,15 +190,17 @@ Rebuilding the views
 
 Build the layout first (``make gds``), then run::
 
-   make handoff BUILD=build/mcs SIGNOFF_RUN=build/signoff/mcs VIRUS_ACTIVITY=FILE
+   make handoff BUILD=build/mcs SIGNOFF_RUN=build/signoff/mcs
 
 The views are written to ``BUILD/handoff``. The target never rebuilds the
 layout, and it rebuilds a view only when the final database or the view's
 script has changed. It copies the reports of ``SIGNOFF_RUN`` without the
 run's scripts and logs, and fails when the run has no ``report.json``, no
 setup or hold report for a mode and corner, or no IR report, or when it read
-another GDS or DEF than the final layout. Without ``VIRUS_ACTIVITY`` the views
-go out without the activity, and make says so.
+another GDS or DEF than the final layout. The power-virus activity is that of
+``make virus-activity`` on the same build, which runs first where it is
+missing. Give ``VIRUS_ACTIVITY=FILE`` to send another file, or an empty value
+to leave the activity out, which make then says.
 
 To check the models against the routed netlist, run ``make check-views``.
 It times setup and hold at a few inputs (``desc_valid``, ``desc_kind``,
@@ -253,7 +255,8 @@ and writes the switching activity of ``mcs_tb/dut`` inside the window as
 SAIF, in picoseconds, for every net of the netlist and every pin of its
 cells. Read it with the scope ``mcs_tb/dut``. The target passes only if every
 clock gate of the netlist passed the clock in every cycle of the window (133
-of 133 gates on the layout of ``runs/virus-power.rst``) and at least 95% of
+of 133 gates on the layout of ``runs/virus-power.rst``, 125 of 125 on
+flow-10) and at least 95% of
 the cell pins have activity. Rerun it on another build with
 ``BUILD``, or on another netlist with ``VIRUS_NETLIST``::
 

@@ -542,13 +542,21 @@ otherwise be drawn toward the register block at the west end. The register
 block sits at the west end. No macro is rotated, because their pins are on
 M4, which runs east-west.
 
+The rebase unit's held limits end its limit stage, the unit's deepest logic,
+and drive the plane sets and both lanes with over 250 ps to spare. Placement
+would spread them after those loads, so after global placement each of them,
+with its load enable, is moved to the cells that drive its data input (see
+the record ``held-limits``).
+
 The macros' abstracts give no abutment rule, so every macro stands at least
 0.288 um from its neighbour, four times the widest spacing rule of M1 to M4
 (0.072 um, for wide M4). The pairs inside a die's group and the groups of dies
 0 and 1 and of dies 2 and 3 are spaced so, as are the two buffer macros, and
 the pin channels give up that width.
 
-Signals use M1 to M7. M8 and M9 carry power only, as dense meshes over the
+Signals use M1 to M7. Global routing leaves a quarter of the M2 to M4 tracks
+to detailed routing for pin access, and one track of each gcell edge on M5 to
+M7, which carry through wires only. M8 and M9 carry power only, as dense meshes over the
 whole outline, fed by bumps at a 50 um pitch in a VDD and VSS checkerboard.
 Each bump is a 16 um square pad that feeds the M9 straps of its own rail under
 it. M9 straps run north-south in VSS and VDD pairs every 5.0 um (1.4 um wide),

@@ -11,8 +11,8 @@ EXTRACTION_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 SIGNOFF_RUN ?= build/signoff/$(LEVEL)
 
 # Power-virus activity of the final netlist
-# Set VIRUS_ACTIVITY to the activity file, in a make include of its own or on the command line. A rule for that
-# file, where one exists, is run first. While it is unset, the hand-off goes without the activity and says so.
+# The virus make include, read first, names the activity of make virus-activity, whose rule then runs first. Another
+# file can be given on the command line, and an empty value sends the views without the activity, which is said.
 VIRUS_ACTIVITY ?=
 
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)

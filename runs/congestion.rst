@@ -71,7 +71,13 @@ and a worse repaired slack (-40.0 ps against -41.8 ps in flow-7), and a step
 that pulled 1,110 late registers part of the way toward their inputs after
 global placement gave 8,104 edges.
 
+The reserve itself was found too large later (record ``held-limits``). Global
+routing rounds it down to whole tracks on each gcell edge, so 0.15 kept two of
+the 9 to 12 tracks of M5 to M7, and 0.05 keeps one. On flow-8's clock tree
+database that alone took the first route from 78 edges to 2, and the next
+layout (flow-9) ended its repaired global route with 11.
+
 Zero overflow is not reached. The flow check now reports it (``route_overflow``,
-70 gcells listed in the congestion report of flow-8), and it stands open in
+70 gcells listed in the congestion report of flow-8, 11 in flow-10), and it stands open in
 ``signoff/pending``. Detailed routing of every closure run ended with no
 router markers. ``doc/images/congestion.png`` is the picture of flow-8.

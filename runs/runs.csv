@@ -26,3 +26,10 @@ signoff-5,2026-12-24,7376c5f,signoff,-22.5,-164,1.6,,0,17185,,whole sign-off of 
 signoff-6,2026-12-24,b94beb7,signoff,-12.6,-85,5.6,,0,17554,116489,whole sign-off of flow-8; open on setup only (17 endpoints); IR 2.06%; skew 45.4 ps; power 196.0 mW (estimate); recorded in signoff.csv
 ir-channels,2026-12-24,b94beb7,signoff,,,,,,,,bank pin channels held one M5 strap a rail; M5 pitch 5.4 to 2.7 um; VSS drop 2.395% to 2.062%
 eco-trials,2026-12-24,256df51,eco,-5.9,-12.9,,,,,,ECO with scan_en held and every end worked on; register moves and clock delays dropped; saturation after the held limits withdrawn
+held-1,2026-12-24,da3d7d3,gds,0.4,0,7.3,50,0,,,held limits drawn to the drivers of their inputs after global placement; routed -26.7 to -5.5 ps before the ECO; sign-off slack check alone +4.3 ps at SS; record held-limits
+held-2,2026-12-24,2c2977e,gds,-1.3,-1.9,7.3,11,0,,,as held-1 with a route reserve of 0.05 on M5 to M7 (one track a gcell edge); sign-off slack check alone +3.7 ps at SS
+flow-9,2026-12-24,0db411f,gds,0.6,0,7.3,11,0,,,as held-2 with 29 late registers given the SLVT flavour before the routed repair; flow check +0.6 ps
+signoff-7,2026-12-24,0db411f,signoff,5.7,0,7.2,,0,17414,117908,whole sign-off of flow-9; failed on electrical alone (19 scan_en pins at SS up to 0.334 ns against 0.32 ns); IR 2.04%; recorded in signoff.csv
+flow-10,2026-12-24,e075ca7,gds,0.6,0,7.3,11,0,,,slew of the scan enable's tree repaired in the ECO (7 cells resized and 1 buffer); built from a clean checkout by make signoff
+signoff-8,2026-12-24,e075ca7,signoff,4.3,0,7.2,,0,17414,117907,whole sign-off of flow-10 by make signoff; SIGNOFF PASS; own checks pass with the global-route overflow open (11 gcells); IR 2.04%; power 193.3 mW (estimate)
+release-1.0,2026-12-24,e075ca7,signoff,4.3,0,7.2,,0,17414,117907,signoff run --release on flow-10 from a clean checkout; SIGNOFF PASS; hand-off views built from it

@@ -7,9 +7,9 @@ and writes every survivor, in API order, into the queue of each die whose
 screen region it overlaps. It is one flat ASAP7 block (`mcs_top`) clocked at
 1.45 GHz, with two culling lanes and 18 SRAM macros.
 
-![Routed layout, run flow-8](doc/images/routed.png)
+![Routed layout, run flow-10](doc/images/routed.png)
 
-The final layout of run flow-8, drawn by `make picture-routed` with its cells
+The final layout of run flow-10, drawn by `make picture-routed` with its cells
 and macros (wires and power straps are too fine to show at this scale): the
 two descriptor-buffer macros at the north centre with the descriptor pins on
 either side of them, the sixteen queue banks along the south edge in mirrored
@@ -17,29 +17,27 @@ pairs, each macro spaced from its neighbours, and the lanes, rebase unit and
 queue logic in the band between. The retire unit is fenced in the middle of
 the south edge.
 
-![Static drop of VSS, run signoff-6](doc/images/drop-vss.png)
+![Static drop of VSS, run release-1.0](doc/images/drop-vss.png)
 
 The static drop of VSS under the virus run, from sign-off's drop analysis of
 the same layout (`make picture-drop`), green for none to red at the limit of
-2.4%. The worst points lie in the pin channels between the banks (see
-`runs/ir-channels.rst`). The clock nets (`doc/images/clock.png`), the drop of
-VDD and the global route's overflow (`doc/images/congestion.png`) are drawn
-beside it.
+2.4%. The clock nets (`doc/images/clock.png`), the drop of VDD and the global
+route's overflow (`doc/images/congestion.png`) are drawn beside it.
 
 ## Status
 
-The design is not signed off. It has been taken from the frozen RTL through
-scan stitching, the clock tree, routing, a timing ECO, fill and the GDS
-merge, and the whole sign-off (run signoff-6) has run on the result in both
-modes (`func` and `shift`) at every corner, with the power-virus run as the
-workload. Every sign-off check passes except setup timing in `func` at SS,
-which misses by 12.6 ps on 17 of 37,194 endpoints, all in the rebase unit's
-limit stage. It stands in `signoff/pending` with its cause, as do two items of
-the project's own flow check: the same paths on the flow's extraction
-(-5.9 ps) and the global route's overflow (70 gcells, each by one track, none
-without free tracks). The hand-off views (`make handoff`) build from the
-final layout, but no release has been made, because the block is not signed
-off.
+Release 1.0. The block is signed off: the release run of sign-off
+(`signoff run signoff/mcs.toml --release`, run release-1.0) ended in SIGNOFF
+PASS on the layout that a clean checkout of commit e075ca7 builds with `make
+signoff` (layout flow-10, whose whole sign-off, run signoff-8, also passed).
+Every check passes in both modes (`func` and `shift`) at every corner, with
+the power-virus run as the workload.
+
+One item of the project's own flow check stays open in `signoff/pending`:
+global routing ends with 11 gcell edges one track over its adjusted capacity,
+all with free tracks, at the descriptor buffer's edges and under its lower
+west corner. Detailed routing ends without markers. Sign-off does not judge
+this figure.
 
 The RTL was frozen at commit 308ecc6 (see the specification's Floorplan
 section). Two units changed since, each for a failing timing report: the
@@ -48,49 +46,54 @@ their own, and the input stage loads its skid entries under register
 selects. The block is one flat level, so sign-off's timing is its flat
 timing.
 
-Figures below come from runs flow-8 and signoff-6 (see `runs/flow-8.rst`),
-built from commit b94beb7; later commits change records, documents and
-scripts that the layout does not read. Power and IR figures rest on the SRAMs'
-typical-only views and are estimates.
+Figures below come from runs flow-10, signoff-8 and release-1.0 (see
+`runs/held-limits.rst` and `runs/runs.csv`), built from commit e075ca7;
+later commits change records, documents and scripts that the layout does not
+read. Power and IR figures rest on the SRAMs' typical-only views and are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput (power-virus run) | at least 0.5 meshlets per lane per cycle | 0.5000 | signoff-6 bench |
-| Latency beyond 16 cycles plus culling time | at most 0 cycles | 0 | signoff-6 bench |
-| Draw header before every group | LANES/2 meshlets per cycle | 1.0 | signoff-6 bench |
-| Line and branch coverage | 90% | 100% lines, 100% branches | signoff-6 coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 100%, 100% in control | signoff-6 mutants |
-| Cells at synthesis | planned 85,000 | 92,411 (two lanes) | signoff-6 size |
-| Placed cells (with scan, tree, repair) | | 116,489 | signoff-6 placement |
-| Utilization | 62% at RTL freeze | 61.9% at freeze, 70.9% routed | flow-2, signoff-6 |
-| Outline | 4:1, at most 46,656 um2 | 432 x 108 um, 46,656 um2 | signoff-6 goals |
-| Setup slack, `func`, SS | at least 0 | -12.6 ps (17 endpoints, 85 ps in all) | signoff-6 slack |
-| Setup slack, `func`, TT and FF | at least 0 | +104.4 ps, +147.8 ps | signoff-6 slack |
-| Setup slack, `shift`, SS | at least 0 | +77.7 ps | signoff-6 slack |
-| Hold slack, every mode and corner | at least 0 | +5.6 ps (FF) | signoff-6 slack |
-| Clock skew in the core domain | at most 60 ps | 43.5 ps SS, 31.7 ps FF over flops and SRAM pins (own check), 45.4 ps (sign-off) | CI clocks step, signoff-6 |
-| Port registers from the mean arrival | within 30 ps | 18.2 ps (own check), 16.9 ps (sign-off) | CI clocks step, signoff-6 |
-| Clock pin slew at TT | at most 60 ps | 24.0 ps | signoff-6 clocks |
-| Mean clock insertion delay at SS | | 394 ps (295 ps at TT, 238 ps at FF) | signoff-6 clocks |
-| SLVT share | at most 35% of cells | 30.5% | CI layout step |
-| Power, virus run at TT (estimate) | | 196.0 mW, 112.9 mW in SRAMs, 25.5 mW in the clock | signoff-6 power |
-| Static IR drop at the virus power | at most 2.4% (3% at 1.25 times) | 2.06% VSS (14.4 mV), 1.96% VDD | signoff-6 ir |
-| Global-route overflow before detailed routing | none | 70 gcells (76 edges), one track each | CI flow-check step |
-| DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules) | signoff-6 |
-| Router markers | none | 0 | CI flow-check step |
-| Equivalence, final netlist to RTL | proven | proven (scan_en held at 0, clock gate copies merged) | CI equivalence step, signoff-6 equiv |
-| Scan shift through all 16 chains | every chain | 16 of 16, 17,845 flops | CI scan-shift step |
+| Throughput (power-virus run) | at least 0.5 meshlets per lane per cycle | 0.5000 | signoff-8 bench |
+| Latency beyond 16 cycles plus culling time | at most 0 cycles | 0 | signoff-8 bench |
+| Draw header before every group | LANES/2 meshlets per cycle | 1.0 | signoff-8 bench |
+| Line and branch coverage | 90% | 100% lines, 100% branches | signoff-8 coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 100%, 100% in control | signoff-8 mutants |
+| Cells at synthesis | planned 85,000 | 92,411 (two lanes) | signoff-8 size |
+| Placed cells (with scan, tree, repair) | | 117,907 | signoff-8 placement |
+| Utilization | 62% at RTL freeze | 61.9% at freeze, 70.6% routed | flow-2, signoff-8 |
+| Outline | 4:1, at most 46,656 um2 | 432 x 108 um, 46,656 um2 | signoff-8 goals |
+| Setup slack, `func`, SS | at least 0 | +4.3 ps | signoff-8 slack |
+| Setup slack, `func`, TT and FF | at least 0 | +101.3 ps, +147.5 ps | signoff-8 slack |
+| Setup slack, `shift`, SS | at least 0 | +89.6 ps | signoff-8 slack |
+| Hold slack, every mode and corner | at least 0 | +7.2 ps (FF) | signoff-8 slack |
+| Clock skew in the core domain | at most 60 ps | 46.9 ps SS, 30.6 ps FF over flops and SRAM pins (own check), 46.5 ps (sign-off) | signoff-8 own checks, signoff-8 |
+| Port registers from the mean arrival | within 30 ps | 18.9 ps (own check), 18.3 ps (sign-off) | signoff-8 own checks, signoff-8 |
+| Clock pin slew at TT | at most 60 ps | 25.1 ps | signoff-8 clocks |
+| Mean clock insertion delay at SS | | 403 ps (300 ps at TT, 241 ps at FF) | signoff-8 clocks |
+| Slew, every net, SS | at most 320 ps | 268 ps | signoff-8 electrical |
+| SLVT share | at most 35% of cells | 19.1% (22,471 of 117,907) | signoff-8 own checks |
+| Power, virus run at TT (estimate) | | 193.3 mW, 112.9 mW in SRAMs, 25.1 mW in the clock | signoff-8 power |
+| Static IR drop at the virus power | at most 2.4% (3% at 1.25 times) | 2.04% VDD (14.3 mV), 2.00% VSS | signoff-8 ir |
+| Global-route overflow before detailed routing | none | 11 gcells, one track each (open) | signoff-8 own checks |
+| DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules) | signoff-8 |
+| Router markers | none | 0 | signoff-8 own checks |
+| Equivalence, final netlist to RTL | proven | proven (scan_en held at 0, clock gate copies merged) | signoff-8 own checks, signoff-8 equiv |
+| Scan shift through all 16 chains | every chain | 16 of 16, 17,845 flops | signoff-8 own checks |
+
+"signoff-8 own checks" are the project's checks that `make signoff` runs after
+sign-off (`make own-checks`); CI runs the same checks on its own build.
 
 Power and IR figures rest on the SRAMs' typical-only views and are estimates.
-The virus run draws the most total power of the bench's sustained runs
+The drop margin at 1.25 times the virus power is about 2.56% against 3%. The
+virus run draws the most total power of the bench's sustained runs
 (`runs/virus-power.rst`), but over the rebase unit and the lanes a run with a
 new draw of random planes before every group draws up to 16% more logic power
 locally, and its drop was not computed. At two lanes each queue gets 0.5
 entries a cycle in the virus run, so "every queue is read every cycle" holds
 only as far as entries exist, while sign-off charges each SRAM at its
-full-rate power. Open items are listed in `signoff/pending`. The lane count
-was set to 2 by trial synthesis (see `runs/trial-synthesis.rst`); at four
-lanes the block was 122,262 cells.
+full-rate power. The lane count was set to 2 by trial synthesis (see
+`runs/trial-synthesis.rst`); at four lanes the block was 122,262 cells.
 
 ## Documents
 
