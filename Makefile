@@ -25,10 +25,12 @@ STAGES := synth floorplan tapcell pdn scan place cts route eco final gds
 all: gds
 
 # Rebuild a stage only when the content of its inputs changes
-# The stamp holds the hashes of the stage's files and settings, and is rewritten only when they differ.
+# The stamp holds the hashes of the stage's files and settings, and is rewritten only when they differ. Paths in it
+# count from the build folder or from the repository, so that a moved build folder or a new checkout reruns nothing.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
+	@set -o pipefail; sha256sum $(1) | sed -e 's|  $(OUT)/|  BUILD/|' -e 's|  $(CURDIR)/|  |' > $@.new \
+	  && printf '%s\n' $(2) >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(@D)): inputs changed"; fi
 endef
 
@@ -184,6 +186,21 @@ clean-flow:
 ci:
 	bash scripts/ci.sh
 
+# Stamps follow content: a copy of the build folder at another path finds every stage up to date, and a copy whose
+# netlist has one added line must fail the check
+.PHONY: check-stamps test-check-stamps
+check-stamps:
+	@bash scripts/check_stamps.sh $(OUT) $(TOP)
+
+test-check-stamps:
+	@bash scripts/check_stamps.sh $(OUT) $(TOP) --change-netlist > $(OUT)/check_stamps_bad.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) |^check_stamps:' $(OUT)/check_stamps_bad.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL stamps: .*stages report changed inputs: floorplan' $(OUT)/check_stamps_bad.log; then \
+	    echo "test-check-stamps: failed as expected"; \
+	  else \
+	    echo "test-check-stamps: not the expected failure (exit $$status)"; exit 1; \
+	  fi
+
 # Run a script of your own on a stage's database, writing into a scratch folder
 STAGE ?= place
 .PHONY: run-script
@@ -240,4 +257,4 @@ test-check-flow: $(OUT)/final/$(TOP).odb
 signoff: gds
 	$(SIGNOFF) signoff/$(LEVEL).toml -j 4; status=$$?; $(MAKE) own-checks || status=1; exit $$status
 
-own-checks: check-flow check-floorplan check-layout check-clocks check-scan-shift check-reset-x equivalence
+own-checks: check-flow check-stamps check-floorplan check-layout check-clocks check-scan-shift check-reset-x equivalence

@@ -34,6 +34,10 @@ step reset-x-bad make test-check-reset-x
 # The flow at full size through detailed routing, the timing ECO, fill and the GDS
 step flow make gds picture
 
+# Stage stamps follow content: a copy of the build at another path reruns no stage, and a changed netlist is seen
+step stamps make check-stamps
+step stamps-bad make test-check-stamps
+
 # Routing, macros, supplies, constraints and slack of the routed design against the open items
 step flow-check make check-flow
 step flow-check-bad make test-check-flow

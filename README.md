@@ -82,7 +82,8 @@ estimates.
 | Scan shift through all 16 chains | every chain | 16 of 16, 17,845 flops | signoff-8 own checks |
 
 "signoff-8 own checks" are the project's checks that `make signoff` runs after
-sign-off (`make own-checks`); CI runs the same checks on its own build.
+sign-off (`make own-checks`); CI runs the same checks on its own build. The
+stamp check (`make check-stamps`) joined them after signoff-8 and runs in CI.
 
 Power and IR figures rest on the SRAMs' typical-only views and are estimates.
 The drop margin at 1.25 times the virus power is about 2.56% against 3%. The
@@ -126,6 +127,8 @@ failed:
 - the four-state reset check and its bad input,
 - the flow at full size from synthesis to the GDS (about 6 minutes on 8
   threads),
+- a check that a copy of the build folder at another path finds every
+  stage's inputs unchanged, and a copy with a changed netlist that must fail,
 - the flow check of the routed design (unconstrained endpoints, constraints
   that match nothing, macros, supplies, unrouted nets, router markers, the
   global route's overflow and slack at SS and FF), which fails on any miss
@@ -141,7 +144,7 @@ failed:
 - the hand-off timing models against flat timing of the routed netlist, and a
   model with one arc changed that must fail.
 
-A clean run takes about 25 minutes.
+A clean run takes about 30 minutes.
 
 The bench's `virus` run is the power-virus stimulus, and `make virus-activity`
 writes its activity for the final netlist to `build/mcs/virus/mcs_top.saif`
@@ -157,7 +160,9 @@ to the GDS (about 50 minutes, up to about 36 GB):
 
 Each stage (`synth`, `floorplan`, `tapcell`, `pdn`, `scan`, `place`, `cts`,
 `route`, `eco`, `final`, `gds`) writes its database under `build/mcs/` and
-reruns only when the content of its inputs changes. `make picture` draws the
+reruns only when the content of its inputs changes. The stamps name files by
+their paths inside the build folder or the repository, so a moved build
+folder reruns nothing (`make check-stamps`). `make picture` draws the
 placed layout, `make picture-routed` the routed one, `make picture-congestion`
 the global route's overflow and `make picture-drop` the static drop of both
 rails from a sign-off run.
