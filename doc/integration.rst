@@ -124,8 +124,9 @@ The block is signed off at release 1.0 (run release-1.0). Setup at SS has
 4.3 ps in hand and hold 7.2 ps, so keep the parent's clock within the
 insertion and skew figures above. Global routing of the block ended with 11
 gcell edges one track over its adjusted capacity, each with free tracks, and
-detailed routing ended clean. That item stands in ``signoff/pending``. No
-port path misses.
+detailed routing ended clean. That item stands in ``signoff/pending``, as a
+target that three different attempts missed (see the run record
+``congestion``). No port path misses.
 
 Hand-off views
 --------------

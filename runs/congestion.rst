@@ -80,4 +80,70 @@ layout (flow-9) ended its repaired global route with 11.
 Zero overflow is not reached. The flow check now reports it (``route_overflow``,
 70 gcells listed in the congestion report of flow-8, 11 in flow-10), and it stands open in
 ``signoff/pending``. Detailed routing of every closure run ended with no
-router markers. ``doc/images/congestion.png`` is the picture of flow-8.
+router markers. ``doc/images/congestion.png`` is the picture of flow-10.
+
+Attempts after flow-10, and the cause
+-------------------------------------
+
+The gcells that stay over lie in the gcell column cut by each pin edge of the
+buffer (x 182.4 to 183.0 um and 248.5 to 249.1 um), along the edge and just
+below its lower west corner. In that column the macro blocks M1 to M4, so
+global routing gives its east-west edges only M6: 7 or 8 tracks to a gcell row
+of 0.57 um. M5 and M7 run north-south, and the requirements keep signals off
+M8 and M9, so M6 is the only layer on which a wire can cross the buffer
+east-west. Counted from the routed DEF of flow-10, 530 wires cross the west
+pin edge on M6 over the buffer's 46.8 um (11.3 a micron, against about 14 a
+micron that the router allows there), and none on M2 or M4. Of the 484 wires
+that cross the buffer's centre line, 176 join a buffer macro's pins to logic
+on its far side (the low macro's read data to the lanes and the rebase unit
+east of it, and part of its write data), and most of the rest join the lanes,
+the rebase unit and their repair buffers east and west of the buffer. The
+rows where the macros' own pins leave and turn come out one track over.
+
+The trials below were each judged at global route. The first six route
+flow-10's clock tree database again, with the change made in the routing
+script alone (so the placement is the same). The last is a whole flow with
+its own placement.
+
+.. table:: Gcell edges over the adjusted capacity, attempts after flow-10
+
+   ===========================================================  ===========  ===========  ==============
+   Trial                                                        First route  Repaired     Setup at SS
+   ===========================================================  ===========  ===========  ==============
+   flow-10 as built (M2-M4 0.25, M5-M7 0.05)                    13           11           -27.8 ps
+   No reserve on M5 to M7                                       11                        -23.8 ps
+   A fifth of M2 to M4 in reserve                               9                         -37.7 ps
+   A fifth of M4 only                                           10                        -28.1 ps
+   Buffer edges on gcell boundaries (0.76 um between macros)    25                        -24.7 ps
+   Every other M6 pair cut over the buffer alone                14                        -23.6 ps
+   Every other M6 strap removed over the whole block            0                         -23.7 ps
+   m6-trial: M6 straps every 5.4 um (PDN_M6_PITCH 10.8)         9            7            -32.8 ps
+   ===========================================================  ===========  ===========  ==============
+
+Setup is at SS on the first global route, before its repair. With the buffer's
+edges moved onto gcell boundaries, the gcells just outside the macro lost M2
+and M4 instead, so the router blocks the whole gcell next to a macro's edge
+whether or not the edge cuts it. Cutting M6 straps over the buffer alone gave
+the rows that had a strap more tracks but not the rows in between, and in the
+form tried it left part of the VDD grid open, so it was a capacity trial only.
+The trial that removed every other M6 strap over the whole block took away all
+of one rail's M6 straps, which no grid can do; it shows that about 7% more M6
+capacity would clear the overflow on that placement. Run m6-trial made that a
+grid that can be built (each rail's M6 strap every 10.8 um in place of 5.4,
+10.8% more M6 capacity at global route): on its own placement the overflow fell
+only to 9 and 7, global-route setup was 5 ps worse with five times the total
+negative slack (-2,603 against -510 ps), and each rail's path along M5 to its
+M6 strap doubled, whose drop was not computed. It was stopped after detailed
+routing (no markers, repaired setup -8.6 ps against -8.1 ps in flow-10) and not
+kept.
+
+The overflow therefore stands at 11 gcells, one track each, all with free
+tracks, in the kept layout flow-10. Three different attempts missed zero:
+layer reserves matched to what each layer carries (1,085 to 206 on one
+placement), the floorplan around the buffer (pins beside it, edge bands, the
+channel above; 34 at best) and reserves in whole tracks (76 to 11); the grid
+change of m6-trial came after them (7). The cause is the east-west capacity
+over the buffer, which M6 alone carries. Going further would take fewer wires across
+the buffer (either lane takes a whole beat, whose halves lie in the two macros)
+or a layer that the requirements give to power. Detailed routing of every closure run ended
+without markers.

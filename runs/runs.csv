@@ -33,3 +33,4 @@ signoff-7,2026-12-24,0db411f,signoff,5.7,0,7.2,,0,17414,117908,whole sign-off of
 flow-10,2026-12-24,e075ca7,gds,0.6,0,7.3,11,0,,,slew of the scan enable's tree repaired in the ECO (7 cells resized and 1 buffer); built from a clean checkout by make signoff
 signoff-8,2026-12-24,e075ca7,signoff,4.3,0,7.2,,0,17414,117907,whole sign-off of flow-10 by make signoff; SIGNOFF PASS; own checks pass with the global-route overflow open (11 gcells); IR 2.04%; power 193.3 mW (estimate)
 release-1.0,2026-12-24,e075ca7,signoff,4.3,0,7.2,,0,17414,117907,signoff run --release on flow-10 from a clean checkout; SIGNOFF PASS; hand-off views built from it
+m6-trial,2026-12-24,84c115d,route,-8.6,-36.8,14.5,7,0,,,trial of M6 straps every 5.4 um (PDN_M6_PITCH 10.8 on the command line) for the global-route overflow; first route 9 gcells; global-route setup -32.8 ps (TNS -2603.4); stopped after detailed routing; not kept (runs/congestion.rst)

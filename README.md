@@ -33,11 +33,14 @@ signoff` (layout flow-10, whose whole sign-off, run signoff-8, also passed).
 Every check passes in both modes (`func` and `shift`) at every corner, with
 the power-virus run as the workload.
 
-One item of the project's own flow check stays open in `signoff/pending`:
-global routing ends with 11 gcell edges one track over its adjusted capacity,
-all with free tracks, at the descriptor buffer's edges and under its lower
-west corner. Detailed routing ends without markers. Sign-off does not judge
-this figure.
+One item of the project's own flow check stands in `signoff/pending`, as a
+target that three different attempts have missed: global routing ends with
+11 gcell edges one track over its adjusted capacity, all with free tracks, at
+the descriptor buffer's pin edges and under its lower west corner. The buffer
+blocks M1 to M4 and signals stay on M1 to M7, so M6 alone carries wires
+east-west across it, and about 530 cross each pin edge. The attempts, a later
+grid trial and the measurements are in `runs/congestion.rst`. Detailed
+routing ends without markers. Sign-off does not judge this figure.
 
 The RTL was frozen at commit 308ecc6 (see the specification's Floorplan
 section). Two units changed since, each for a failing timing report: the
@@ -75,7 +78,7 @@ estimates.
 | SLVT share | at most 35% of cells | 19.1% (22,471 of 117,907) | signoff-8 own checks |
 | Power, virus run at TT (estimate) | | 193.3 mW, 112.9 mW in SRAMs, 25.1 mW in the clock | signoff-8 power |
 | Static IR drop at the virus power | at most 2.4% (3% at 1.25 times) | 2.04% VDD (14.3 mV), 2.00% VSS | signoff-8 ir |
-| Global-route overflow before detailed routing | none | 11 gcells, one track each (open) | signoff-8 own checks |
+| Global-route overflow before detailed routing | none | 11 gcells, one track each (stands: three attempts missed) | signoff-8 own checks |
 | DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules) | signoff-8 |
 | Router markers | none | 0 | signoff-8 own checks |
 | Equivalence, final netlist to RTL | proven | proven (scan_en held at 0, clock gate copies merged) | signoff-8 own checks, signoff-8 equiv |
