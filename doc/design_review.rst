@@ -2,8 +2,10 @@ Mullein-MCS design review
 =========================
 
 The plan was read against the requirements, with concrete cases worked through
-it. A second reading of the plan found five more cases (rows 11 to 15). Each
-fault below is fixed in the specification. The last column names what shows
+it. A second reading of the plan found five more cases (rows 11 to 15). The
+reports of the first whole sign-off run (signoff-4, setup at SS -122.5 ps)
+showed eight more faults of the plan (rows 16 to 23). Each fault below is
+fixed in the specification. The last column names what shows
 that the fix holds at release 1.0. A testbench run (``+test=NAME``) ran in the
 release sign-off run (release-1.0) on the RTL and on the synthesized and final
 netlists. A ``make`` target runs in CI, and a run record is under ``runs/``.
@@ -124,3 +126,83 @@ netlists. A ``make`` target runs in CI, and a run record is under ``runs/``.
      - The minimum length of ``rst_core_n`` is five ``clk_reg`` cycles
        (50 ns).
      - ``resets``
+   * - 16
+     - high
+     - The limit stage of the rebase unit wrote planes 4 to 7 straight into
+       the plane sets, whose registers lie over the whole block because both
+       lanes read them: -122.5 ps at SS in sign-off, depth and distance
+       together.
+     - Planes 4 to 7 load a register of their own (``limited_second``) at the
+       edge at which the rest of the set is written, and go into the set one
+       edge later; a read in between takes them from that register. The
+       latency keeps its cycle count. After global placement the held limits
+       are moved to the cells that drive them.
+     - ``latency`` and the unit's two assertions in every bench run of
+       release-1.0; ``slack`` at SS; records ``rebase-sets`` and
+       ``held-limits``
+   * - 17
+     - medium
+     - The clock gates hung on the trunk's half buffers, so paths shared only
+       the root, and the derates acted on about 400 ps of insertion on each
+       side.
+     - The root drives two half buffers and each half four region taps. A
+       region's clock gates and SRAM buffers join its tap's net, and the
+       region's free flops get a tree under the tap.
+     - release-1.0: ``clocks`` and ``slack``; ``make check-clocks``; record
+       ``clock-regions``
+   * - 18
+     - high
+     - With 280 ps of input delay, every skid data register loaded under a
+       select made from downstream ready: -81.3 ps from ``desc_valid``
+       through a tree of about 1,000 loads.
+     - The two skid entries are written in turn at a write pointer and read at
+       a read pointer. An entry's load enable is a register alone, and the
+       descriptor pins stand beside the buffer, none over it.
+     - release-1.0: input paths in ``slack`` at SS; ``throughput`` and
+       ``malformed``; record ``desc-skid``
+   * - 19
+     - medium
+     - Placement drew the retire unit to the west end, about 350 um from die
+       3's port, and the die ports' control with it (-23.3 ps from
+       ``die3_ready``).
+     - The retire unit and the logic that only it loads are fenced in a box
+       40 um wide in the middle of the south edge, sized for them at half
+       density.
+     - release-1.0: die ready inputs and retire paths in ``slack``; record
+       ``retire-fence``
+   * - 20
+     - medium
+     - Detailed routing started with 656 to 1,161 gcell edges over the global
+       router's capacity, at the descriptor buffer's pin edges.
+     - Each layer keeps the reserve that suits what it carries (a quarter of
+       M2 to M4, one track of M5 to M7). No descriptor pin stands over the
+       buffer, a soft blockage 4 um wide lines each pin edge and lower corner,
+       and a 2.4 um channel runs above the buffer.
+     - the flow check's ``route_overflow`` (11 gcells of flow-10 stand open,
+       one track each, listed with their cause and the attempts made); record
+       ``congestion``
+   * - 21
+     - high
+     - The queue banks and the buffer macros stood back to back, 1 nm apart,
+       without an abutment rule from their abstracts: 448 router markers.
+     - Every macro stands at least 0.288 um from its neighbours, four times
+       the widest spacing rule of M1 to M4.
+     - ``make check-floorplan`` (``macro_spacing``) and its bad input
+       ``test-check-macros``; release-1.0 ``drc``; record ``macro-spacing``
+   * - 22
+     - medium
+     - The SRAM clock pins arrived 27 to 51 ps after the flop mean at SS, and
+       the skew figure counted flops alone.
+     - The 60 ps skew limit counts every sink of ``clk_core``, SRAM clock pins
+       included, and each SRAM gets a clock buffer on its region's tap.
+     - ``make check-clocks`` over flops and SRAM pins, and its bad input (one
+       bank's clock pin delayed); release-1.0 ``clocks``
+   * - 23
+     - medium
+     - Placement judged setup on ideal clocks: -36.7 ps placed against
+       -121.4 ps routed, a gap of 85 ps.
+     - The stages before the tree add an allowance of 50 ps to the
+       constraints' setup uncertainty, derived in the specification's clock
+       section; the constraints' own figures are unchanged.
+     - record ``tree-allowance`` (placement within about 20 ps of routing in
+       the closure runs)
