@@ -52,8 +52,9 @@ timing.
 Figures below come from runs flow-10, signoff-8 and release-1.0 (see
 `runs/held-limits.rst` and `runs/runs.csv`), built from commit e075ca7;
 later commits change records, documents and scripts that the layout does not
-read. Power and IR figures rest on the SRAMs' typical-only views and are
-estimates.
+read. CI's clean build of commit 1a01cb1 wrote a routed and a final DEF equal
+byte for byte to those of flow-10. Power and IR figures rest on the SRAMs'
+typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
