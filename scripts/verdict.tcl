@@ -4,11 +4,12 @@ set failures 0
 set listed {}
 
 # Read the open items of one check
-# A row of the form 'PREFIX:NAME reason' lets that item miss, printed as OPEN; every other miss fails.
+# A row of the form 'PREFIX.NAME reason' lets that item miss, printed as OPEN; every other miss fails. The key
+# has no colon, because sign-off keys its own rows as NAME:CHECK.
 proc read_open_items {file prefix} {
   set handle [open $file]
   foreach line [split [read $handle] "\n"] {
-    if {[regexp "^${prefix}:(\\S+)" $line -> key]} {
+    if {[regexp "^${prefix}\\.(\\S+)" $line -> key]} {
       lappend ::listed $key
     }
   }
