@@ -510,6 +510,164 @@ paths (the capture latency less the launch latency, with pessimism removed)
 averaged -38 ps (flow-5). The constraints themselves are unchanged, and the
 stages after the tree use them as they are.
 
+Power-virus workload
+--------------------
+
+The testbench's ``virus`` run is the workload for power and IR drop. It sets
+``CTRL`` to 0xFF, so every clock gate is open and every enable set, holds
+every die port ready, and sends 480 groups of eight meshlets back to back,
+each after a new draw header. The run checks these properties as it goes:
+
+* every sphere and cone bit of each descriptor inverts from one descriptor
+  beat to the next;
+* every plane, camera and draw ID bit inverts from one draw to the next, and
+  every group header follows a new draw;
+* exactly half of every group's meshlets survive, each to all four dies;
+* a die port sends an entry in every cycle in which its queue holds a
+  released entry.
+
+The retire unit releases whole groups, so a queue that holds only entries of
+an unreleased group is not read. With two lanes each die takes four entries
+every eight cycles, so each queue is read in about half the cycles. Power is measured
+from the first entry of group 80 at die 0 to that of group 400
+(``virus_start_ns`` and ``virus_end_ns``), 2,560 cycles.
+
+A group of eight is the smallest that keeps the throughput. With two lanes a
+group of ``n`` meshlets takes ``n`` cycles, and it needs ``3 + n / 4`` beats on
+the stream. The rebase unit takes a draw only while no group is being rebased
+and spends four cycles on each group header, so a draw and a group take at
+least five cycles. A group of four would need both in four cycles, and the run
+then reaches 0.27 meshlets per lane per cycle. A group of eight leaves three
+cycles to spare at the rebase unit and three on the stream. A second draw
+before each group would take the stream's spare beats, but the rebase unit
+then holds the group header back, and the run reaches only 0.39.
+
+Booth arrays
+~~~~~~~~~~~~
+
+Every multiplier in the block is a radix-4 Booth array. Digit ``i`` of the
+multiplier is read from bits ``2i + 1``, ``2i`` and ``2i - 1`` (bit -1 is zero)
+and selects 0, M or 2M of the multiplicand M. Its row is that multiple XORed
+with the digit's sign, bit ``2i + 1``, and 3:2 carry-save adders sum the rows.
+Three facts set the virus values:
+
+* Inverting the multiplier inverts every three-bit window. That keeps the
+  magnitude of every digit above digit 0 and inverts its sign. Inverting the
+  multiplicand inverts the selected multiple. A row whose digit is not zero
+  therefore inverts every bit when exactly one of its two operands inverts,
+  and keeps every bit when both invert.
+* A zero digit (window 000 or 111) gives a row of sign bits only. Digit 0 has
+  the fixed bit -1, so it is non-zero in both polarities only when bits 1 and 0
+  of the multiplier differ.
+* The sum of a full adder is the parity of its inputs and the carry their
+  majority, so both invert when all three inputs invert. A carry-save level
+  whose three rows all invert inverts entirely. The constant row of sign
+  corrections keeps its value, which limits this.
+
+Every multiplier operand of the virus therefore has bits 1 and 0 unequal and
+no window 000 or 111, in both polarities, so every digit of every product
+selects a multiple.
+
+.. table:: Virus values (hexadecimal, per component where three are given)
+
+   ========================  ==========================================  ==================================
+   Field                     Draw 0                                      Role
+   ========================  ==========================================  ==================================
+   Normals of planes 0 to 3  5555 5A5A 6666, 9999 A5A5 AAAA,             multiplier of the rebase unit,
+                             6969 9696 5A5A, A5A5 6666 9999              multiplicand of the lanes
+   Planes 4 to 7             complements of planes 0 to 3                normal and distance
+   Distance of plane ``u``   ``floor((-N . c * 2^e - N . O) / 2^14)``    puts the plane through the kept
+                                                                         centre
+   Camera                    1555 1555 1555                              gives ``Q = -1`` in both draws
+   Draw ID                   5A5A5A                                      queue entries
+   Group origin, scale       5555 5555 5555, ``e = 15``, 8 meshlets      held for every group
+   Kept centre ``c``         555 5A5 659                                 multiplier of the plane products
+   Kept radius               AAA                                         the inverted radius is 555
+   Cone axis, cutoff         55 5A 65, 66                                multipliers of the cone products
+   Meshlet index             5A5A5A5A, inverted in slots 1 and 3 and     queue entries
+                             in odd groups
+   ========================  ==========================================  ==================================
+
+Draw 1 is the complement of draw 0 in every plane, camera and draw ID bit,
+and the draws alternate. The eight plane sets are written in turn, so with one
+draw before each group every set would always take the same draw and keep its
+value. One more draw before every eighth group moves the alternation on by
+one, so each set takes the other draw at each reuse, and its normals, limits,
+inexact bits and draw ID invert.
+
+Where each array toggles
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the rebase unit the normal ``N`` is the multiplier and the group origin
+``O`` the multiplicand. The origin is held and each new draw inverts ``N`` and
+``D``, so every product row of the four plane units and the distance row
+invert once a group, every eight cycles. Had the origin inverted too, the rows would keep their
+values. Within a group the plane registers swap plane ``u`` and plane
+``u + 4`` twice, and since each is the complement of the other, every row
+inverts at each swap. The camera inverts with each draw, as do the camera
+registers.
+
+A lane multiplies the normal of plane ``u`` in the first cycle of a meshlet and
+that of plane ``u + 4`` in the second, by the centre's Booth digits. Plane
+``u + 4`` is the complement of plane ``u``, so every row inverts between the
+two cycles. Lane 0 takes descriptors 0 and 2 of each beat and lane 1 the other
+two, so a lane sees the slot values ``p``, ``q``, ``~p``, ``~q`` in four
+meshlets running. A row at the first cycle of ``p`` and at the first cycle of
+``~p``, four cycles apart, has inverted, so it can't have inverted at all four
+edges between them. Over the eight cycles it inverts at most six times, and
+these values reach six.
+
+The cone offset is ``m = c - Q - 1`` in 25 bits. With ``Q = -1`` it is the
+centre, sign extended, so inverting the centre inverts all 25 bits of the
+multiplicand of the axis product. ``Q = floor((P - O) / 2^e)`` is -1 for both
+``P`` and ``~P = -P - 1`` when both ``P - O`` and ``-P - 1 - O`` lie in
+``[-2^e, -1]``. With ``O = 0x5555``, ``e = 15`` and ``P = 0x1555`` they are
+-16,384 and -27,307. The sphere-inverted class keeps the kept class's cone, so
+a lane takes ``(A, m)``, ``(A, ~m)``, ``(~A, ~m)`` and ``(~A, m)`` in turn.
+Each step inverts exactly one operand, and every row of the axis product
+inverts at every meshlet. The cutoff product multiplies ``K`` by bounds of
+``|m|``, which inversion of ``m`` leaves unchanged. Its rows invert when ``K``
+does, at half of the meshlets, which is the most for a value that depends on
+one slot alone (``p``, ``q``, ``~p``, ``~q`` inverts at two of four steps).
+
+The plane tests compare ``T + Rn + S`` with zero. For the kept sphere ``T + S``
+is -1 on planes 0 to 3 and -4,438 on planes 4 to 7, against ``Rn`` of
+44,728,320, so every sum is large and positive. For the inverted sphere the sum
+of plane ``u`` or ``u + 4`` falls by ``|N . (2c + 1)|``, more than 9 times its
+``Rn`` of 22,364,160 on units 0 and 1 and more than 3 times on units 2 and 3
+(a unit being planes ``u`` and ``u + 4``), so the sums swing
+between large positive and large negative values from one meshlet to the next.
+
+Survivors by construction
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Planes 0 to 3 pass through the kept centre. Plane ``u + 4`` is
+``(-N - 1, -D - 1)``, nearly the same plane facing the other way. The kept sphere therefore lies inside all six frustum planes
+and touches both sides of both split planes, so it survives to all four dies.
+The inverted sphere (centre ``-c - 1``, radius 0x555) lies wholly outside
+plane 0 or plane 4 and plane 1 or plane 5, all frustum planes. Draw 1 holds
+draw 0's planes with ``u`` and ``u + 4`` exchanged, so the same holds under it.
+With ``Q = -1`` in both draws the kept sphere is not back-facing with either
+cone: ``2 Dlow`` is 820,400 against 1,311,948 with the kept cone, and -829,828
+against 358,670 with the inverted one.
+
+.. table:: Descriptor classes by slot
+
+   ==========  ==================================  ==================================
+   Beat        Slots 0 and 1                       Slots 2 and 3
+   ==========  ==================================  ==================================
+   Even        kept sphere, kept cone: survives    inverted sphere, kept cone: culled
+   Odd         inverted sphere, inverted cone:     kept sphere, inverted cone:
+               culled                              survives
+   ==========  ==================================  ==================================
+
+Two meshlets of every beat survive, four of every group, under either draw.
+Each die's queue writes its entries to its four banks in turn, so a bank takes
+every fourth entry. The index is inverted in slots 1 and 3 and in odd groups,
+so it inverts from one entry to the next within a group and from each entry to
+the next one in the same bank. Before it starts, the run checks each class under both draws with the
+reference model.
+
 Floorplan
 ---------
 

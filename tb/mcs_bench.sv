@@ -38,6 +38,9 @@ package mcs_bench;
   localparam int STATUS_LAG_EDGES = 4;
   localparam int HISTORY = 8192;
 
+  // Descriptor beats in each group of the power-virus run
+  localparam int VIRUS_BEATS = 2;
+
   string bench_test = "";
   longint bench_cycle = 0;
 
@@ -89,6 +92,10 @@ package mcs_bench;
     logic [511:0] virus_beat;
     longint virus_beats;
     int virus_group [4];
+    bit virus_have_draw [2];
+    logic [511:0] virus_draw [2];
+    bit virus_draw_fresh;
+    longint virus_draws;
 
     function new(longint seed);
       source = new(seed);
@@ -115,6 +122,8 @@ package mcs_bench;
       virus_watch = 1'b0;
       virus_have_beat = 1'b0;
       virus_beats = 0;
+      virus_draw_fresh = 1'b0;
+      virus_draws = 0;
       for (int i = 0; i < HISTORY; i++) begin
         inside_at[i] = 1'b0;
       end
@@ -125,6 +134,9 @@ package mcs_bench;
         stalled_before[d] = 1'b0;
         held_data[d] = '0;
         virus_group[d] = -1;
+      end
+      for (int half = 0; half < 2; half++) begin
+        virus_have_draw[half] = 1'b0;
       end
     endfunction
 
@@ -197,6 +209,9 @@ package mcs_bench;
       beats_taken++;
       if (virus_watch && kind == KIND_DESC) begin
         check_virus_beat(data);
+      end
+      if (virus_watch && kind != KIND_DESC) begin
+        check_virus_header(kind, data);
       end
       if (stream.size() > 0) begin
         void'(stream.pop_front());
@@ -307,6 +322,32 @@ package mcs_bench;
       virus_beat = data;
       virus_have_beat = 1'b1;
       virus_beats++;
+    endfunction
+
+    // Every draw inverts each plane, camera and draw ID bit of the draw before, and every group header follows a
+    // new draw
+    function void check_virus_header(logic [1:0] kind, logic [511:0] data);
+      logic [511:0] fields;
+      int half;
+      if (kind == KIND_GROUP) begin
+        if (!virus_draw_fresh) begin
+          fail("virus: group header without a new draw before it");
+        end
+        virus_draw_fresh = 1'b0;
+        return;
+      end
+      half = kind == KIND_DRAW0 ? 0 : 1;
+      fields = half == 0 ? {32'b0, {480{1'b1}}} : {232'b0, {280{1'b1}}};
+      if (virus_have_draw[half] && ((data ^ virus_draw[half]) & fields) !== fields) begin
+        fail($sformatf("virus: draw beat %0d keeps bits %h of the draw before", half,
+                       ~(data ^ virus_draw[half]) & fields));
+      end
+      virus_draw[half] = data;
+      virus_have_draw[half] = 1'b1;
+      if (half == 1) begin
+        virus_draw_fresh = 1'b1;
+        virus_draws++;
+      end
     endfunction
 
     // Retire releases a whole group at once, so from a group's first entry on a die port until its last,
@@ -926,20 +967,35 @@ package mcs_bench;
       end
     endtask
 
-    // Power virus
+    // Power virus. The values are derived in the specification's power-virus section: planes 0 to 3 pass
+    // through the kept centre, planes 4 to 7 are their complements, and every draw is the complement of the one
+    // before, so that the same four descriptor classes split the same way under both draws.
     task test_virus();
-      logic [511:0] draw0;
-      logic [511:0] draw1;
-      logic [127:0] pattern;
+      logic [511:0] draw0 [2];
+      logic [511:0] draw1 [2];
+      logic [511:0] header;
+      logic [79:0] planes [PLANES];
+      logic [127:0] classes [4];
+      logic [127:0] sphere_bits;
+      logic [127:0] cone_bits;
       logic [127:0] meshlets [$];
       logic [127:0] meshlet;
-      logic [79:0] plane;
-      rebased_t set;
-      outcome_t keep;
-      outcome_t drop;
+      logic [15:0] normals [4][3];
+      logic [31:0] index;
       longint centre [3];
-      longint normal [3];
+      longint origin;
+      longint scale;
+      longint camera;
       longint dot;
+      longint offset;
+      rebased_t set;
+      outcome_t outcome;
+      string names [4];
+      int beats;
+      int size;
+      int draws;
+      int window_first;
+      int window_last;
       int first;
       int groups;
       longint cycles;
@@ -952,31 +1008,60 @@ package mcs_bench;
       write_ctrl(8'hFF);
       reg_expect(ADDR_CTRL, 32'h0000_00FF, "CTRL");
 
-      // Planes through the kept pattern's centre; its complement falls outside every frustum plane
-      pattern = descriptor_bits(0, 12'h2AA, 12'h155, 12'h0F0, 12'hFFF, 8'h5A, 8'h35, 8'h0F, 8'h3C);
-      centre[0] = 64'h2AA;
-      centre[1] = 64'h155;
-      centre[2] = 64'h0F0;
-      draw0 = '0;
-      draw1 = second_bits('0, '0, 0, 0, 0, take_draw());
-      for (int p = 0; p < PLANES; p++) begin
+      // Group header, kept centre and normals
+      origin = 64'h5555;
+      scale = 15;
+      camera = 64'h1555;
+      header = group_bits(origin, origin, origin, int'(scale), 4 * VIRUS_BEATS);
+      centre[0] = 64'h555;
+      centre[1] = 64'h5A5;
+      centre[2] = 64'h659;
+      normals[0] = '{16'h5555, 16'h5A5A, 16'h6666};
+      normals[1] = '{16'h9999, 16'hA5A5, 16'hAAAA};
+      normals[2] = '{16'h6969, 16'h9696, 16'h5A5A};
+      normals[3] = '{16'hA5A5, 16'h6666, 16'h9999};
+
+      // Distances that put floor(G / 2^e) at -N . c
+      for (int unit = 0; unit < 4; unit++) begin
         dot = 0;
+        offset = 0;
         for (int k = 0; k < 3; k++) begin
-          normal[k] = 16384 >> ((p + k) % 3);
-          dot = dot + normal[k] * centre[k];
+          dot = dot + longint'($signed(normals[unit][k])) * centre[k];
+          offset = offset + longint'($signed(normals[unit][k])) * origin;
         end
-        plane = plane_bits(normal[0], normal[1], normal[2], -((dot + 16383) >>> 14));
-        if (p < FRUSTUM_PLANES) begin
-          draw0[80 * p +: 80] = plane;
-        end else begin
-          draw1[80 * (p - FRUSTUM_PLANES) +: 80] = plane;
-        end
+        planes[unit] = plane_bits(longint'($signed(normals[unit][0])), longint'($signed(normals[unit][1])),
+                                  longint'($signed(normals[unit][2])), (-(dot <<< scale) - offset) >>> 14);
+        planes[unit + 4] = ~planes[unit];
       end
-      set = rebase(draw0, draw1, origin_header(32), 8'hFF);
-      keep = cull(set, pattern);
-      drop = cull(set, ~pattern);
-      if (keep.die_mask != 4'hF || drop.survive || !drop.back_facing || drop.frustum_reject == 0) begin
-        fail($sformatf("virus pattern does not split as planned: keep %b drop %b", keep, drop));
+
+      // Draw 0, and draw 1 as its complement
+      draw0[0] = '0;
+      for (int p = 0; p < FRUSTUM_PLANES; p++) begin
+        draw0[0][80 * p +: 80] = planes[p];
+      end
+      draw1[0] = second_bits(planes[6], planes[7], camera, camera, camera, 24'h5A5A5A);
+      draw0[1] = draw0[0] ^ {32'b0, {480{1'b1}}};
+      draw1[1] = draw1[0] ^ {232'b0, {280{1'b1}}};
+
+      // Kept, sphere inverted, both inverted, cone inverted
+      sphere_bits = {48'b0, {48{1'b1}}, 32'b0};
+      cone_bits = {16'b0, {32{1'b1}}, 80'b0};
+      classes[0] = descriptor_bits(0, centre[0], centre[1], centre[2], 12'hAAA, 8'h55, 8'h5A, 8'h65, 8'h66);
+      classes[1] = classes[0] ^ sphere_bits;
+      classes[2] = classes[0] ^ sphere_bits ^ cone_bits;
+      classes[3] = classes[0] ^ cone_bits;
+      names = '{"kept", "sphere-inverted", "inverted", "cone-inverted"};
+
+      // Check the split under both draws with the model
+      for (int draw = 0; draw < 2; draw++) begin
+        set = rebase(draw0[draw], draw1[draw], header, 8'hFF);
+        for (int k = 0; k < 4; k++) begin
+          outcome = cull(set, classes[k]);
+          if ((k == 0 || k == 3) ? outcome.die_mask != 4'hF : outcome.survive || outcome.frustum_reject == 0) begin
+            fail($sformatf("virus: the %s descriptor does not split as planned under draw %0d: %b", names[k], draw,
+                           outcome));
+          end
+        end
       end
 
       // Every die port ready in every cycle, so that each queue is read whenever it holds a released entry
@@ -991,66 +1076,93 @@ package mcs_bench;
       state.virus_beats = 0;
       state.virus_watch = 1'b1;
 
-      // Groups of 32 back to back, every sphere and cone bit toggling on every beat
-      groups = 120;
+      // Groups of eight meshlets back to back, each after a new draw. Beats alternate between the kept and
+      // sphere-inverted classes and their complements, so that two meshlets of every beat survive. Odd slots carry
+      // the inverted index, and odd groups invert both, so that each die's entries invert every index bit from one
+      // to the next within a group and from one to the fourth after, which lands in the same queue bank.
+      state.virus_draw_fresh = 1'b0;
+      state.virus_draws = 0;
+      for (int half = 0; half < 2; half++) begin
+        state.virus_have_draw[half] = 1'b0;
+      end
+      beats = VIRUS_BEATS;
+      size = 4 * beats;
+      groups = 3840 / size;
+      window_first = 640 / size;
+      window_last = 3200 / size;
+      draws = 0;
       first = model.records.size();
-      push_draw(draw0, draw1);
+      index = 32'h5A5A_5A5A;
       for (int g = 0; g < groups; g++) begin
+
+        // One more draw before every eighth group, so that each plane set takes the other draw at each reuse
+        if (g > 0 && g % PLANE_SETS == 0) begin
+          push_draw(draw0[draws % 2], draw1[draws % 2]);
+          draws++;
+        end
+        push_draw(draw0[draws % 2], draw1[draws % 2]);
+        draws++;
         meshlets.delete();
-        for (int b = 0; b < 8; b++) begin
+        for (int b = 0; b < beats; b++) begin
           for (int j = 0; j < 4; j++) begin
-            meshlet = ((b % 2 == 0) == (j < 2)) ? pattern : ~pattern;
-            meshlet[127:112] = '0;
-            meshlet[31:0] = take_index();
+            meshlet = classes[((g * beats + b) % 2 == 0 ? 0 : 2) + (j < 2 ? 0 : 1)];
+            meshlet[31:0] = (j % 2 == 0) == (g % 2 == 0) ? index : ~index;
             meshlets.push_back(meshlet);
           end
         end
-        push_whole_group(origin_header(32), meshlets);
+        push_whole_group(header, meshlets);
       end
       begin_cycle = state.cycle;
 
       // Read the force-open bit at both ends of the window. Every clock gate's enable includes it, and the
       // gates lie inside the block, where the bench does not look.
-      wait_group_seen(first + 20, stretch(20000));
+      wait_group_seen(first + window_first, stretch(20000));
       reg_expect(ADDR_CTRL, 32'h0000_00FF, "CTRL at the start of the virus window");
-      wait_group_seen(first + 100, stretch(20000));
+      wait_group_seen(first + window_last, stretch(20000));
       reg_expect(ADDR_CTRL, 32'h0000_00FF, "CTRL at the end of the virus window");
       drain(stretch(20000));
       state.virus_watch = 1'b0;
-      if (state.virus_beats != groups * 8) begin
-        fail($sformatf("virus: %0d descriptor beats checked, %0d sent", state.virus_beats, groups * 8));
+      if (state.virus_beats != groups * beats) begin
+        fail($sformatf("virus: %0d descriptor beats checked, %0d sent", state.virus_beats, groups * beats));
+      end
+      if (state.virus_draws != draws) begin
+        fail($sformatf("virus: %0d draws checked, %0d sent", state.virus_draws, draws));
       end
 
       // Half of each group survives, and every survivor goes to all four dies
-      if (model.survivors != groups * 16) begin
-        fail($sformatf("virus survivors %0d, planned %0d", model.survivors, groups * 16));
+      if (model.survivors != groups * size / 2) begin
+        fail($sformatf("virus survivors %0d, planned %0d", model.survivors, groups * size / 2));
       end
       for (int g = first; g < first + groups; g++) begin
         for (int d = 0; d < DIES; d++) begin
           key = g * 4 + d;
-          if (model.records[g].to_die[d] != 16 || !state.group_sent.exists(key) || state.group_sent[key] != 16) begin
-            fail($sformatf("virus: group %0d has %0d survivors for die %0d and sent %0d there, 16 planned",
+          if (model.records[g].to_die[d] != size / 2 || !state.group_sent.exists(key)
+              || state.group_sent[key] != size / 2) begin
+            fail($sformatf("virus: group %0d has %0d survivors for die %0d and sent %0d there, %0d planned",
                            g - first, model.records[g].to_die[d], d,
-                           state.group_sent.exists(key) ? state.group_sent[key] : 0));
+                           state.group_sent.exists(key) ? state.group_sent[key] : 0, size / 2));
           end
         end
       end
 
       $display("virus: %0d descriptor beats, each inverting every sphere and cone bit of the beat before",
                state.virus_beats);
-      $display("virus: 16 of 32 meshlets of every group sent to each die, gate_open set at both ends of the window");
+      $display("virus: %0d draws, one before every group and one more before every eighth, each inverting every plane, camera and draw ID bit of the draw before",
+               state.virus_draws);
+      $display("virus: %0d of %0d meshlets of every group sent to each die, gate_open set at both ends of the window",
+               size / 2, size);
 
-      // Steady window from group 20 to group 100
-      rate = window_rate(first + 20, first + 100, 0, 32, cycles) / real'(state.lanes);
-      $display("virus: %0d groups, %0d cycles from group 20 to group 100, %0d lanes", groups, cycles,
-               state.lanes);
+      // Steady window of 2,560 meshlets
+      rate = window_rate(first + window_first, first + window_last, 0, size, cycles) / real'(state.lanes);
+      $display("virus: %0d groups, %0d cycles from group %0d to group %0d, %0d lanes", groups, cycles, window_first,
+               window_last, state.lanes);
       for (int d = 0; d < DIES; d++) begin
         $display("virus: die %0d takes %0.4f entries per cycle over the window", d,
-                 window_rate(first + 20, first + 100, d, 16, die_cycles));
+                 window_rate(first + window_first, first + window_last, d, size / 2, die_cycles));
       end
       $display("FIGURE meshlets_per_lane_cycle %0.4f", rate);
-      $display("FIGURE virus_start_ns %0.3f", state.first_time[(first + 20) * 4]);
-      $display("FIGURE virus_end_ns %0.3f", state.first_time[(first + 100) * 4]);
+      $display("FIGURE virus_start_ns %0.3f", state.first_time[(first + window_first) * 4]);
+      $display("FIGURE virus_end_ns %0.3f", state.first_time[(first + window_last) * 4]);
       $display("FIGURE cycles %0d", state.last_cycle[(first + groups - 1) * 4] - begin_cycle);
       check_counters("virus");
     endtask
