@@ -1,12 +1,12 @@
 name,figure,value
-mcs,bench_cycles,3876
+mcs,bench_cycles,3864
 mcs,bench_draw_per_group_meshlets_per_cycle,1
 mcs,bench_latency_excess_cycles,0
 mcs,bench_latency_excess_draw_ahead_cycles,0
 mcs,bench_latency_excess_single_draw_cycles,0
 mcs,bench_meshlets_per_lane_cycle,0.5
-mcs,bench_virus_end_ns,2597.51
-mcs,bench_virus_start_ns,831.105
+mcs,bench_virus_end_ns,2580.95
+mcs,bench_virus_start_ns,814.545
 mcs,cell_area_um2,17413.6
 mcs,core_area_um2,45205.3
 mcs,die_area_um2,46656
@@ -15,7 +15,7 @@ mcs,exceptions,18
 mcs,hold_slack_ns,0.007162
 mcs,max_delays_ns,0.689
 mcs,period_ns,0.68965
-mcs,power_mw,193.274
+mcs,power_mw,222.799
 mcs,setup_slack_ns,0.005655
 mcs,synth_cells,93026
 mcs,timed_endpoints,74948
