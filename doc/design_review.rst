@@ -4,11 +4,12 @@ Mullein-MCS design review
 The plan was read against the requirements, with concrete cases worked through
 it. A second reading of the plan found five more cases (rows 11 to 15). The
 reports of the first whole sign-off run (signoff-4, setup at SS -122.5 ps)
-showed eight more faults of the plan (rows 16 to 23). Each fault below is
-fixed in the specification. The last column names what shows
-that the fix holds at release 1.0. A testbench run (``+test=NAME``) ran in the
-release sign-off run (release-1.0) on the RTL and on the synthesized and final
-netlists. A ``make`` target runs in CI, and a run record is under ``runs/``.
+showed eight more faults of the plan (rows 16 to 23). A comparison of the
+virus run with the other sustained runs showed one more (row 24). Each fault
+below is fixed in the specification. The last column names what shows that
+the fix holds at release 1.0, or at release 1.1 for row 24. A testbench run
+(``+test=NAME``) ran in the release sign-off run on the RTL and on the
+synthesized and final netlists. A ``make`` target runs in CI, and a run record is under ``runs/``.
 
 .. list-table:: Faults and their fixes
    :header-rows: 1
@@ -206,3 +207,21 @@ netlists. A ``make`` target runs in CI, and a run record is under ``runs/``.
        section; the constraints' own figures are unchanged.
      - record ``tree-allowance`` (placement within about 20 ps of routing in
        the closure runs)
+   * - 24
+     - high
+     - The virus run had one draw for all its groups, with power-of-two
+       normals and the origin at zero, so the rebase unit worked once and the
+       lanes' multipliers saw sparse operands. The random run, with a new draw
+       of random planes before every group, drew 29.7 mW of combinational
+       power against the virus's 20.0 mW and led it in 24 of 62 tiles of
+       27 um by up to 63%, so the drop figure did not rest on the worst case.
+     - The virus sends a new draw before every group of eight meshlets, each
+       the complement of the one before, with one more draw before every
+       eighth group, and dense operands derived from the Booth arrays in the
+       specification's power-virus section. The run checks the draw
+       inversion, a draw before every group and the split of its descriptor
+       classes under both draws.
+     - ``virus`` and its bad inputs; ``make virus-activity``; record
+       ``virus-power`` (222.8 mW, led only in two tiles of 27 um under
+       macros, whose runs' drop was computed); release-1.1 ``power`` and
+       ``ir``

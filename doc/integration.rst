@@ -97,9 +97,13 @@ it, alternating VDD and VSS, landing on its M9 straps. On the 432 x 108 um
 outline that is 9 columns of 2 rows, at x 16 to 416 um and y 29 and 79 um;
 the bump at the west end of the lower row is VDD. Each is taken as a 16 um
 pad over the M9 straps of its rail (``signoff/bumps.toml`` lists the feed
-points). The virus run draws 193.3 mW at TT (112.9 mW in the SRAMs, an
-estimate), and the static drop is 2.04% on VDD and 2.00% on VSS against 2.4%
-(run signoff-8), about 2.56% at 1.25 times the virus power against 3%.
+points). The virus run draws 222.8 mW at TT (113.0 mW in the SRAMs, an
+estimate), and the static drop is 2.21% on VDD and 2.08% on VSS against 2.4%
+(run signoff-9), 2.76% and 2.60% at 1.25 times the virus power against 3%.
+The virus leads every other sustained run of the bench in total power and in
+every 54 um square of logic. Two 27 um squares under macros draw a little more
+under the fill and credits runs, whose drop is lower (1.89% and 1.83% at
+most, ``runs/virus-power.rst``).
 
 Outline and keep-outs
 ---------------------
@@ -216,18 +220,25 @@ Power-virus stimulus
 --------------------
 
 The testbench's ``virus`` run is the power-virus stimulus, and its activity
-drives the static IR analysis. After one draw header it offers 120 groups of
-32 meshlets back to back, with ``CTRL`` set to ``0xFF`` and every die port
-ready in every cycle. The power window runs from the first entry of group 20
-at die 0 to that of group 100, which the run prints as ``virus_start_ns`` and
-``virus_end_ns`` (831.1 ns and 2597.5 ns, 2,560 core cycles).
+drives the static IR analysis. It offers 480 groups of eight meshlets back to
+back, each after a new draw header that inverts every plane, camera and draw
+ID bit of the draw before, with one more draw before every eighth group, with
+``CTRL`` set to ``0xFF`` and every die port ready in every cycle. The
+specification's power-virus section gives its values and why they switch the
+rebase unit's and the lanes' arrays the most. The power window runs from the
+first entry of group 80 at die 0 to that of group 400, which the run prints
+as ``virus_start_ns`` and ``virus_end_ns`` (814.5 ns and 2580.9 ns, 2,560 core
+cycles).
 
 The run fails unless each of these holds:
 
 * Every sphere and cone bit of each descriptor is inverted from one
   descriptor beat to the next.
-* 16 of the 32 meshlets of every group survive, and each survivor is sent to
-  all four dies.
+* Every draw inverts every plane, camera and draw ID bit of the draw
+  before, and every group header follows a new draw.
+* Four of the eight meshlets of every group survive, and each survivor is
+  sent to all four dies. Before it starts, the run checks with the model that
+  each of its four descriptor classes splits so under both draws.
 * ``CTRL.gate_open`` reads set at the start and at the end of the window, and
   ``CTRL`` is not written in between. The bench sees only the ports, so it
   cannot observe a clock gate itself. Every clock gate's enable includes
@@ -255,9 +266,8 @@ Virus activity
 and writes the switching activity of ``mcs_tb/dut`` inside the window as
 SAIF, in picoseconds, for every net of the netlist and every pin of its
 cells. Read it with the scope ``mcs_tb/dut``. The target passes only if every
-clock gate of the netlist passed the clock in every cycle of the window (133
-of 133 gates on the layout of ``runs/virus-power.rst``, 125 of 125 on
-flow-10) and at least 95% of
+clock gate of the netlist passed the clock in every cycle of the window (125
+of 125 gates on flow-10) and at least 95% of
 the cell pins have activity. Rerun it on another build with
 ``BUILD``, or on another netlist with ``VIRUS_NETLIST``::
 
@@ -279,9 +289,7 @@ the cell pins have activity. Rerun it on another build with
 passes only when the check refuses it.
 
 The virus power of the final netlist at TT, with extracted parasitics, is
-195.1 mW, of which 112.8 mW is in the SRAMs (an estimate, because the SRAM
+222.8 mW, of which 113.0 mW is in the SRAMs (an estimate, because the SRAM
 views are typical-only). It is the highest of the bench's sustained runs,
-whose next is 179.1 mW under random one-group draws (``runs/virus-power.rst``).
-The random draws work the rebase unit and the lanes' arithmetic harder,
-though, and draw up to 16% more logic power than the virus in one 54 um
-square of the block.
+whose next is 178.1 mW under random one-group draws, and the highest in every
+54 um square of logic (``runs/virus-power.rst``).
