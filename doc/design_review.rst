@@ -90,7 +90,8 @@ synthesized and final netlists. A ``make`` target runs in CI, and a run record i
      - Virus power near the IR limit with M8 straps only under bump rows.
      - Dense M8 and M9 meshes over the whole outline, sized from the first
        virus power figure.
-     - release-1.0: ``ir`` at the virus power; records ``ir-channels`` and
+     - release-1.0: ``ir`` at the virus power; release-1.1: ``ir`` at the
+       power of the new virus (2.21% on VDD); records ``ir-channels`` and
        ``virus-power``
    * - 11
      - high

@@ -124,7 +124,8 @@ estimate at SS and FF.
 Open items
 ----------
 
-The block is signed off at release 1.0 (run release-1.0). Setup at SS has
+The block is signed off at release 1.1 (run release-1.1), with the
+power-virus run of that release as the workload. Setup at SS has
 4.3 ps in hand and hold 7.2 ps, so keep the parent's clock within the
 insertion and skew figures above. Global routing of the block ended with 11
 gcell edges one track over its adjusted capacity, each with free tracks, and

@@ -36,3 +36,4 @@ release-1.0,2026-12-24,e075ca7,signoff,4.3,0,7.2,,0,17414,117907,signoff run --r
 m6-trial,2026-12-24,84c115d,route,-8.6,-36.8,14.5,7,0,,,trial of M6 straps every 5.4 um (PDN_M6_PITCH 10.8 on the command line) for the global-route overflow; first route 9 gcells; global-route setup -32.8 ps (TNS -2603.4); stopped after detailed routing; not kept (runs/congestion.rst)
 virus-power-2,2026-12-24,a89f0eb,gds,,,,,,,,power of the flow-10 layout under each sustained run with the virus of release 1.1; virus 222.8 mW (next 178.1 mW); leads every 54 um tile and 61 of 63 tiles of 27 um; drop of the two runs that lead a tile 1.89% at most; estimates
 signoff-9,2026-12-24,a89f0eb,signoff,4.3,0,7.2,,0,17414,117907,whole sign-off by make signoff from a clean checkout; layout equal byte for byte to flow-10; failed on record alone (power 222.8 mW against 193.27 mW recorded); IR 2.21% VDD and 2.08% VSS; own checks pass with the global-route overflow open (11 gcells)
+release-1.1,2026-12-24,f5cf00d,signoff,4.3,0,7.2,,0,17414,117907,signoff run --release from the clean checkout of signoff-9 after the figures were recorded (--only bench,power --record); SIGNOFF PASS; power 222.8 mW (estimate); IR 2.21% VDD and 2.08% VSS; hand-off views built from it

@@ -154,6 +154,18 @@ bank wrote the same index every time (the fill tile rose from 0.040 to
 beats and lost throughput (0.39 meshlets per lane per cycle), and groups of
 four lost it too (0.27).
 
+Release 1.1
+~~~~~~~~~~~
+
+Sign-off refuses ``--record`` with ``--release``, so in the clean checkout of
+signoff-9 the moved figures were recorded by ``--only bench,power --record``
+(commit f5cf00d), and the release run followed::
+
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS mcs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Activity target
 ---------------
 

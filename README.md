@@ -17,7 +17,7 @@ pairs, each macro spaced from its neighbours, and the lanes, rebase unit and
 queue logic in the band between. The retire unit is fenced in the middle of
 the south edge.
 
-![Static drop of VSS, run release-1.0](doc/images/drop-vss.png)
+![Static drop of VSS, run signoff-9](doc/images/drop-vss.png)
 
 The static drop of VSS under the virus run, from sign-off's drop analysis of
 the same layout (`make picture-drop`), green for none to red at the limit of
@@ -26,12 +26,21 @@ route's overflow (`doc/images/congestion.png`) are drawn beside it.
 
 ## Status
 
-Release 1.0. The block is signed off: the release run of sign-off
-(`signoff run signoff/mcs.toml --release`, run release-1.0) ended in SIGNOFF
-PASS on the layout that a clean checkout of commit e075ca7 builds with `make
-signoff` (layout flow-10, whose whole sign-off, run signoff-8, also passed).
-Every check passes in both modes (`func` and `shift`) at every corner, with
-the power-virus run as the workload.
+Release 1.1. The block is signed off with the power-virus run of release 1.1,
+which sends a new draw, the complement of the one before, before every group
+of eight meshlets (see the specification's power-virus section). The release
+run of sign-off (`signoff run signoff/mcs.toml --release`, run release-1.1)
+ended in SIGNOFF PASS on the layout that a clean checkout of commit a89f0eb
+builds with `make signoff` (run signoff-9). That layout is flow-10's, byte
+for byte, so only the power and drop figures moved. Every check passes in
+both modes (`func` and `shift`) at every corner, with the power-virus run as
+the workload. The whole sign-off of `make signoff` failed on its record check
+alone, because the virus power had moved from the recorded 193.3 mW. The new
+figures were then recorded in `runs/signoff.csv` by a run of the bench and
+power checks with `--record` (commit f5cf00d), since sign-off does not record
+in a release run, and the release run followed in the same checkout. `make
+handoff` built the hand-off views from that layout with the new virus
+activity.
 
 One item of the project's own flow check stands in `signoff/pending`, as a
 target that three different attempts have missed: global routing ends with
@@ -49,55 +58,61 @@ their own, and the input stage loads its skid entries under register
 selects. The block is one flat level, so sign-off's timing is its flat
 timing.
 
-Figures below come from runs flow-10, signoff-8 and release-1.0 (see
-`runs/held-limits.rst` and `runs/runs.csv`), built from commit e075ca7;
-later commits change records, documents and scripts that the layout does not
-read. CI's clean build of commit 1a01cb1 wrote a routed and a final DEF equal
-byte for byte to those of flow-10. Power and IR figures rest on the SRAMs'
-typical-only views and are estimates.
+Figures below come from runs signoff-9 and release-1.1 (see
+`runs/runs.csv`; release-1.1 gave the same figures as signoff-9), built from
+commit a89f0eb, whose layout is that of flow-10
+(commit e075ca7; see `runs/held-limits.rst`); later commits change records,
+documents and scripts that the layout does not read. Power and IR figures
+rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput (power-virus run) | at least 0.5 meshlets per lane per cycle | 0.5000 | signoff-8 bench |
-| Latency beyond 16 cycles plus culling time | at most 0 cycles | 0 | signoff-8 bench |
-| Draw header before every group | LANES/2 meshlets per cycle | 1.0 | signoff-8 bench |
-| Line and branch coverage | 90% | 100% lines, 100% branches | signoff-8 coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 100%, 100% in control | signoff-8 mutants |
-| Cells at synthesis | planned 85,000 | 92,411 (two lanes) | signoff-8 size |
-| Placed cells (with scan, tree, repair) | | 117,907 | signoff-8 placement |
-| Utilization | 62% at RTL freeze | 61.9% at freeze, 70.6% routed | flow-2, signoff-8 |
-| Outline | 4:1, at most 46,656 um2 | 432 x 108 um, 46,656 um2 | signoff-8 goals |
-| Setup slack, `func`, SS | at least 0 | +4.3 ps | signoff-8 slack |
-| Setup slack, `func`, TT and FF | at least 0 | +101.3 ps, +147.5 ps | signoff-8 slack |
-| Setup slack, `shift`, SS | at least 0 | +89.6 ps | signoff-8 slack |
-| Hold slack, every mode and corner | at least 0 | +7.2 ps (FF) | signoff-8 slack |
-| Clock skew in the core domain | at most 60 ps | 46.9 ps SS, 30.6 ps FF over flops and SRAM pins (own check), 46.5 ps (sign-off) | signoff-8 own checks, signoff-8 |
-| Port registers from the mean arrival | within 30 ps | 18.9 ps (own check), 18.3 ps (sign-off) | signoff-8 own checks, signoff-8 |
-| Clock pin slew at TT | at most 60 ps | 25.1 ps | signoff-8 clocks |
-| Mean clock insertion delay at SS | | 403 ps (300 ps at TT, 241 ps at FF) | signoff-8 clocks |
-| Slew, every net, SS | at most 320 ps | 268 ps | signoff-8 electrical |
-| SLVT share | at most 35% of cells | 19.1% (22,471 of 117,907) | signoff-8 own checks |
-| Power, virus run at TT (estimate) | | 193.3 mW, 112.9 mW in SRAMs, 25.1 mW in the clock | signoff-8 power |
-| Static IR drop at the virus power | at most 2.4% (3% at 1.25 times) | 2.04% VDD (14.3 mV), 2.00% VSS | signoff-8 ir |
-| Global-route overflow before detailed routing | none | 11 gcells, one track each (stands: three attempts missed) | signoff-8 own checks |
-| DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules) | signoff-8 |
-| Router markers | none | 0 | signoff-8 own checks |
-| Equivalence, final netlist to RTL | proven | proven (scan_en held at 0, clock gate copies merged) | signoff-8 own checks, signoff-8 equiv |
-| Scan shift through all 16 chains | every chain | 16 of 16, 17,845 flops | signoff-8 own checks |
+| Throughput (power-virus run) | at least 0.5 meshlets per lane per cycle | 0.5000 | signoff-9 bench |
+| Latency beyond 16 cycles plus culling time | at most 0 cycles | 0 | signoff-9 bench |
+| Draw header before every group | LANES/2 meshlets per cycle | 1.0 | signoff-9 bench |
+| Line and branch coverage | 90% | 100% lines, 100% branches | signoff-9 coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 100%, 100% in control | signoff-9 mutants |
+| Cells at synthesis | planned 85,000 | 92,411 (two lanes) | signoff-9 size |
+| Placed cells (with scan, tree, repair) | | 117,907 | signoff-9 placement |
+| Utilization | 62% at RTL freeze | 61.9% at freeze, 70.6% routed | flow-2, signoff-9 |
+| Outline | 4:1, at most 46,656 um2 | 432 x 108 um, 46,656 um2 | signoff-9 goals |
+| Setup slack, `func`, SS | at least 0 | +4.3 ps | signoff-9 slack |
+| Setup slack, `func`, TT and FF | at least 0 | +101.3 ps, +147.5 ps | signoff-9 slack |
+| Setup slack, `shift`, SS | at least 0 | +89.6 ps | signoff-9 slack |
+| Hold slack, every mode and corner | at least 0 | +7.2 ps (FF) | signoff-9 slack |
+| Clock skew in the core domain | at most 60 ps | 46.9 ps SS, 30.6 ps FF over flops and SRAM pins (own check), 46.5 ps (sign-off) | signoff-9 own checks, signoff-9 |
+| Port registers from the mean arrival | within 30 ps | 18.9 ps (own check), 18.3 ps (sign-off) | signoff-9 own checks, signoff-9 |
+| Clock pin slew at TT | at most 60 ps | 25.1 ps | signoff-9 clocks |
+| Mean clock insertion delay at SS | | 403 ps (300 ps at TT, 241 ps at FF) | signoff-9 clocks |
+| Slew, every net, SS | at most 320 ps | 268 ps | signoff-9 electrical |
+| SLVT share | at most 35% of cells | 19.1% (22,471 of 117,907) | signoff-9 own checks |
+| Power, virus run at TT (estimate) | | 222.8 mW, 113.0 mW in SRAMs, 25.1 mW in the clock | signoff-9 power |
+| Static IR drop at the virus power | at most 2.4% (3% at 1.25 times) | 2.21% VDD (15.5 mV), 2.08% VSS (14.6 mV); 2.76% and 2.60% at 1.25 times | signoff-9 ir |
+| Global-route overflow before detailed routing | none | 11 gcells, one track each (stands: three attempts missed) | signoff-9 own checks |
+| DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules) | signoff-9 |
+| Router markers | none | 0 | signoff-9 own checks |
+| Equivalence, final netlist to RTL | proven | proven (scan_en held at 0, clock gate copies merged) | signoff-9 own checks, signoff-9 equiv |
+| Scan shift through all 16 chains | every chain | 16 of 16, 17,845 flops | signoff-9 own checks |
 
-"signoff-8 own checks" are the project's checks that `make signoff` runs after
+"signoff-9 own checks" are the project's checks that `make signoff` runs after
 sign-off (`make own-checks`); CI runs the same checks on its own build. The
-stamp check (`make check-stamps`) joined them after signoff-8 and runs in CI.
+stamp check (`make check-stamps`) is one of them.
 
 Power and IR figures rest on the SRAMs' typical-only views and are estimates.
-The drop margin at 1.25 times the virus power is about 2.56% against 3%. The
-virus run draws the most total power of the bench's sustained runs
-(`runs/virus-power.rst`), but over the rebase unit and the lanes a run with a
-new draw of random planes before every group draws up to 16% more logic power
-locally, and its drop was not computed. At two lanes each queue gets 0.5
-entries a cycle in the virus run, so "every queue is read every cycle" holds
-only as far as entries exist, while sign-off charges each SRAM at its
-full-rate power. The lane count was set to 2 by trial synthesis (see
+The virus run draws the most power of the bench's sustained runs, 44.7 mW above
+the next (random one-group draws), and the most logic power in every 54 um
+square of the layout and in 61 of its 63 squares of 27 um
+(`runs/virus-power.rst`). In the other two, which lie almost wholly under
+macros and hold the least logic of the block, the fill run (a die 3 queue
+bank, written twice as often because every meshlet survives) and the
+credits run (the input stage under the descriptor buffer, 1 uW more) lead.
+Their drops, from sign-off's IR check at their own power, are 1.86% and 1.64%
+on VDD and 1.89% and 1.83% on VSS, so the block's drop figure is the
+virus's. The worst VDD point is a clock buffer of region 0 at (63.3, 23.8) um
+and the worst VSS point the west corner bank of die 0, between bumps. At
+two lanes each queue gets 0.5 entries a cycle in the virus run, so "every
+queue is read every cycle" holds only as far as entries exist, while
+sign-off charges each SRAM at its full-rate power. The lane count was set to 2 by trial synthesis (see
 `runs/trial-synthesis.rst`); at four lanes the block was 122,262 cells.
 
 ## Documents
