@@ -23,33 +23,33 @@ partly filled, and descriptors past the count are ignored.
 
 .. table:: Units
 
-   ==================  ===============  ==================================================
-   Unit                Module           Job
-   ==================  ===============  ==================================================
-   Input stage         ``desc_input``   Two-beat skid, beat decoding, group tracking,
-                                        malformed-stream handling, error events
-   Descriptor buffer   ``desc_buffer``  64-beat FIFO in two 64x256 macros with a
-                                        cut-through path
-   Rebase unit         ``rebase``       Rebases the planes and camera for each group into
-                                        one of eight plane sets
-   Lane feeder         ``lane_feeder``  Reserves queue space and a retire entry, then
-                                        issues beats to the lanes in two phases
-   Culling lanes       ``cull_lane``    ``LANES`` copies. Each tests one meshlet every
-                                        two cycles
-   Compactor           ``compactor``    Per-die prefix sums, writes to the die queues,
-                                        group completion
-   Die queues          ``die_queue``    Four copies, each four 256x64 banks, pointers
-                                        and the die port's output stage
-   Retire unit         ``retire``       Releases whole groups in API order against each
-                                        die's credits
-   Registers           ``csr``,         Control, credits, watermarks, errors and counters,
-                       ``reg_bridge``   reached through a handshake across the clocks
-   Wrappers            ``sram_64x256``, The only modules that instantiate kit cells or
-                       ``sram_256x64``, macros
+   ==================  =================  ==================================================
+   Unit                Module             Job
+   ==================  =================  ==================================================
+   Input stage         ``desc_input``     Two-beat skid, beat decoding, group tracking,
+                                          malformed-stream handling, error events
+   Descriptor buffer   ``desc_buffer``    64-beat FIFO in two 64x256 macros with a
+                                          cut-through path
+   Rebase unit         ``rebase``         Rebases the planes and camera for each group into
+                                          one of eight plane sets
+   Lane feeder         ``lane_feeder``    Reserves queue space and a retire entry, then
+                                          issues beats to the lanes in two phases
+   Culling lanes       ``cull_lane``      ``LANES`` copies. Each tests one meshlet every
+                                          two cycles
+   Compactor           ``compactor``      Per-die prefix sums, writes to the die queues,
+                                          group completion
+   Die queues          ``die_queue``      Four copies, each four 256x64 banks, pointers
+                                          and the die port's output stage
+   Retire unit         ``retire``         Releases whole groups in API order against each
+                                          die's credits
+   Registers           ``csr``,           Control, credits, watermarks, errors and counters,
+                       ``reg_bridge``     reached through a handshake across the clocks
+   Wrappers            ``sram_64x256``,   The only modules that instantiate kit cells or
+                       ``sram_256x64``,   macros
                        ``clock_gate``,
                        ``sync_2ff``,
                        ``reset_sync``
-   ==================  ===============  ==================================================
+   ==================  =================  ==================================================
 
 Throughput is half a meshlet per lane per cycle. The lane count ``LANES`` is 2,
 chosen by trial synthesis (see Size), so the block culls one meshlet per cycle,
@@ -406,12 +406,12 @@ Clocks, resets and test
 
 .. table:: Clocks
 
-   =============  ===============  ========  ========================
+   =============  ===============  =========  ========================
    Clock          ``func``         ``shift``  Domain
-   =============  ===============  ========  ========================
-   ``clk_core``   689.65 ps        10 ns     everything but the below
-   ``clk_reg``    10 ns            10 ns     ``reg_bridge``
-   =============  ===============  ========  ========================
+   =============  ===============  =========  ========================
+   ``clk_core``   689.65 ps        10 ns      everything but the below
+   ``clk_reg``    10 ns            10 ns      ``reg_bridge``
+   =============  ===============  =========  ========================
 
 The clocks are asynchronous. The crossings are the register handshake (request
 and acknowledge through ``sync_2ff``, with address, write flag and data held

@@ -94,25 +94,25 @@ lane_feeder
 
 .. table::
 
-   ===================  ===  ==============================  =====================================
-   Port                 Dir  Type                            Notes
-   ===================  ===  ==============================  =====================================
-   ``head_*``           in                                   from desc_buffer, ``head_pop`` out
-   ``set_done``         in   logic
-   ``set_release``      out  logic
-   ``read_index``       out  logic [2:0]
-   ``read_set``         in   plane_set_t
-   ``sent``             in   logic [3:0]                     one per entry sent on die port ``d``
-   ``return_valid``     in   logic                           from the compactor
-   ``return_amount``    in   logic [3:0][5:0]                unused reservation per die
-   ``released``         in   logic                           pulse from retire, one group released
-   ``issue_start``      out  logic [LANES-1:0]               per lane, its slot starts this cycle
-   ``issue_valid``      out  logic [LANES-1:0]               per lane, the slot holds a meshlet
-   ``issue_descriptor`` out  descriptor_t [LANES-1:0]
-   ``issue_set``        out  plane_set_t                     shared by the lanes
-   ``issue_tag``        out  slot_tag_t [LANES-1:0]
-   ``busy``             out  logic                           a group started and not yet released
-   ===================  ===  ==============================  =====================================
+   =====================  ===  ==============================  =====================================
+   Port                   Dir  Type                            Notes
+   =====================  ===  ==============================  =====================================
+   ``head_*``             in                                   from desc_buffer, ``head_pop`` out
+   ``set_done``           in   logic
+   ``set_release``        out  logic
+   ``read_index``         out  logic [2:0]
+   ``read_set``           in   plane_set_t
+   ``sent``               in   logic [3:0]                     one per entry sent on die port ``d``
+   ``return_valid``       in   logic                           from the compactor
+   ``return_amount``      in   logic [3:0][5:0]                unused reservation per die
+   ``released``           in   logic                           pulse from retire, one group released
+   ``issue_start``        out  logic [LANES-1:0]               per lane, its slot starts this cycle
+   ``issue_valid``        out  logic [LANES-1:0]               per lane, the slot holds a meshlet
+   ``issue_descriptor``   out  descriptor_t [LANES-1:0]
+   ``issue_set``          out  plane_set_t                     shared by the lanes
+   ``issue_tag``          out  slot_tag_t [LANES-1:0]
+   ``busy``               out  logic                           a group started and not yet released
+   =====================  ===  ==============================  =====================================
 
 ``issue_start`` is high for the lower half of the lanes in one cycle and the
 upper half in the next, alternating in every cycle whether or not a slot holds

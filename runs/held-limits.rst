@@ -41,18 +41,18 @@ Three changes went in, each judged on its own run:
 
 .. table:: Before and after (ps, ``func`` at SS; flow figures on the flow's extraction)
 
-   =============================  ==========  ==========  ==========  ==========
-   Figure                         flow-8      held-1      held-2      flow-9
-   =============================  ==========  ==========  ==========  ==========
-   Placed setup (with allowance)  -9.9        -2.8        -2.8        -2.8
-   Routed, before the ECO         -26.7       -5.5        -5.0        -5.0
-   After the ECO                  -5.9        +0.4        -1.3        -0.4
-   Flow check, final layout       -5.9        \-          \-          +0.6
-   Sign-off setup, SS             -12.6       +4.3        +3.7        +5.7
-   Sign-off hold, worst           +5.6        +7.2        +7.2        +7.2
-   Global route, first / repaired 78 / 76     65 / 50     13 / 11     13 / 11
-   Design area (um2)              32,068      31,961      31,927      31,927
-   =============================  ==========  ==========  ==========  ==========
+   ===============================  ==========  ==========  ==========  ==========
+   Figure                           flow-8      held-1      held-2      flow-9
+   ===============================  ==========  ==========  ==========  ==========
+   Placed setup (with allowance)    -9.9        -2.8        -2.8        -2.8
+   Routed, before the ECO           -26.7       -5.5        -5.0        -5.0
+   After the ECO                    -5.9        +0.4        -1.3        -0.4
+   Flow check, final layout         -5.9        \-          \-          +0.6
+   Sign-off setup, SS               -12.6       +4.3        +3.7        +5.7
+   Sign-off hold, worst             +5.6        +7.2        +7.2        +7.2
+   Global route, first / repaired   78 / 76     65 / 50     13 / 11     13 / 11
+   Design area (um2)                32,068      31,961      31,927      31,927
+   ===============================  ==========  ==========  ==========  ==========
 
 Sign-off of ``held-1`` and ``held-2`` ran the slack check alone (``--only
 slack``), and each failed only on the pending row of the miss, which nothing

@@ -91,16 +91,15 @@ same check on the same layout:
 
 .. table:: Static drop at each run's own power (estimates)
 
-   =======  ==========  ============================  ============================  ===============
-   Run      Power (mW)  VDD                           VSS                           At 1.25 times
-   =======  ==========  ============================  ============================  ===============
-   virus    222.8       2.21% (15.5 mV), clock buffer  2.08% (14.6 mV), die 0         2.76%, 2.60%
-                        of region 0 at (63.3, 23.8)   bank 0 at (9.7, 22.2)
-   fill     158.5       1.86% (13.0 mV), same point   1.89% (13.2 mV), die 3          2.32%, 2.36%
-                                                      bank 3 at (422.0, 22.2)
-   credits  155.6       1.64% (11.5 mV), same point   1.83% (12.8 mV), die 3          2.05%, 2.29%
-                                                      bank 3
-   =======  ==========  ============================  ============================  ===============
+   =======  ==========  ================================  ================================  ===============
+   Run      Power (mW)  VDD                               VSS                               At 1.25 times
+   =======  ==========  ================================  ================================  ===============
+   virus    222.8       2.21% (15.5 mV), clock buffer of  2.08% (14.6 mV), die 0 bank 0     2.76%, 2.60%
+                        region 0 at (63.3, 23.8)          at (9.7, 22.2)
+   fill     158.5       1.86% (13.0 mV), same point       1.89% (13.2 mV), die 3 bank 3     2.32%, 2.36%
+                                                          at (422.0, 22.2)
+   credits  155.6       1.64% (11.5 mV), same point       1.83% (12.8 mV), die 3 bank 3     2.05%, 2.29%
+   =======  ==========  ================================  ================================  ===============
 
 The block's drop figure is therefore the virus's: 2.21% on VDD and 2.08% on
 VSS, 2.76% and 2.60% at 1.25 times its power against 3%. Neither rail passes
