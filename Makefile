@@ -82,7 +82,7 @@ $(OUT)/scan/scan.odb: $(OUT)/scan/inputs.sha
 # Placement
 place: $(OUT)/place/place.odb
 $(OUT)/place/inputs.sha: $(OUT)/scan/scan.odb FORCE
-	$(call stamp,$< $(SDC_FILE) flow/place.tcl flow/stitch.tcl flow/load.tcl tools/hooks.tcl flow/settings.mk tools/tools.mk)
+	$(call stamp,$< $(SDC_FILE) flow/place.tcl flow/spares.tcl flow/stitch.tcl flow/load.tcl tools/hooks.tcl flow/settings.mk tools/tools.mk)
 $(OUT)/place/place.odb: $(OUT)/place/inputs.sha
 	$(call run_stage,place,PREVIOUS_DB=$(OUT)/scan/scan.odb $(PNR) $(FLOW_DIR)/place.tcl)
 
@@ -138,7 +138,7 @@ $(OUT)/place/place.png: $(OUT)/place/place.odb flow/picture.tcl
 picture-routed: $(OUT)/final/routed.png
 $(OUT)/final/routed.png: $(OUT)/final/$(TOP).odb flow/picture.tcl
 	@echo "picture: drawing $@"
-	@cd $(OUT)/final && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(OUT)/final/$(TOP).def PICTURE=$@ \
+	@cd $(OUT)/final && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(OUT)/final/$(TOP).def PICTURE=$@ PICTURE_SPARES=1 \
 	  $(OPENROAD) $(FLOW_DIR)/picture.tcl > picture.log 2>&1 || { tail -n 20 picture.log; exit 1; }
 	@test -s $@
 
@@ -168,11 +168,12 @@ picture-drop: $(OUT)/final/$(TOP).odb scripts/drop_picture.py
 	    --output $(OUT)/final/drop_$$net.png || exit 1; \
 	done
 
-# Floorplan and scan targets of the placed design
+# Floorplan and scan targets of the placed design, and the spare grid
 CHECK_SETTINGS ?= flow/settings.mk
 check-floorplan: $(OUT)/place/place.odb
 	@FLOORPLAN_DEF=$(OUT)/floorplan/floorplan.def PLACED_DEF=$(OUT)/place/place.def \
 	  SETTINGS_FILE=$(abspath $(CHECK_SETTINGS)) $(OPENROAD) scripts/check_floorplan.tcl
+	@$(MAKE) --no-print-directory check-spares
 
 # Constraints and taps before routing
 signoff-early: $(OUT)/place/place.odb

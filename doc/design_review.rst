@@ -5,9 +5,12 @@ The plan was read against the requirements, with concrete cases worked through
 it. A second reading of the plan found five more cases (rows 11 to 15). The
 reports of the first whole sign-off run (signoff-4, setup at SS -122.5 ps)
 showed eight more faults of the plan (rows 16 to 23). A comparison of the
-virus run with the other sustained runs showed one more (row 24). Each fault
-below is fixed in the specification. The last column names what shows that
-the fix holds at release 1.0, or at release 1.1 for row 24. A testbench run
+virus run with the other sustained runs showed one more (row 24). The plan for
+releases 1.2 and 1.3, spare cells and a register change made in metal alone,
+was read in the same way and gave rows 25 to 29. Each fault below is fixed in
+the specification. The last column names what shows that the fix holds at
+release 1.0, at release 1.1 for row 24, and at releases 1.2 and 1.3 for rows
+25 to 29. A testbench run
 (``+test=NAME``) ran in the release sign-off run on the RTL and on the
 synthesized and final netlists. A ``make`` target runs in CI, and a run record is under ``runs/``.
 
@@ -226,3 +229,56 @@ synthesized and final netlists. A ``make`` target runs in CI, and a run record i
        ``virus-power`` (222.8 mW, led only in two tiles of 27 um under
        macros, whose runs' drop was computed); release-1.1 ``power`` and
        ``ir``
+   * - 25
+     - high
+     - With every spare flop beside the register block on ``clk_reg``, the
+       holding register for ``STATUS[1]`` would take ``has_draw`` from
+       ``clk_core`` and feed the read-data register on ``clk_core`` without
+       a synchronizer, and moving its clock pin would change the frozen
+       clock tree.
+     - Each spare flop takes the ungated clock of the logic beside it:
+       ``clk_core`` everywhere, ``csr`` included, and ``clk_reg`` only in the
+       group nearest the register bridge. The ECO uses the nearest
+       ``clk_core`` spare flop to ``csr``.
+     - ``make check-floorplan`` (``spare_clocks``, which prints each group's
+       clock) and its bad input ``test-check-spares``; the ECO's sign-off
+       (``crossings``, ``equiv``, ``frozen`` clock_tree)
+   * - 26
+     - medium
+     - A spare flop put to use as a functional register but left off every
+       chain is uncontrolled in capture, and scan is no longer full, while
+       sign-off compares functional mode only.
+     - Spare flops are scan flops with D tied low, stitched after the last
+       logic flop of a chain of their own clock, so an ECO rewires only D.
+     - ``make check-floorplan`` (``spare_chain_ends``); ``make
+       check-scan-shift`` on the 1.2 base and on the ECO layout, with the
+       chain lengths that include the spares
+   * - 27
+     - medium
+     - Adding spares changes the placement scripts, so make can no longer
+       rebuild the signed-off 1.1 database, and the base with spares differs
+       from 1.1 in every layer, which a frozen check against the new base
+       alone would hide.
+     - The base with spares is release 1.2, a change of every layer, signed
+       off and frozen before any ECO. The ECO is release 1.3, a change of
+       metal and vias against 1.2.
+     - ``make signoff`` on the 1.2 base; the ECO's ``frozen`` check against
+       the 1.2 base's final layout
+   * - 28
+     - medium
+     - The read-data register loads only while the core side performs a
+       request, and the kit has no enable flop, so that hold is in its D
+       logic. ORing the ``STATUS`` and ``ID`` terms into D without the load
+       enable loads bit 8 while a new address waits for its synchronized
+       request.
+     - Each new term enters as ``D | (load & term)``.
+     - The ECO's ``equiv`` and ``rtl`` checks, and the patched bench's read
+       of ``ID`` right after a read of another register
+   * - 29
+     - low
+     - A 36 um grid gives 36 points, of which the macros cover about a
+       third, so roughly 35 groups and 450 cells did not follow.
+     - The count comes from the query of free rows: 25 grid points, 7
+       channels and the retire fence, 33 groups of 396 cells.
+     - ``make check-floorplan`` (``spare_grid``); the specification's spare
+       cell section and the README

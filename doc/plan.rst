@@ -732,6 +732,53 @@ so the figure is an estimate). With M8 pairs of 1.6 um every 10 um that grid
 dropped 3.32% on VSS and 2.78% on VDD, the worst points lying between bumps,
 so the M8 straps were widened and brought closer.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the layout holds spare cells, so that a logic fix found after
+sign-off can be made in metal and vias alone. They are placed after global
+placement, before the scan chains are stitched and before the clock tree is
+built, in groups on a grid over the core.
+
+A group holds the gates that small fixes need, one flop and one tie cell:
+
+.. table:: Spare group
+
+   ========================  =====  =============================================
+   Cell                      Count  Use
+   ========================  =====  =============================================
+   ``INVx1``                 2      Inversion, or a second stage of a buffer
+   ``NAND2x1``, ``NOR2x1``   2, 2   Decodes and enables
+   ``AOI22x1``, ``OAI22x1``  1, 1   A two-way select or an AND-OR term
+   ``XOR2x1``                1      A compare bit
+   ``BUFx2``                 1      A repeater on a long new wire
+   ``SDFHx1``                1      A new register, on a scan chain
+   ``TIELOx1``               1      Holds every gate input and the flop's D low
+   ========================  =====  =============================================
+
+The gates are of the regular threshold voltage, for the lowest leakage while
+they wait. Their inputs are tied low, their outputs left open, and the gates
+and the tie are marked dont_touch so that no repair step sizes or removes
+them. The flop is not marked, because the clock tree builder must be free to
+connect it. Its clock pin is joined to the ungated clock of the logic beside
+it before the tree is built: ``clk_core`` in every group but the one nearest
+the register bridge's flops, which takes ``clk_reg``. The register block's
+core side (``csr``) is on ``clk_core``, so a new register there uses a
+``clk_core`` flop. Each flop is stitched after the last logic flop of a chain
+of its own clock, the core chain whose band of rows lies nearest, so that a
+flop put to use later stays on a chain and a fix rewires only its D.
+
+The grid pitch is 36 um in x and y, which leaves every logic cell within
+about 25 um (half the diagonal) of a group. The core of 429.3 x 105.3 um takes
+12 columns and 3 rows of points, 36 in all, at the centres of equal cells of
+35.8 x 35.1 um. The script keeps each point that lies on a row, since rows
+are cut around the macros and their halos: 25 of the 36. Each pin channel
+between two banks also gets a group, unless a grid point already lies in it,
+and so does the retire fence. The channel of die 0's first pair holds a grid
+point, so 7 channels and the fence add 8 groups, 33 in all, with 396 cells.
+That is about 0.3% of the placed cells. Every figure of this document, the
+README and the run records counts spares apart from the logic cells.
+
 Size
 ----
 

@@ -65,14 +65,14 @@ proc save_stage {name} {
 
 # Hold the share of SLVT cells to a limit
 # Timing repair picks SLVT wherever it gains, so the SLVT cells with the most slack return to LVT, which has the same
-# footprint, until the share is met. Taps and physical cells are not counted.
+# footprint, until the share is met. Taps, physical cells and spares are not counted.
 proc limit_slvt {share} {
   set cells [get_cells -filter "ref_name =~ *_ASAP7_75t_*"]
   set total 0
   set slvt {}
   foreach cell $cells {
     set master [get_property $cell ref_name]
-    if {[string match TAPCELL* $master]} {
+    if {[string match TAPCELL* $master] || [string match spare_* [get_full_name $cell]]} {
       continue
     }
     incr total

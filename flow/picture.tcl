@@ -7,7 +7,7 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_def $::env(LAYOUT_DEF)
 
 # Draw cells, macros, blockages and pins, with the supply straps hidden
-# The clock picture shows only the macros and the clock nets' wires.
+# The clock picture shows only the macros and the clock nets' wires. Spare cells are highlighted where asked.
 proc draw_picture {} {
   gui::fit
   gui::set_display_controls "*" visible false
@@ -23,6 +23,9 @@ proc draw_picture {} {
     gui::set_display_controls "Instances/StdCells/*" visible false
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Nets/Clock" visible true
+  }
+  if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)} {
+    select -type Inst -name spare_* -highlight 0
   }
   save_image -width 2400 $::env(PICTURE)
 }

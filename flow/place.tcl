@@ -95,6 +95,9 @@ proc draw_to_sources {patterns max_fanout} {
 }
 draw_to_sources $::env(HELD_REGISTERS) $::env(HELD_SOURCE_FANOUT)
 
+# Add the spare cells before the chains and the clock tree
+source $::env(FLOW_DIR)/spares.tcl
+
 # Stitch the scan chains by location
 source $::env(FLOW_DIR)/stitch.tcl
 
@@ -147,12 +150,17 @@ report_wns -digits 1
 report_worst_slack -max -digits 1
 report_design_area
 
-# Count cells by flavour
+# Count cells by flavour, spares apart
 set block [ord::get_db_block]
 set counts [dict create L 0 R 0 SL 0]
 set flops 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    continue
+  }
   if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour] && ![string match TAPCELL* $master]} {
     dict incr counts $flavour
   }
@@ -170,6 +178,7 @@ foreach flavour {L R SL} {
     [expr {100.0 * [dict get $counts $flavour] / $total}]]
 }
 puts $summary "flops $flops"
+puts $summary "spare_cells $spares"
 puts $summary [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $summary [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 set worst {}

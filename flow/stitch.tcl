@@ -32,8 +32,9 @@ proc clock_source {iterm} {
   return ""
 }
 
-# Sort the scan flops by domain
+# Sort the scan flops by domain, spares apart
 set domains [dict create clk_core {} clk_reg {}]
+set spare_flops [dict create clk_core {} clk_reg {}]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
@@ -43,9 +44,15 @@ foreach inst [$block getInsts] {
     error "scan flop [$inst getName] is clocked from '$source'"
   }
   lassign [$inst getLocation] x y
-  dict lappend domains $source [list $x $y $inst]
+  if {[string match spare_* [$inst getName]]} {
+    dict lappend spare_flops $source [list $x $y $inst]
+  } else {
+    dict lappend domains $source [list $x $y $inst]
+  }
 }
 puts "Scan flops: [llength [dict get $domains clk_core]] on clk_core, [llength [dict get $domains clk_reg]] on clk_reg"
+puts "Spare flops: [llength [dict get $spare_flops clk_core]] on clk_core, [llength [dict get $spare_flops clk_reg]]\
+  on clk_reg"
 
 # Order one chain as a loop from the west edge
 # The chain runs east along the upper half of its band and back west along the lower half, so that it starts and
@@ -66,10 +73,12 @@ proc loop_order {flops} {
 set core_flops [lsort -integer -index 1 [dict get $domains clk_core]]
 set count [llength $core_flops]
 set chains {}
+set bands {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $count / $core_chains}]
   set last [expr {($chain + 1) * $count / $core_chains - 1}]
   lappend chains [loop_order [lrange $core_flops $first $last]]
+  lappend bands [list [lindex $core_flops $first 1] [lindex $core_flops $last 1]]
 }
 lappend chains [loop_order [dict get $domains clk_reg]]
 
@@ -149,6 +158,33 @@ foreach inst $first_stages {
 }
 puts "Synchronizers kept together: $synchronizers"
 
+# Put the spare flops at the ends of the chains of their clock
+# A spare flop that an ECO puts to use then stays on a chain with only its D rewired. A core spare joins the chain
+# whose band of rows lies nearest, and the spares of one chain run from east to west, towards the scan outputs.
+set chain_spares [dict create]
+foreach entry [dict get $spare_flops clk_core] {
+  set y [lindex $entry 1]
+  set nearest 0
+  set nearest_distance ""
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    lassign [lindex $bands $chain] low high
+    set distance [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0)}]
+    if {$nearest_distance eq "" || $distance < $nearest_distance} {
+      set nearest $chain
+      set nearest_distance $distance
+    }
+  }
+  dict lappend chain_spares $nearest $entry
+}
+dict set chain_spares $core_chains [dict get $spare_flops clk_reg]
+foreach {chain entries} $chain_spares {
+  set order [lindex $chains $chain]
+  foreach entry [lsort -integer -decreasing -index 0 $entries] {
+    lappend order [lindex $entry 2]
+  }
+  lset chains $chain $order
+}
+
 # Remove the scan input ties
 set ties 0
 foreach inst [$block getInsts] {
@@ -183,7 +219,12 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
     $scan_input connect $net
-    set net [[$inst findITerm QN] getNet]
+    set output_pin [$inst findITerm QN]
+    set net [$output_pin getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan"]
+      $output_pin connect $net
+    }
     puts $chain_file "$chain,$position,[$inst getName],$clock"
     incr position
   }

@@ -36,8 +36,9 @@ define expect_failure
 	  fi
 endef
 
-.PHONY: check-layout check-clocks check-clocks-slow check-clocks-fast
+.PHONY: check-layout check-clocks check-clocks-slow check-clocks-fast check-spares
 .PHONY: test-layout-checks test-check-layout test-check-clocks test-check-scan test-check-routing test-check-macros
+.PHONY: test-check-spares
 
 # SLVT share
 check-layout:
@@ -50,8 +51,16 @@ check-clocks-slow check-clocks-fast: check-clocks-%:
 	  PENDING_FILE=$(abspath $(CLOCKS_PENDING)) \
 	  $(CHECK_OPENROAD) scripts/check_clocks.tcl)
 
+# Spare cells of the final layout, or of the placed one before routing
+SPARES_DB ?= $(firstword $(wildcard $(OUT)/final/$(TOP).odb) $(OUT)/place/place.odb)
+USED_SPARES ?=
+check-spares:
+	$(call run_check,check_spares,CHECK_DB=$(abspath $(SPARES_DB)) SETTINGS_FILE=$(abspath $(CHECK_SETTINGS)) \
+	  USED_SPARES=$(USED_SPARES) timeout 1800 $(PNR) scripts/check_spares.tcl)
+
 # Bad inputs that each check must refuse
-test-layout-checks: test-check-layout test-check-clocks test-check-scan test-check-routing test-check-macros
+test-layout-checks: test-check-layout test-check-clocks test-check-scan test-check-routing test-check-macros \
+  test-check-spares
 
 test-check-layout:
 	$(call expect_failure,bad_slvt_share,LAYOUT_DEF=$(CURDIR)/tests/cases/slvt_over_share.def \
@@ -110,3 +119,13 @@ test-check-routing:
 	$(call expect_failure,bad_routing,FLOORPLAN_DEF=$(OUT)/floorplan/floorplan.def PLACED_DEF=$(OUT)/place/place.def \
 	  SETTINGS_FILE=$(abspath $(CHECK_SETTINGS)) ROUTED_DEF=$(CURDIR)/tests/cases/routed_signal_on_m8.def \
 	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl,routed_layers)
+
+# The spare case removes one group and puts one fault into each of five others
+test-check-spares:
+	@mkdir -p $(CHECK_DIR)
+	@echo "bad_spares: writing $(CHECK_DIR)/bad_spares.odb"
+	@GOOD_DB=$(abspath $(SPARES_DB)) BAD_DB=$(CHECK_DIR)/bad_spares.odb timeout 1800 $(PNR) tests/cases/break_spares.tcl \
+	  > $(CHECK_DIR)/break_spares.log 2>&1 || { tail -n 5 $(CHECK_DIR)/break_spares.log; exit 1; }
+	$(call expect_failure,bad_spares,CHECK_DB=$(CHECK_DIR)/bad_spares.odb SETTINGS_FILE=$(abspath $(CHECK_SETTINGS)) \
+	  timeout 1800 $(PNR) scripts/check_spares.tcl,spare_grid spare_mix spare_inputs spare_dont_touch spare_clocks \
+	  spare_chain_ends)

@@ -49,7 +49,7 @@ step equivalence-bad make test-equivalence
 # Constraints and taps of the placed design
 step early make signoff-early
 
-# Floorplan, scan chains and routing layers; SLVT share; clock skew and port registers
+# Floorplan, scan chains, spare grid and routing layers; SLVT share; clock skew and port registers
 step floorplan make check-floorplan
 step layout make check-layout
 step clocks make check-clocks
