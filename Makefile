@@ -225,6 +225,7 @@ include mk/virus.mk
 include mk/handoff.mk
 include mk/checks-sim.mk
 include tools/eqcheck.mk
+include mk/eco.mk
 
 # Timing, routing, macros and supplies of the routed design against the open items
 CHECK_DB ?= $(OUT)/final/$(TOP).odb

@@ -187,7 +187,7 @@ acknowledged and has no effect.
    0x054     ``SENT1``         RW      0             Die port 1
    0x058     ``SENT2``         RW      0             Die port 2
    0x05C     ``SENT3``         RW      0             Die port 3
-   0x060     ``ID``            RO      0x4D430002    Block ID, [7:0] is the lane count
+   0x060     ``ID``            RO      0x4D430102    Block ID, revision and lane count, below
    ========  ================  ======  ============  ======================================
 
 The counters at 0x040 to 0x05C are 32 bits and wrap. A write of any value
@@ -211,12 +211,92 @@ clears a counter.
    Bits      Field               Description
    ========  ==================  ===============================================
    [0]       ``idle``            No beat, group or entry is held anywhere
+   [1]       ``draw_ready``      The input stage holds a complete draw header
    [7:4]     ``sets_in_use``     Plane sets holding a group (0 to 8)
    [11:8]    ``above_mark``      Die ``d``'s level is at least its watermark
    ========  ==================  ===============================================
 
+.. table:: ``ID``
+
+   ========  ==============  ======  ===============================================
+   Bits      Field           Value   Description
+   ========  ==============  ======  ===============================================
+   [31:16]   ``block``       0x4D43  Block code
+   [15:8]    ``revision``    1       Register revision of the release
+   [7:0]     ``lanes``       2       Culling lane count
+   ========  ==============  ======  ===============================================
+
 A credit write below 32 stores 32, and one above 1,024 stores 1,024, so that
 one full group always fits.
+
+Releases
+--------
+
+Release 1.3 adds ``STATUS[1]`` and the revision field of ``ID``. You can tell
+the releases apart by the revision field.
+
+.. table:: Register values by release
+
+   =======  ==================  ==============
+   Release  ``STATUS[1]``       ``ID``
+   =======  ==================  ==============
+   1.2      always 0            0x4D430002
+   1.3      ``draw_ready``      0x4D430102
+   =======  ==================  ==============
+
+Draw header status
+------------------
+
+``STATUS[1]`` (``draw_ready``) is high while the input stage holds a complete
+draw header, that is, while group headers are taken rather than dropped for
+want of a draw. It is set when both beats of a draw header leave the input
+stage's two-beat skid together, and cleared when the input stage drops a short
+draw header (a first beat followed by any beat other than a second beat) or a
+lone second beat, and by a core reset. A group header, descriptor beats and a
+first beat waiting alone in the skid leave it as it is, and a new draw header
+keeps it high. Like ``STATUS[0]``, it is read through a holding register on
+the core clock that has no reset and takes its input at every core edge.
+
+The bit follows the beat that decides it, that is, the second beat of a draw
+header, the beat after a first beat, or a lone second beat. When that beat
+transfers at core edge n and nothing is ahead of it in the skid, the input
+stage changes its flag at edge n + 1 and the holding register takes the new
+value at edge n + 2. A read returns the holding register as it stands before
+the edge at which the core side performs the read, so a read performed at
+edge n + 2 or earlier returns the old value and one performed at edge n + 3
+or later returns the new value. The core side performs a read at the third
+core edge after the ``clk_reg`` edge at which the block takes the request.
+
+A draw header whose first beat waits behind other beats, behind an open group,
+or for the rebase unit, which takes no draw header in the four core cycles
+after it takes a group header, leaves the skid later. The bit then rises two
+core cycles after the draw header leaves the skid.
+
+.. table:: ``STATUS[1]`` timing, with the deciding beat at core edge n
+
+   ==============================================================  ====================================
+   Event                                                           Holding register
+   ==============================================================  ====================================
+   Second beat of a draw header transfers                          1 from edge n + 2
+   Beat other than a second beat transfers after a first beat      0 from edge n + 2
+   Lone second beat transfers                                      0 from edge n + 2
+   ``rst_core_n`` falls                                            0 from the fourth core edge after it
+   ``rst_core_n`` rises                                            0, and 1 at the earliest from the
+                                                                   seventh core edge after it
+   ``rst_reg_n`` falls or rises                                    Unchanged
+   ==============================================================  ====================================
+
+A core reset clears the input stage's flag at the third core edge after
+``rst_core_n`` falls, and the holding register, although it has no reset,
+takes that 0 at the next edge and keeps it for the rest of the reset. The
+input stage takes no beat before the core reset ends, and a draw header
+offered at the first edge at which ``desc_ready`` is high reaches the holding
+register at the seventh core edge after ``rst_core_n`` rises. A read performed
+in the first core cycle after a core reset ends therefore returns 0 in bit 1.
+That includes a read that was pending during the reset, which the core side
+performs in that cycle. A register reset does not touch the bit, so a read
+raised in the first ``clk_reg`` cycle after ``rst_reg_n`` rises returns the
+state of the input stage.
 
 Where requests meet
 -------------------
@@ -244,6 +324,10 @@ Where requests meet
    when ``rst_core_n`` is asserted              the reset. A write stays performed
    ``rst_reg_n`` is asserted during a request   The request ends. A write that the core side
                                                 had performed stays performed
+   A ``STATUS`` read as a draw header changes   Bit 1 is the old value if the core side
+                                                performs the read at or before edge n + 2
+                                                of the deciding beat, and the new value
+                                                from edge n + 3
    ===========================================  ===========================================
 
 Resets

@@ -1,0 +1,137 @@
+# Release 1.3 register change
+
+ECO_BUILD ?= build/eco
+ECO_OUT := $(abspath $(ECO_BUILD))
+ECO_SRC := $(ECO_BUILD)/src
+ECO_CONFIG := signoff/mcs-eco.toml
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := $(sort $(shell find rtl tb -type f)) design.json
+
+# Patched RTL and bench in the order of the design description
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_BENCH_FILES = $(addprefix $(ECO_SRC)/,$(shell python3 -c \
+  'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
+
+.PHONY: eco-sources eco-synth eco-bench test-eco-bench
+
+# Copy the frozen sources and apply the patches
+# The copied design description is made to name the copy's files, so that sign-off reads the patched RTL and bench.
+eco-sources: $(ECO_SRC)/applied.txt
+
+$(ECO_OUT)/sources/inputs.sha: FORCE
+	@test -n "$(ECO_PATCHES)" || { echo "eco-sources: no patch in eco/"; exit 1; }
+	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES) mk/eco.mk,$(ECO_SRC))
+
+$(ECO_SRC)/applied.txt: $(ECO_OUT)/sources/inputs.sha
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@echo "eco-sources: copying rtl/, tb/ and design.json to $(ECO_SRC)"
+	@cp -r rtl tb design.json $(ECO_SRC)/
+	@for file in $(ECO_PATCHES); do \
+	  echo "eco-sources: applying $$file"; \
+	  patch -p1 -d $(ECO_SRC) --batch --forward --no-backup-if-mismatch --reject-file=- -i $(CURDIR)/$$file \
+	    > $(ECO_OUT)/sources/patch.log 2>&1 \
+	    || { cat $(ECO_OUT)/sources/patch.log; echo "eco-sources: $$file does not apply"; exit 1; }; \
+	done
+	@sed -i -E 's#"(rtl|tb)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json
+	@printf '%s\n' $(ECO_PATCHES) > $@
+	@echo "eco-sources: done, sources in $(ECO_SRC)"
+
+# Synthesis of the patched RTL, as the base's synthesis stage
+eco-synth: $(ECO_OUT)/synth/$(TOP).v
+
+$(ECO_OUT)/synth/inputs.sha: $(ECO_SRC)/applied.txt FORCE
+	$(call stamp,$(ECO_RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk,$(TOP))
+
+$(ECO_OUT)/synth/$(TOP).v: $(ECO_OUT)/synth/inputs.sha
+	@rm -rf $(ECO_OUT)/synth/stages
+	@echo "eco-synth: running, log in $(ECO_OUT)/synth/synth.log"
+	@cd $(ECO_OUT)/synth && STAGE_DIR=$(ECO_OUT)/synth SYNTH_DIR=$(ECO_OUT)/synth \
+	  RTL_FILES="$(abspath $(ECO_RTL_FILES))" $(SYNTH) > synth.log 2>&1 \
+	  || { tail -n 30 synth.log; echo "eco-synth: failed"; exit 1; }
+	@echo "eco-synth: done"
+
+# Sign-off of the patched design description and bench
+eco-bench: eco-sources
+	$(SIGNOFF) $(ECO_CONFIG) -D eco=$(ECO_BUILD) --only lock,design,bench -j 8 --out build/signoff/eco-bench
+
+# The patched bench on bad inputs
+# Each run goes on past a register check that fails (+keep_going), and must end in BENCH FAIL with every
+# expected message. The unpatched RTL fails the checks that expect a draw header or revision 1. The patched
+# RTL with the STATUS[1] holding register tied high fails those that expect bit 1 low.
+ECO_CHECK_DIR := $(ECO_OUT)/checks
+ECO_HIGH_CSR := $(ECO_CHECK_DIR)/draw_ready_high/csr.sv
+ECO_HIGH_RTL = $(patsubst $(ECO_SRC)/rtl/csr.sv,$(ECO_HIGH_CSR),$(ECO_RTL_FILES))
+ECO_STATUS := draw_ready: STATUS [0-9a-f]+
+ECO_OLD_ID := 4d4300[0-9a-f]{2}
+
+ECO_UNPATCHED_REGISTERS := \
+  'revision: register ID after power-up reads $(ECO_OLD_ID), revision 1 expected' \
+  'register ID at 0060 reads $(ECO_OLD_ID), expected 4d4301' \
+  '$(ECO_STATUS) read -?[0-9]+ core edges after a complete draw header, bit 1 must be 1' \
+  '$(ECO_STATUS) read -?[0-9]+ core edges after a lone draw header, bit 1 must be 1' \
+  '$(ECO_STATUS) read -?[0-9]+ core edges after a short draw header, bit 1 must be 1' \
+  '$(ECO_STATUS) reads idle with bit 1 at 0, but the beats taken leave a complete draw header' \
+  'read-data hold: WATERMARK2 then ID ' \
+  'read-data hold: WATERMARK1 then ID ' \
+  'read-data hold: WATERMARK2 then STATUS ' \
+  'read-data hold: STATUS then ID '
+
+ECO_UNPATCHED_RESETS := \
+  'revision: register ID in the first cycle after the register reset reads $(ECO_OLD_ID)' \
+  'revision: ID $(ECO_OLD_ID) in the first access after a core reset' \
+  'revision: ID $(ECO_OLD_ID) in the first cycle after a register reset' \
+  '$(ECO_STATUS) in the first cycle after a register reset, bit 1 must be 1'
+
+ECO_HIGH_REGISTERS := \
+  '$(ECO_STATUS) after reset, bit 1 must be 0' \
+  '$(ECO_STATUS) read -?[0-9]+ core edges after a complete draw header, bit 1 must be 0' \
+  '$(ECO_STATUS) read -?[0-9]+ core edges after a lone draw header, bit 1 must be 0' \
+  '$(ECO_STATUS) read -?[0-9]+ core edges after a short draw header, bit 1 must be 0' \
+  '$(ECO_STATUS) reads idle with bit 1 at 1, but the beats taken leave no complete draw header' \
+  'read-data hold: WATERMARK1 then STATUS ' \
+  'read-data hold: ID then STATUS '
+
+ECO_HIGH_RESETS := \
+  '$(ECO_STATUS) after reset, bit 1 must be 0' \
+  '$(ECO_STATUS) performed in the first core cycle after a core reset, bit 1 must be 0' \
+  '$(ECO_STATUS) in the first register cycle after a core reset, bit 1 must be 0' \
+  '$(ECO_STATUS) in the first cycle after a register reset, bit 1 must be 0' \
+  '$(ECO_STATUS) in the first register cycle after both resets, bit 1 must be 0'
+
+# Arguments: run name, RTL files, plusargs, expected messages after BENCH FAIL.
+define eco_bad_run
+	@mkdir -p $(ECO_CHECK_DIR)/$(1)
+	@printf '%s\n' $(abspath $(wildcard tb/models/*.sv) $(2) $(ECO_BENCH_FILES)) > $(ECO_CHECK_DIR)/$(1)/files.f
+	@echo "$(1): simulating the patched bench with $(3), log in $(ECO_CHECK_DIR)/$(1)/sim.log"
+	@start=$$SECONDS; timeout 600 $(call SIMULATE,$(ECO_CHECK_DIR)/$(1)/files.f,mcs_tb,1) $(3) +keep_going \
+	  > $(ECO_CHECK_DIR)/$(1)/sim.log 2>&1; status=$$?; \
+	  echo "$(1): simulation exit $$status after $$((SECONDS - start)) s"; \
+	  missing=""; \
+	  for pattern in $(4); do \
+	    count=$$(grep -cE "^BENCH FAIL $$pattern" $(ECO_CHECK_DIR)/$(1)/sim.log); \
+	    if [ $$count -gt 0 ]; then echo "$(1): $$count times: $$pattern"; else missing="$$missing '$$pattern'"; fi; \
+	  done; \
+	  last=$$(grep '^BENCH ' $(ECO_CHECK_DIR)/$(1)/sim.log | tail -n 1); \
+	  echo "$(1): $${last%% (test*}"; \
+	  if [ $$status -ne 0 ] && [ $$status -ne 124 ] && [ -z "$$missing" ] \
+	      && echo "$$last" | grep -qE '^BENCH FAIL [0-9]+ register checks missed'; then \
+	    echo "$(1): failed as expected"; \
+	  else \
+	    echo "$(1): not the expected failure (exit $$status, messages missing:$${missing:- none})"; exit 1; \
+	  fi
+endef
+
+# Tie the STATUS[1] holding register high in a copy of the patched csr
+$(ECO_HIGH_CSR): $(ECO_SRC)/applied.txt
+	@mkdir -p $(@D)
+	@sed "s/has_draw_held <= has_draw;/has_draw_held <= 1'b1;/" $(ECO_SRC)/rtl/csr.sv > $@
+	@grep -q "has_draw_held <= 1'b1;" $@ \
+	  || { rm -f $@; echo "test-eco-bench: no STATUS[1] holding register in $(ECO_SRC)/rtl/csr.sv"; exit 1; }
+
+test-eco-bench: eco-sources $(ECO_HIGH_CSR)
+	$(call eco_bad_run,unpatched_registers,$(RTL_FILES),+test=registers,$(ECO_UNPATCHED_REGISTERS))
+	$(call eco_bad_run,unpatched_resets,$(RTL_FILES),+test=resets +seed=1,$(ECO_UNPATCHED_RESETS))
+	$(call eco_bad_run,draw_ready_high_registers,$(ECO_HIGH_RTL),+test=registers,$(ECO_HIGH_REGISTERS))
+	$(call eco_bad_run,draw_ready_high_resets,$(ECO_HIGH_RTL),+test=resets +seed=1,$(ECO_HIGH_RESETS))
+	@echo "test-eco-bench: every check of the patched bench failed as expected"
