@@ -32,6 +32,42 @@ speed_up_late_registers $::env(LATE_REGISTER_MARGIN)
 # pin miss by over 5 ns in this mode's constraints, and the repair spends its rounds on those ends. The shift paths'
 # hold was repaired on global routes with scan_en free, and the shift mode's own constraints time them.
 repair_routed $::env(ECO_ROUNDS) $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) $rules
+
+# Buffer the ports that repair left on logic
+# Setup repair takes buffers out of late paths, port buffers among them, while sign-off wants a buffer between each
+# port and the logic. A port left on logic gets a buffer beside its pin, and only the nets that change are routed
+# again. Clock ports and ports on tie cells are left as they are.
+global_route -start_incremental
+set bare {}
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB|TIE)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare $port
+      break
+    }
+  }
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach port $bare {
+  set box [$port getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [get_nets -of_objects [get_ports [$port getName]]] \
+    -location [list $x $y] -buffer_name port_buffer -net_name port_net
+  puts "Port [$port getName] on logic: buffered"
+}
+if {[llength $bare] > 0} {
+  detailed_placement
+}
+global_route -end_incremental
+if {[llength $bare] > 0} {
+  detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER)
+}
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 extract_with_couplings $rules
