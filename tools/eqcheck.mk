@@ -29,3 +29,11 @@ test-equivalence: $(OUT)/synth/$(TOP).v
 	@echo "test-equivalence: the open clock gate copy was refused, as expected"
 	@python3 tests/cases/change_one_gate.py --port $(BAD_OUTPUT) $(NETLIST) $(EQCHECK_DIR)/changed/$(TOP).v
 	@$(EQCHECK) $(EQCHECK_DIR)/changed/$(TOP).v $(EQCHECK_DIR)/bad different $(BAD_OUTPUT)
+
+# Equivalence of the ECO netlist with the patched RTL
+# The ECO rewires the base's netlist, so the base's synthesis stages guide the search, against a reference of the
+# patched RTL.
+.PHONY: eco-equivalence
+eco-equivalence: $(OUT)/synth/$(TOP).v eco-sources eco-layout
+	@TOP=$(TOP) SYNTH_DIR=$(OUT)/synth RTL_FILES="$(abspath $(ECO_RTL_FILES))" EQ_THREADS=$(EQCHECK_THREADS) \
+	  EQ_WALL_S=$(EQCHECK_WALL_S) bash tools/eqcheck.sh $(ECO_OUT)/final/$(TOP).v $(ECO_OUT)/eqcheck/final
