@@ -231,13 +231,14 @@ include mk/eco.mk
 CHECK_DB ?= $(OUT)/final/$(TOP).odb
 PENDING_FILE ?= signoff/pending
 .PHONY: check-flow
+CHECK_FLOW_DIR ?= $(OUT)/check-flow
 check-flow: $(OUT)/final/$(TOP).odb
-	@mkdir -p $(OUT)/check-flow
-	@cd $(OUT)/check-flow && CHECK_DB=$(abspath $(CHECK_DB)) PENDING_FILE=$(abspath $(PENDING_FILE)) \
+	@mkdir -p $(CHECK_FLOW_DIR)
+	@cd $(CHECK_FLOW_DIR) && CHECK_DB=$(abspath $(CHECK_DB)) PENDING_FILE=$(abspath $(PENDING_FILE)) \
 	  CONGESTION_REPORT=$(OUT)/route/congestion_repaired.rpt \
-	  CHECK_DIR=$(OUT)/check-flow $(PNR) $(CURDIR)/scripts/check_flow.tcl 2>&1 | tee check_flow.log \
+	  CHECK_DIR=$(CHECK_FLOW_DIR) $(PNR) $(CURDIR)/scripts/check_flow.tcl 2>&1 | tee check_flow.log \
 	  | grep -E '^(PASS|FAIL|OPEN) |^check_flow:|^Unused|^Bounded|Error'; \
-	  grep -q '^check_flow: PASS' $(OUT)/check-flow/check_flow.log
+	  grep -q '^check_flow: PASS' $(CHECK_FLOW_DIR)/check_flow.log
 
 # The flow check must refuse a layout with one net unrouted
 .PHONY: test-check-flow

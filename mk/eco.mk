@@ -8,7 +8,8 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := $(sort $(shell find rtl tb -type f)) design.json
 
 # Patched RTL and bench in the order of the design description
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(shell python3 -c \
+  'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 ECO_BENCH_FILES = $(addprefix $(ECO_SRC)/,$(shell python3 -c \
   'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
 
@@ -135,3 +136,44 @@ test-eco-bench: eco-sources $(ECO_HIGH_CSR)
 	$(call eco_bad_run,draw_ready_high_registers,$(ECO_HIGH_RTL),+test=registers,$(ECO_HIGH_REGISTERS))
 	$(call eco_bad_run,draw_ready_high_resets,$(ECO_HIGH_RTL),+test=resets +seed=1,$(ECO_HIGH_RESETS))
 	@echo "test-eco-bench: every check of the patched bench failed as expected"
+
+# Metal-only ECO on the base's final layout
+# The script rewires spare cells already placed and routes only the nets it touched, in a build folder of its own.
+export ECO_REPEATERS ?= 1
+export ECO_TAP_REACH ?= 40
+ECO_BASE ?= $(OUT)/final/$(TOP)
+.PHONY: eco-layout eco-gds
+eco-layout: $(ECO_OUT)/final/$(TOP).odb
+
+$(ECO_OUT)/final/inputs.sha: $(ECO_BASE).odb FORCE
+	$(call stamp,$< $(ECO_BASE).v eco/status.tcl eco/find_nets.py $(POST_INPUTS),$(ECO_REPEATERS) $(ECO_TAP_REACH))
+
+$(ECO_OUT)/final/$(TOP).odb: $(ECO_OUT)/final/inputs.sha
+	@echo "eco-layout: running, log in $(ECO_OUT)/final/eco.log"
+	@python3 eco/find_nets.py --netlist $(ECO_BASE).v --liberty $(LIB_FILES) \
+	  --output $(ECO_OUT)/final/base_nets.tcl > $(ECO_OUT)/final/find_nets.log 2>&1 \
+	  || { cat $(ECO_OUT)/final/find_nets.log; echo "eco-layout: failed"; exit 1; }
+	@cd $(ECO_OUT)/final && STAGE_DIR=$(ECO_OUT)/final BASE_DB=$(abspath $(ECO_BASE)).odb \
+	  BASE_NETS=$(ECO_OUT)/final/base_nets.tcl TOP=$(TOP) $(PNR) $(CURDIR)/eco/status.tcl > eco.log 2>&1 \
+	  || { tail -n 30 eco.log; echo "eco-layout: failed"; exit 1; }
+	@echo "eco-layout: done"
+
+eco-gds: $(ECO_OUT)/final/$(TOP).gds
+$(ECO_OUT)/final/$(TOP).gds: $(ECO_OUT)/final/$(TOP).odb flow/gds.sh
+	@echo "eco-gds: merging, log in $(ECO_OUT)/final/gds.log"
+	@OUT_DIR=$(ECO_OUT)/final TOP=$(TOP) bash flow/gds.sh > $(ECO_OUT)/final/gds.log 2>&1 \
+	  || { tail -n 30 $(ECO_OUT)/final/gds.log; echo "eco-gds: failed"; exit 1; }
+	@echo "eco-gds: done"
+
+# The project's own checks of the ECO layout
+# Each runs as on the base, pointed at the ECO's database and netlist. The scan chains are the base's, since the
+# ECO keeps every chain, and the spares in use are left out of the spare pool's checks.
+.PHONY: eco-checks
+eco-checks: eco-layout eco-synth
+	@$(MAKE) --no-print-directory check-flow CHECK_DB=$(ECO_OUT)/final/$(TOP).odb CHECK_FLOW_DIR=$(ECO_OUT)/check-flow
+	@$(MAKE) --no-print-directory check-spares SPARES_DB=$(ECO_OUT)/final/$(TOP).odb \
+	  USED_SPARES=$(ECO_OUT)/final/spares_used.csv CHECK_DIR=$(ECO_CHECK_DIR)
+	@$(MAKE) --no-print-directory check-layout check-clocks LAYOUT_DEF=$(ECO_OUT)/final/$(TOP).def \
+	  SPEF=$(ECO_OUT)/final/$(TOP).spef CHECK_DIR=$(ECO_CHECK_DIR)
+	@$(MAKE) --no-print-directory check-scan-shift NETLIST=$(ECO_OUT)/final/$(TOP).v CHECK_DIR=$(ECO_CHECK_DIR)
+	@$(MAKE) --no-print-directory eco-equivalence

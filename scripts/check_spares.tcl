@@ -31,7 +31,7 @@ set used {}
 if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
   set handle [open $::env(USED_SPARES)]
   foreach line [split [read $handle] "\n"] {
-    if {[regexp {^(spare_\S+)} $line -> name]} {
+    if {[regexp {^(spare_[^,\s]+)} $line -> name]} {
       lappend used $name
     }
   }
@@ -390,7 +390,8 @@ proc scan_reach {net} {
 
 # Put every flop at the end of a chain of its own clock
 # From a spare flop the chain may pass only other spare flops before its scan output, which must be one of a chain
-# of the flop's clock: chains below SCAN_CORE_CHAINS shift on the core clock, the last on the register clock.
+# of the flop's clock: chains below SCAN_CORE_CHAINS shift on the core clock, the last on the register clock. A flop
+# in use may also feed the spare gates in use.
 set core_chains [setting SCAN_CORE_CHAINS]
 set off_end {}
 set ends 0
@@ -399,7 +400,12 @@ dict for {group flop} $flops {
   set current $flop
   set fault ""
   for {set step 0} {$step < [dict size $flops] + 1} {incr step} {
-    set reached [scan_reach [[$current findITerm QN] getNet]]
+    set reached {}
+    foreach item [scan_reach [[$current findITerm QN] getNet]] {
+      if {![regexp {^(spare_[0-9]+_\S+)/} $item -> name] || $name ni $used || [$current getName] ni $used} {
+        lappend reached $item
+      }
+    }
     set next ""
     set port ""
     foreach item $reached {

@@ -27,6 +27,10 @@ step() {
 # Sign-off of the sources, the bench, coverage and mutants
 step function signoff run signoff/mcs.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
+# Sign-off of the patched sources and bench of the ECO, and the patched bench on the unpatched RTL
+step eco-bench make eco-bench
+step eco-bench-bad make test-eco-bench
+
 # Four-state reset check of the RTL, and its bad input
 step reset-x make check-reset-x
 step reset-x-bad make test-check-reset-x

@@ -4,9 +4,11 @@ include = ["signoff/mcs.limits.toml", "signoff/bumps.toml"]
 design = "$eco/src/design.json"
 patience = 3
 
-# Build folder of the ECO, changed by -D eco=FOLDER together with make's ECO_BUILD
+# Build folders of the ECO and of the base it starts from, changed by -D eco=FOLDER and -D base=FOLDER together
+# with make's ECO_BUILD and BUILD
 [vars]
 eco = "build/eco"
+base = "build/mcs"
 
 [files]
 synth = "$eco/synth/mcs_top.v"
@@ -14,7 +16,12 @@ def = "$eco/final/mcs_top.def"
 gds = "$eco/final/mcs_top.gds"
 
 # Start of the ECO: the final layout of the release 1.2 base
-# [frozen]
+# The ECO rewires spare cells that the base placed, so every cell keeps its master and place and only metal and
+# vias change. The clock tree keeps its cells, places and sinks, since the holding register is a spare flop that
+# the base already clocked from clk_core.
+[frozen]
+start = "$base/final/mcs_top.def"
+keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
 
 # Modes
 [[mode]]
@@ -78,4 +85,24 @@ stage = "layout"
 reason = "scan chains are stitched by location after placement; the RTL ties scan_out low"
 
 # Targets of the ECO
-# [[goal]]
+# A metal-only change adds, removes, resizes and moves no cell. The nets rerouted are exactly those whose pins the
+# ECO changed: the spares' tie nets, the new nets and the base nets that gained a load or lost the register's D.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 24
