@@ -7,16 +7,16 @@ mcs,bench_latency_excess_single_draw_cycles,0
 mcs,bench_meshlets_per_lane_cycle,0.5
 mcs,bench_virus_end_ns,2580.95
 mcs,bench_virus_start_ns,814.545
-mcs,cell_area_um2,17413.6
+mcs,cell_area_um2,17505.5
 mcs,core_area_um2,45205.3
 mcs,die_area_um2,46656
 mcs,excepted_endpoints,1640
 mcs,exceptions,18
-mcs,hold_slack_ns,0.007162
+mcs,hold_slack_ns,0.007158
 mcs,max_delays_ns,0.689
 mcs,period_ns,0.68965
-mcs,power_mw,222.799
-mcs,setup_slack_ns,0.005655
+mcs,power_mw,224.189
+mcs,setup_slack_ns,0.007852
 mcs,synth_cells,93026
-mcs,timed_endpoints,74948
-mcs,wire_length_um,951920
+mcs,timed_endpoints,75014
+mcs,wire_length_um,956839
