@@ -31,9 +31,28 @@ test-equivalence: $(OUT)/synth/$(TOP).v
 	@$(EQCHECK) $(EQCHECK_DIR)/changed/$(TOP).v $(EQCHECK_DIR)/bad different $(BAD_OUTPUT)
 
 # Equivalence of the ECO netlist with the patched RTL
-# The ECO rewires the base's netlist, so the base's synthesis stages guide the search, against a reference of the
-# patched RTL.
-.PHONY: eco-equivalence
-eco-equivalence: $(OUT)/synth/$(TOP).v eco-sources eco-layout
-	@TOP=$(TOP) SYNTH_DIR=$(OUT)/synth RTL_FILES="$(abspath $(ECO_RTL_FILES))" EQ_THREADS=$(EQCHECK_THREADS) \
-	  EQ_WALL_S=$(EQCHECK_WALL_S) bash tools/eqcheck.sh $(ECO_OUT)/final/$(TOP).v $(ECO_OUT)/eqcheck/final
+# The patch shifts the numbers of the reference's cells, so the base's synthesis stages misguide the search: 37,628
+# points stayed undecided and the run ended in exit 2. The patched RTL's stages guide it instead. A spare flop put to
+# use keeps its spare name, so the ladder row of each register that a spare holds is pointed at that flop, found by
+# the register's last name in the ECO's record of used spares.
+ECO_SPARE_REGISTERS ?= u_csr.has_draw_held
+ECO_EQCHECK = TOP=$(TOP) SYNTH_DIR=$(ECO_OUT)/synth EQ_THREADS=$(EQCHECK_THREADS) EQ_WALL_S=$(EQCHECK_WALL_S) \
+  EQ_PAIRS="$$pairs" bash tools/eqcheck.sh
+ECO_PAIRS = pairs=""; \
+  for register in $(ECO_SPARE_REGISTERS); do \
+    flop=$$(awk -F, -v use="$${register\#\#*.}" '$$2 ~ /^S?DF/ && $$5 == use {print $$1}' \
+      $(ECO_OUT)/final/spares_used.csv); \
+    [ $$(echo $$flop | wc -w) -eq 1 ] || { echo "eco-equivalence: no single spare flop holds $$register"; exit 1; }; \
+    pairs="$$pairs $$register=$$flop"; \
+  done
+
+.PHONY: eco-equivalence test-eco-equivalence
+eco-equivalence: eco-synth eco-layout
+	@$(ECO_PAIRS); RTL_FILES="$(abspath $(ECO_RTL_FILES))" $(ECO_EQCHECK) $(ECO_OUT)/final/$(TOP).v \
+	  $(ECO_OUT)/eqcheck/final
+
+# Expect the ECO netlist to differ from the unpatched RTL at the ID revision
+ECO_BAD_OUTPUT ?= reg_rdata[8]
+test-eco-equivalence: eco-synth eco-layout
+	@$(ECO_PAIRS); RTL_FILES="$(abspath $(RTL_FILES))" $(ECO_EQCHECK) $(ECO_OUT)/final/$(TOP).v \
+	  $(ECO_OUT)/eqcheck/unpatched different '$(ECO_BAD_OUTPUT)'

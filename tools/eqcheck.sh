@@ -77,6 +77,36 @@ python3 "$tools_dir/equivalence_netlist.py" --top "$top" --remove-port scan_out 
 # Take the synthesis stages as hints
 cp -r "$synth_dir/stages" in/stages
 
+# Point the ladder at registers that the netlist holds under other names
+# A spare flop put to use by an ECO keeps its spare name, and a register that no ladder row pairs by name leaves its
+# readers undecided. Each pair is REGISTER=CELL. The hints only guide the search, so a wrong pair proves nothing.
+read -r -a pairs <<< "${EQ_PAIRS:-}"
+if [ ${#pairs[@]} -gt 0 ]; then
+  python3 - in/stages/ladder.txt "in/$top.v" "${pairs[@]}" <<'EOF' || { echo "eqcheck: FAIL, the registers were not paired"; exit 1; }
+import re
+import sys
+
+ladder, netlist, *pairs = sys.argv[1:]
+text = open(netlist).read()
+rows = open(ladder).read().split("\n")
+for pair in pairs:
+    register, cell = pair.split("=", 1)
+    if not re.search(r"^\s*\w+\s+\\?" + re.escape(cell) + r"\s*\(", text, re.M):
+        sys.exit(f"eqcheck: no cell {cell} in the netlist")
+    found = False
+    for index, row in enumerate(rows):
+        fields = row.split("\t")
+        if len(fields) >= 4 and fields[0] == register and fields[1] == "kept":
+            print(f"eqcheck: ladder pairs {register} with {cell}, not {fields[2]}")
+            fields[2] = cell
+            rows[index] = "\t".join(fields)
+            found = True
+    if not found:
+        sys.exit(f"eqcheck: no kept register {register} in the synthesis ladder")
+open(ladder, "w").write("\n".join(rows))
+EOF
+fi
+
 # Fill in the job
 liberty=$(printf "'%s', " "${libs[@]}")
 sed -e "s|@TOP@|$top|g" -e "s|@LIBERTY@|${liberty%, }|" -e "s|@THREADS@|$threads|" \
