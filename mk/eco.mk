@@ -177,3 +177,4 @@ eco-checks: eco-layout eco-synth
 	  SPEF=$(ECO_OUT)/final/$(TOP).spef CHECK_DIR=$(ECO_CHECK_DIR)
 	@$(MAKE) --no-print-directory check-scan-shift NETLIST=$(ECO_OUT)/final/$(TOP).v CHECK_DIR=$(ECO_CHECK_DIR)
 	@$(MAKE) --no-print-directory eco-equivalence
+	@$(MAKE) --no-print-directory test-eco-equivalence
