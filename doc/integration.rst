@@ -28,9 +28,9 @@ Clocks and timing
 
 Port budgets count from the mean clock arrival at the block's registers, as
 sign-off measures them. Balance the parent's clock to that mean insertion
-delay, which is 403 ps for ``clk_core`` at SS in the routed block (300 ps at
-TT and 241 ps at FF, run signoff-8). The registers of the descriptor and die
-ports lie within 19 ps of that mean. The descriptor pins stand on the north edge on either
+delay, which is 401 ps for ``clk_core`` at SS in the routed block of release
+1.2 (295 ps at TT and 236 ps at FF, run signoff-11). The registers of the
+descriptor and die ports lie within 18 ps of that mean. The descriptor pins stand on the north edge on either
 side of the descriptor buffer, none over it, and the die ports on the south
 edge above their own banks.
 
@@ -55,14 +55,14 @@ synchronizer. You see only the register port (``reg_req`` and ``reg_ack``),
 which is timed on ``clk_reg`` with 45% of its period outside the block. The
 interface specification gives the port's protocol.
 
-.. table:: Clock insertion and skew at each corner, run signoff-8
+.. table:: Clock insertion and skew at each corner, run signoff-11
 
    ======  ====================  ====================  ===========================
    Corner  ``clk_core`` mean     ``clk_reg`` mean      Core skew (flops and SRAMs)
    ======  ====================  ====================  ===========================
-   SS      403 ps                160 ps                46.5 ps (sign-off)
-   TT      300 ps                119 ps
-   FF      241 ps                97 ps                 30.6 ps (own check)
+   SS      401 ps                139 ps                43.2 ps (sign-off)
+   TT      295 ps                103 ps
+   FF      236 ps                84 ps                 29.0 ps (own check)
    ======  ====================  ====================  ===========================
 
 Resets
@@ -79,8 +79,9 @@ Scan
 ----
 
 Scan is full, with 16 chains stitched by location. Chains 0 to 14 hold the
-core flops (1,183 to 1,185 each) on ``clk_core``, chain 15 the 85 flops of
-the register domain on ``clk_reg``. Every chain starts at ``scan_in[n]`` and
+core flops (1,183 to 1,195 each) on ``clk_core``, chain 15 the 85 flops of
+the register domain and one spare flop (86) on ``clk_reg``. The 33 spare
+flops stand at the ends of their chains, after every logic flop. Every chain starts at ``scan_in[n]`` and
 ends at ``scan_out[n]`` on the west edge. ASAP7's scan flop has an inverted
 output only, so each stage inverts the shifted bit: a chain of odd length
 returns the complement. Hold ``scan_en`` high to shift; the shift mode's
@@ -97,13 +98,13 @@ it, alternating VDD and VSS, landing on its M9 straps. On the 432 x 108 um
 outline that is 9 columns of 2 rows, at x 16 to 416 um and y 29 and 79 um;
 the bump at the west end of the lower row is VDD. Each is taken as a 16 um
 pad over the M9 straps of its rail (``signoff/bumps.toml`` lists the feed
-points). The virus run draws 222.8 mW at TT (113.0 mW in the SRAMs, an
-estimate), and the static drop is 2.21% on VDD and 2.08% on VSS against 2.4%
-(run signoff-9), 2.76% and 2.60% at 1.25 times the virus power against 3%.
-The virus leads every other sustained run of the bench in total power and in
-every 54 um square of logic. Two 27 um squares under macros draw a little more
-under the fill and credits runs, whose drop is lower (1.89% and 1.83% at
-most, ``runs/virus-power.rst``).
+points). The virus run draws 224.2 mW at TT (113.0 mW in the SRAMs, an
+estimate), and the static drop is 2.10% on VDD and 2.12% on VSS against 2.4%
+(run signoff-11), 2.63% and 2.65% at 1.25 times the virus power against 3%.
+On the layout of release 1.1 the virus led every other sustained run of the
+bench in total power and in every 54 um square of logic. Two 27 um squares
+under macros drew a little more under the fill and credits runs, whose drop
+was lower (1.89% and 1.83% at most, ``runs/virus-power.rst``).
 
 Outline and keep-outs
 ---------------------
@@ -124,14 +125,37 @@ estimate at SS and FF.
 Open items
 ----------
 
-The block is signed off at release 1.1 (run release-1.1), with the
-power-virus run of that release as the workload. Setup at SS has
-4.3 ps in hand and hold 7.2 ps, so keep the parent's clock within the
-insertion and skew figures above. Global routing of the block ended with 11
-gcell edges one track over its adjusted capacity, each with free tracks, and
-detailed routing ended clean. That item stands in ``signoff/pending``, as a
+The block is signed off at release 1.2 (run release-1.2), with the
+power-virus run as the workload. Setup at SS has 7.9 ps in hand and hold
+7.2 ps, so keep the parent's clock within the insertion and skew figures
+above. Global routing of the block ended with 12 gcell edges one track over
+its adjusted capacity, each with free tracks, and detailed routing ended
+clean. That item stands in ``signoff/pending``, as a
 target that three different attempts missed (see the run record
 ``congestion``). No port path misses.
+
+Spare cells and release 1.3
+---------------------------
+
+From release 1.2 the block holds 33 groups of spare cells for fixes in
+metal and vias alone: on a grid of about 36 um, in each pin channel between
+the banks and in the retire fence (see the specification's spare cell
+section). Each group has two inverters, two NAND2, two NOR2, an AOI22, an
+OAI22, an XOR2, a buffer and a scan flop, tied low by one tie cell. Every
+flop is clocked from ``clk_core`` but the one beside the register bridge,
+at (54.1, 54.0) um, which is on ``clk_reg``. Release 1.2 differs from 1.1 in
+every layer, so a parent that used the 1.1 views must take all of 1.2's.
+
+Release 1.3, still open, adds ``STATUS[1]`` (``draw_ready``) and the
+revision field in bits 15:8 of ``ID`` (0x4D430102; release 1.2 reads
+``STATUS[1]`` as 0 and ``ID`` as 0x4D430002), as described in the interface
+specification. Its layout is that of release 1.2 with 12 spare cells put to
+use (the flop and seven gates of group 0, beside the read-data register,
+three buffers of other groups and an inverter beside the input stage) and
+24 nets routed again,
+so only M2 to M7 and their vias change, and the cells, pins, outline, M1,
+M8 and M9 stay as in release 1.2. 384 spare cells stay free for later
+fixes. The views of release 1.3 are not built yet.
 
 Hand-off views
 --------------

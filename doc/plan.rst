@@ -779,6 +779,25 @@ point, so 7 channels and the fence add 8 groups, 33 in all, with 396 cells.
 That is about 0.3% of the placed cells. Every figure of this document, the
 README and the run records counts spares apart from the logic cells.
 
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+Release 1.3 adds ``STATUS[1]`` and the ``ID`` revision (see the interface's
+register map) to the release 1.2 database without touching its cells. The
+change lives as patches in ``eco/`` to copies of the RTL, the model and the
+testbench, and ``make eco-layout`` applies it to the base's final database
+in a build folder of its own. The load enable and the decodes of the
+``STATUS`` and ``ID`` words already exist in the base netlist and are found
+by their function over the address and handshake registers. The read-data
+register has no enable, so its hold lies in its D logic, and each new term
+enters as ``D | (load & term)``. The holding register of the input stage's
+``has_draw`` flag is the ``clk_core`` spare flop nearest the read-data
+register. Only the nets whose pins change are routed again, while every
+other wire is held, so the ECO changes metal and vias alone. Its own
+sign-off configuration keeps the base's ports, base layers, placement, pins,
+pin order, outline and clock tree, and bounds the cells added, removed,
+resized and moved at 0.
+
 Size
 ----
 

@@ -1,0 +1,146 @@
+eco-1: metal-only ECO for STATUS[1] and the ID revision, trial
+===============================================================
+
+The ECO of release 1.3 (``make eco-layout``, script ``eco/status.tcl``) was
+run on trial base layouts built with the spare cells of release 1.2: first
+on build b12 (commit 2cb13a9), then on build b12c, which adds the port
+buffering of commit 3b32025 and is the layout that a clean checkout of that
+commit builds. The figures below are from b12c and its ECO (build eco12c),
+commit 4c2d303. Sign-off ran only its logic and frozen checks on it
+(``--only lock,frozen,equiv,rtl,structure,crossings,goals``); no whole
+sign-off of an ECO layout has been run.
+
+What the ECO does
+-----------------
+
+The load enable (``perform``) and the decodes of the ``STATUS`` and ``ID``
+words already exist in the base netlist. ``eco/find_nets.py`` finds them by
+computing every net that depends only on the address holding register and
+the handshake registers, over all 65,536 values of those 16 bits: 5 nets
+carry the load enable high and 5 low, 2 carry the ``STATUS`` decode low,
+1 the ``ID`` decode high and 2 low. The script takes the net whose driver
+lies nearest the register bit. The decodes lie about 170 um from the
+read-data register, so a spare buffer beside each decode's driver takes the
+new branch.
+
+.. table:: Spare cells used (``spares_used.csv``)
+
+   ====================  ========  ===============  ================================
+   Cell                  Function  Place (um)       Use
+   ====================  ========  ===============  ================================
+   ``spare_00_flop``     SDFH      (20.2, 24.4)     holding register of ``has_draw``
+   ``spare_15_inv_2``    INV       (196.2, 54.4)    ``has_draw`` from the flag's QN
+   ``spare_08_buf_1``    BUF       (111.2, 22.5)    repeater towards the holding flop
+   ``spare_14_buf_1``    BUF       (198.9, 19.3)    ``STATUS`` decode tap
+   ``spare_11_buf_1``    BUF       (155.4, 22.5)    ``ID`` decode tap
+   ``spare_00_nor2_2``   NOR2      (20.7, 19.0)     load and ``STATUS`` word
+   ``spare_00_nor2_1``   NOR2      (20.4, 19.0)     its inverse
+   ``spare_00_inv_1``    INV       (19.5, 19.0)     bit 1's old D, inverted
+   ``spare_00_oai22_1``  OAI22     (21.7, 19.0)     bit 1's new D
+   ``spare_00_nand2_2``  NAND2     (20.0, 19.0)     load and ``ID`` word, inverted
+   ``spare_00_inv_2``    INV       (19.5, 19.3)     bit 8's old D, inverted
+   ``spare_00_nand2_1``  NAND2     (19.7, 19.0)     bit 8's new D
+   ====================  ========  ===============  ================================
+
+The holding flop is the ``clk_core`` spare flop nearest the read-data
+register's flops (centre at about (33, 37) um). It keeps its clock and its
+place at the end of chain 1; only its D moved from the tie to the repeater.
+384 spare cells stay free for later fixes.
+
+Routing
+-------
+
+24 nets were touched: 11 new nets, the tie nets of the used gates and the
+holding flop, the two decode nets and the load enable nets that gained a
+load, ``has_draw``'s QN net, the holding flop's QN net and the two old D
+nets. Only these lost their wires. The first trial routed them with every
+other wire free, and the router moved two nets that the ECO had not touched
+(net13510 on M5 to M7 and net18904 on M2 and M3) to clear spacing. The
+script now lends every other routed net's shapes to a special wire while the
+touched nets are routed, and gives each its own wire back afterwards. The
+DEFs of b12c and eco12c then differ in exactly the 24 touched nets; the
+components, pins and special nets are identical, and detailed routing ended
+with 0 markers.
+
+.. table:: Wire segments and vias of the 24 nets (DEF routes)
+
+   ======  ====  ===  ======  ====  ===
+   Layer   Base  ECO  Via     Base  ECO
+   ======  ====  ===  ======  ====  ===
+   M2      157   164  VIA12   146   158
+   M3      90    109  VIA23   109   126
+   M4      21    43   VIA34   37    54
+   M5      2     23   VIA45   4     28
+   M6      0     33   VIA56   0     18
+   M7      0     24   VIA67   0     48
+   ======  ====  ===  ======  ====  ===
+
+The ECO thus changes M2 to M7 and the vias between them; M1, M8, M9 and
+every base layer are unchanged. Sign-off's frozen check against b12c's final
+DEF passed all 7 kept kinds (ports, base layers, placement, pins, pin order,
+outline, clock tree), with 0 cells added, removed, resized or moved and 24
+nets rerouted.
+
+Timing
+------
+
+By the flow's own extraction (``eco_paths.rpt``, the ECO stage's report):
+
+.. table:: New paths
+
+   ==============================================  ==========  ==========  =========
+   Path                                            Setup, SS   Setup, FF   Hold, FF
+   ==============================================  ==========  ==========  =========
+   ``has_draw`` to the holding flop                +97.7 ps    +408.7 ps   +157.7 ps
+   Holding flop to ``read_data[1]``                            +104.7 ps   +44.3 ps
+   Address to ``read_data[1]`` (689 ps bound)      +1.6 ps     +291.7 ps
+   Address to ``read_data[8]`` (689 ps bound)      +11.8 ps    +303.8 ps
+   ``level_held[0]`` to ``read_data[8]``           +1.8 ps     +322.3 ps
+   ==============================================  ==========  ==========  =========
+
+.. table:: Slack of the whole block, flow's extraction
+
+   ======  ===============  ===============  ===============  ===============
+   Layout  Setup, SS        Setup, FF        Hold, SS         Hold, FF
+   ======  ===============  ===============  ===============  ===============
+   b12c    +1.2 ps          +142.8 ps        +21.3 ps         +7.3 ps
+   eco12c  +1.1 ps          +139.3 ps        +21.3 ps         +7.3 ps
+   ======  ===============  ===============  ===============  ===============
+
+What failed on the way
+----------------------
+
+- A decode of the 14 address bits from the address register's outputs,
+  all in spare gates (30 gates in five groups): -316.7 ps at SS. The
+  address flops are SDFHx1 with six loads already, and the new branches
+  took their slew to 440 ps. The existing decodes were used instead.
+- Existing decode nets tapped directly: -68.4 ps. The ``ID`` decode's AND4x1
+  drove a new 170 um branch with a slew of 332 ps, which slowed every base
+  path through it, ``read_data[22]`` among them. Far taps now get a spare
+  buffer beside the driver.
+- OAI22 on bit 8's D path, in the group beyond the nearest: -27.5 ps on the
+  base path from ``level_held[0]``. The gates on the existing D paths are
+  now taken first, all from the group nearest the register.
+- The own equivalence check (``make eco-equivalence``) of the ECO netlist
+  against the patched RTL ended inconclusive after 748 s (exit 2, "no
+  relation between the registers was found"), so it fails. Sign-off's
+  ``equiv`` proved the same netlist equal to the synthesized patched RTL
+  (34 of 55,563 points on 20,000 random cycles, as on the base) and its
+  ``rtl`` check passed.
+
+Own checks
+----------
+
+On eco12c, the flow check (0 markers, every net routed, slack as above, the
+base's overflow open), the spare check with the 12 cells in use left out of
+the pool (``spare_chain_ends`` also follows the used flop to the end of its
+chain), the SLVT share, the clock checks at SS and FF and the scan shift
+through all 16 chains (17,878 flops) passed. The equivalence check failed as
+above.
+
+Not run
+-------
+
+The whole sign-off of the ECO layout: timing with sign-off's extraction,
+power and IR with the virus on the ECO netlist, DRC, LVS and the bench on
+the ECO netlist.
