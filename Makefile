@@ -255,9 +255,10 @@ test-check-flow: $(OUT)/final/$(TOP).odb
 	  tail -n 20 $(OUT)/check-flow-bad/check.log; echo "test-check-flow: not the expected failure"; exit 1; \
 	fi
 
-# Whole sign-off and the project's own checks, from the sources to the GDS
+# Whole sign-off and the project's own checks, from the sources to the GDS, of the base and then of its ECO
 .PHONY: signoff own-checks
 signoff: gds
-	$(SIGNOFF) signoff/$(LEVEL).toml -j 4; status=$$?; $(MAKE) own-checks || status=1; exit $$status
+	$(SIGNOFF) signoff/$(LEVEL).toml -j 4; status=$$?; $(MAKE) own-checks || status=1; \
+	  $(MAKE) eco-signoff || status=1; exit $$status
 
 own-checks: check-flow check-stamps check-floorplan check-layout check-clocks check-scan-shift check-reset-x equivalence

@@ -178,3 +178,9 @@ eco-checks: eco-layout eco-synth
 	@$(MAKE) --no-print-directory check-scan-shift NETLIST=$(ECO_OUT)/final/$(TOP).v CHECK_DIR=$(ECO_CHECK_DIR)
 	@$(MAKE) --no-print-directory eco-equivalence
 	@$(MAKE) --no-print-directory test-eco-equivalence
+
+# Sign-off of the ECO layout and its own checks
+.PHONY: eco-signoff
+eco-signoff: eco-sources eco-synth eco-gds
+	$(SIGNOFF) $(ECO_CONFIG) -D eco=$(ECO_BUILD) -D base=$(BUILD) -j 4; status=$$?; \
+	  $(MAKE) --no-print-directory eco-checks || status=1; exit $$status

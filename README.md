@@ -196,7 +196,7 @@ which it holds a released entry, not in every cycle. Sign-off charges each
 SRAM its full-rate power either way.
 
 The whole sign-off and the project's own checks, rebuilding from the sources
-to the GDS (about 75 minutes, up to about 36 GB):
+to the GDS, for the base and then for its ECO (up to about 36 GB):
 
     make signoff
 
@@ -204,8 +204,11 @@ The ECO of release 1.3 has targets of its own, in `build/eco/`: `make
 eco-sources` (the patched copies), `eco-synth` (their synthesis, for
 sign-off's equivalence and the ECO's hints), `eco-layout` and `eco-gds` (the
 ECO on the base's final database), `eco-checks` (the own checks on the ECO
-layout) and `signoff run signoff/mcs-eco.toml` (its sign-off, with the frozen
-check against the base). `make signoff` does not run them yet.
+layout) and `eco-signoff` (`signoff run signoff/mcs-eco.toml`, with the
+frozen check against the base, then `eco-checks`). `make signoff` runs
+`eco-signoff` after the base's sign-off and own checks, so it builds and
+signs off both layouts (about 2.5 hours). Release 1.2 was signed off before
+this step was added, and no `make signoff` with it has run yet.
 
 Each stage (`synth`, `floorplan`, `tapcell`, `pdn`, `scan`, `place`, `cts`,
 `route`, `eco`, `final`, `gds`) writes its database under `build/mcs/` and
