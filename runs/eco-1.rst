@@ -6,9 +6,9 @@ run on trial base layouts built with the spare cells of release 1.2: first
 on build b12 (commit 2cb13a9), then on build b12c, which adds the port
 buffering of commit 3b32025 and is the layout that a clean checkout of that
 commit builds. The figures below are from b12c and its ECO (build eco12c),
-commit 4c2d303. Sign-off ran only its logic and frozen checks on it
-(``--only lock,frozen,equiv,rtl,structure,crossings,goals``); no whole
-sign-off of an ECO layout has been run.
+commit 4c2d303. Sign-off first ran only its logic and frozen checks on it
+(``--only lock,frozen,equiv,rtl,structure,crossings,goals``), and later
+the whole sign-off (below).
 
 What the ECO does
 -----------------
@@ -121,12 +121,15 @@ What failed on the way
 - OAI22 on bit 8's D path, in the group beyond the nearest: -27.5 ps on the
   base path from ``level_held[0]``. The gates on the existing D paths are
   now taken first, all from the group nearest the register.
-- The own equivalence check (``make eco-equivalence``) of the ECO netlist
-  against the patched RTL ended inconclusive after 748 s (exit 2, "no
-  relation between the registers was found"), so it fails. Sign-off's
-  ``equiv`` proved the same netlist equal to the synthesized patched RTL
-  (34 of 55,563 points on 20,000 random cycles, as on the base) and its
-  ``rtl`` check passed.
+- The own equivalence check of the ECO netlist against the patched RTL
+  ended inconclusive (exit 2, "no relation between the registers was
+  found"), first with the base's synthesis stages as hints (800 s), then
+  with the patched RTL's (787 s, one point open: bit 1's D, since the hints
+  name the register ``u_csr.has_draw_held`` and the netlist holds it in
+  ``spare_00_flop``). Pointing that register's row of the hints at the spare
+  flop gave a proof in 38 s (see the tools' notes on ECO equivalence).
+  Sign-off's ``equiv`` had proved the same netlist equal to the synthesized
+  patched RTL (34 of 55,563 points on 20,000 random cycles, as on the base).
 
 Own checks
 ----------
@@ -135,12 +138,55 @@ On eco12c, the flow check (0 markers, every net routed, slack as above, the
 base's overflow open), the spare check with the 12 cells in use left out of
 the pool (``spare_chain_ends`` also follows the used flop to the end of its
 chain), the SLVT share, the clock checks at SS and FF and the scan shift
-through all 16 chains (17,878 flops) passed. The equivalence check failed as
-above.
+through all 16 chains (17,878 flops) passed, and the equivalence check
+after the change above.
+
+Whole sign-off of the ECO layout
+--------------------------------
+
+Run eco-signoff-1: ``signoff run signoff/mcs-eco.toml -j 4`` in the clean
+checkout of release 1.2 (build folder of signoff-11 and release-1.2, commit
+c143357), on the ECO layout that ``make eco-gds`` built there, whose DEF is
+eco12c's byte for byte. Every check passed but ``record``, which failed
+because ``runs/signoff.csv`` holds no figures for the ECO's configuration
+yet (a run with ``--record`` writes them), so the verdict was SIGNOFF FAIL.
+The bench ran on the patched RTL, coverage 617 of 617 lines and 253 of 253
+branches, mutants 30 of 30 and 20 of 20 in control; ``equiv``, ``rtl`` and
+``gatesim`` on the ECO netlist passed; ``frozen`` kept all 7 kinds and the
+goals held (0 cells added, removed, resized or moved, 24 nets rerouted).
+
+.. table:: Sign-off of release 1.2 (signoff-11) and of the ECO (eco-signoff-1)
+
+   ================================  ==================  ==================
+   Figure                            1.2                 ECO
+   ================================  ==================  ==================
+   Setup, ``func``, SS / TT / FF     +7.9 / +98.8 /      +7.9 / +98.7 /
+                                     +143.8 ps           +144.5 ps
+   Setup, ``shift``, SS / TT / FF    +73.7 / +239.6 /    +16.2 / +200.8 /
+                                     +327.5 ps           +298.5 ps
+   Hold, SS / TT / FF                +21.1 / +12.3 /     +21.1 / +12.3 /
+                                     +7.2 ps             +7.2 ps
+   Slew, worst pin, SS               273 ps              293 ps
+                                                         (``spare_08_buf_1/A``)
+   Clock skew, ``clk_core``          43.2 ps             43.2 ps
+   Virus power at TT                 224.2 mW            224.2 mW
+   Static drop, VDD / VSS            2.10% / 2.12%       2.10% / 2.12%
+   ================================  ==================  ==================
+
+Setup in shift mode at SS fell to +16.2 ps, on the new address paths into
+the read-data register, which keep their 689 ps bound in that mode too. The
+worst slew is the input of the repeater on the long wire from the input
+stage, 27 ps under the limit. Power and IR rest on the SRAMs' typical-only
+views and are estimates.
+
+The ECO's own checks (``make eco-checks``) then passed in the same
+checkout: flow, spare, layout and clock checks, the scan shift through all
+16 chains, the equivalence with the patched RTL (exit 0 in 39 s) and its
+bad input (the unpatched RTL, exit 1).
 
 Not run
 -------
 
-The whole sign-off of the ECO layout: timing with sign-off's extraction,
-power and IR with the virus on the ECO netlist, DRC, LVS and the bench on
-the ECO netlist.
+A ``make signoff`` that builds and signs off both layouts from one clean
+checkout, a run with ``--record`` for the ECO's configuration, and the
+release run of the ECO; the hand-off views of the ECO layout.

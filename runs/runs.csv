@@ -43,3 +43,4 @@ flow-12,2026-12-25,3b32025,gds,1.2,0,7.3,12,0,,117692,the timing ECO buffers por
 eco-1,2026-12-25,4c2d303,eco,1.1,0,7.3,,0,,117692,metal-only ECO for STATUS[1] and the ID revision on flow-12: 12 spares used and 24 nets rerouted; sign-off lock frozen equiv rtl structure crossings pass; own checks pass (runs/eco-1.rst)
 signoff-11,2026-12-25,4c2d303,signoff,7.9,0,7.2,12,0,17505,117692,make signoff with --record from a clean checkout; layout equal byte for byte to flow-12; SIGNOFF PASS; own checks pass with the overflow open; power 224.2 mW and IR 2.10% VDD and 2.12% VSS (estimates)
 release-1.2,2026-12-25,b840922,signoff,7.9,0,7.2,12,0,17505,117692,signoff run --release in the clean checkout of signoff-11 after its figures were recorded; SIGNOFF PASS (29 checks, record within its bounds); the base with spare cells; hand-off views built from it
+eco-signoff-1,2026-12-25,c143357,signoff,7.9,0,7.2,,0,17505,117692,whole sign-off of the ECO layout (signoff/mcs-eco.toml) in the checkout of release 1.2; every check passes but record (no figures of the configuration recorded yet); frozen 0 cells changed and 24 nets rerouted; shift setup at SS +16.2 ps; own ECO checks pass

@@ -49,12 +49,15 @@ in `ID` (see the interface's register map and its releases section) as a
 metal-only ECO on the release 1.2 database: the change is specified, the
 patches to copies of the RTL, the model and the testbench are in `eco/`, and
 `make eco-layout` applies it with 12 spare cells and routes only the 24 nets
-it touched (`runs/eco-1.rst`). On the ECO layout, sign-off's lock, frozen,
-equiv, rtl, structure and crossings checks passed (frozen: 0 cells added,
-removed, resized or moved, only metal and vias changed), and so did the own
-flow, spare, layout, clock, scan-shift and equivalence checks. No whole
-sign-off of the ECO layout, and no `make signoff` that builds and signs off
-both, has been run yet, so release 1.3 is not signed off.
+it touched (`runs/eco-1.rst`). The whole sign-off of the ECO layout
+(`signoff run signoff/mcs-eco.toml`, run eco-signoff-1, in the checkout of
+release 1.2 at commit c143357) passed every check in both modes at every
+corner, the frozen check against release 1.2 among them (0 cells added,
+removed, resized or moved, only metal and vias changed), but failed on
+`record`, since no figures of the ECO's configuration are recorded yet. Its
+own checks (`make eco-checks`) passed. No `make signoff` that builds and
+signs off both layouts from one clean checkout, no `--record` run and no
+release run of the ECO have been made, so release 1.3 is not signed off.
 
 One item of the project's own flow check stands in `signoff/pending`, as a
 target that three different attempts have missed: global routing ends with
