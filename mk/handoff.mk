@@ -7,8 +7,9 @@ export HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 EXTRACTION_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
-# Sign-off run whose reports go with the views
+# Sign-off run whose reports go with the views, and the base layout that an ECO's run starts its frozen check from
 SIGNOFF_RUN ?= build/signoff/$(LEVEL)
+HANDOFF_BASE_LAYOUT ?=
 
 # Power-virus activity of the final netlist
 # The virus make include, read first, names the activity of make virus-activity, whose rule then runs first. Another
@@ -77,7 +78,7 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_WORK)/func_views.sdc $(HANDOFF_DIR)/$(TOP
 # Timing and IR reports of the sign-off run
 handoff-reports: $(HANDOFF_WORK)/inputs.sha
 	@python3 scripts/signoff_reports.py --run $(SIGNOFF_RUN) --layout $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def \
-	  --output $(HANDOFF_DIR)/reports
+	  $(if $(strip $(HANDOFF_BASE_LAYOUT)),--base $(HANDOFF_BASE_LAYOUT)) --output $(HANDOFF_DIR)/reports
 
 # Power-virus activity
 handoff-activity: $(VIRUS_ACTIVITY)

@@ -6,22 +6,25 @@ VIRUS_ACTIVITY := $(VIRUS_DIR)/$(TOP).saif
 VIRUS_SEED ?= 1
 VIRUS_CELLS ?= $(PLATFORM_DIR)/verilog/stdcell
 
-# Bench sources and the core clock from the design description
-DESIGN_FIELD = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+# Bench sources and the core clock from the design description, the project's unless another is given (the ECO's
+# hand-off gives its patched copy, whose memory models lie beside its bench)
+VIRUS_DESIGN ?= design.json
+VIRUS_MODELS ?= tb/models
+DESIGN_FIELD = $(shell python3 -c 'import json; d = json.load(open("$(VIRUS_DESIGN)")); print($(1))')
 VIRUS_PERIOD_NS := $(call DESIGN_FIELD,d["clocks"][0]["period_ns"])
 VIRUS_BENCH := $(call DESIGN_FIELD," ".join(f for f in d["files"] if f.endswith("_pkg.sv")) + " " + " ".join(d["bench"]["files"]))
 VIRUS_TOP := $(call DESIGN_FIELD,d["bench"]["top"])
 
 # The bench comes first so that the kit's timescale, which would round its clock, does not reach it
 virus_files = $(abspath $(VIRUS_BENCH)) $(wildcard $(VIRUS_CELLS)/asap7sc7p5t_*_RVT_TT_*.v) \
-  $(VIRUS_CELLS)/empty.v $(abspath $(wildcard tb/models/*.sv)) $(1)
+  $(VIRUS_CELLS)/empty.v $(abspath $(wildcard $(VIRUS_MODELS)/*.sv)) $(1)
 
 .PHONY: virus-activity test-virus-activity
 
 # Run the virus test on the netlist, then again to the end of its window with activity, and judge the gates
 virus-activity: $(VIRUS_ACTIVITY)
 
-$(VIRUS_ACTIVITY): $(VIRUS_NETLIST) $(VIRUS_BENCH) $(wildcard tb/models/*.sv) mk/virus.mk scripts/virus_gates.py scripts/saif_pins.py
+$(VIRUS_ACTIVITY): $(VIRUS_NETLIST) $(VIRUS_BENCH) $(wildcard $(VIRUS_MODELS)/*.sv) mk/virus.mk scripts/virus_gates.py scripts/saif_pins.py
 	@mkdir -p $(VIRUS_DIR)
 	@rm -f $@
 

@@ -27,6 +27,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True, help="sign-off run folder")
     parser.add_argument("--layout", nargs="+", required=True, help="final GDS and DEF that are handed off")
+    parser.add_argument("--base", nargs="*", default=[],
+                        help="layout of the base that an ECO's run read as the start of its frozen check")
     parser.add_argument("--output", required=True, help="folder for the copies")
     args = parser.parse_args()
     run = Path(args.run)
@@ -64,10 +66,15 @@ def main():
     read = {name: digest for name, digest in report.get("inputs", {}).items() if Path(name).suffix in hashes}
     if not read:
         print("signoff_reports: note: the run lists no layout among its inputs, so its match to this layout is unchecked")
+    base = {sha256(path) for path in args.base}
     for name, digest in read.items():
-        if digest not in hashes[Path(name).suffix]:
+        kind = Path(name).suffix[1:].upper()
+        if digest in hashes[Path(name).suffix]:
+            print(f"signoff_reports: the run read this layout's {kind} ({name})")
+        elif digest in base:
+            print(f"signoff_reports: the run read the base layout's {kind} ({name}) as the start of its frozen check")
+        else:
             fail(f"the run read another {name} than the layout handed off")
-        print(f"signoff_reports: the run read this layout's {Path(name).suffix[1:].upper()} ({name})")
 
     # Copy the reports, leaving out the run's scripts and logs
     output.mkdir(parents=True)
