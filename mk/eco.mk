@@ -197,3 +197,25 @@ eco-handoff: eco-sources
 	  HANDOFF_DIR=$(ECO_OUT)/handoff HANDOFF_WORK=$(ECO_OUT)/handoff-work CHECK_DIR=$(ECO_CHECK_DIR) \
 	  SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) HANDOFF_BASE_LAYOUT=$(OUT)/final/$(TOP).def VIRUS_DIR=$(ECO_OUT)/virus VIRUS_NETLIST=$(ECO_OUT)/final/$(TOP).v \
 	  VIRUS_DESIGN=$(ECO_SRC)/design.json VIRUS_MODELS=$(ECO_SRC)/tb/models
+
+# Slack of the ECO's new paths with the parasitics of the ECO's sign-off run, at SS and FF in both modes
+# One session a corner and mode, so that no corner's delays reach another's, in the timing tool that sign-off's
+# timing runs. It reads the layout as it stands.
+ECO_PATH_CORNERS := ss ff
+ECO_PATHS_DIR := $(ECO_OUT)/paths
+.PHONY: eco-paths
+eco-paths:
+	@test -s $(ECO_OUT)/final/$(TOP).def || { echo "eco-paths: no ECO layout in $(ECO_OUT)/final"; exit 1; }
+	@mkdir -p $(ECO_PATHS_DIR)
+	@for mode in $(HANDOFF_MODES); do for corner in $(ECO_PATH_CORNERS); do \
+	  spef=$(ECO_SIGNOFF_RUN)/parasitics/$$(echo $$corner | tr a-z A-Z).spef; \
+	  case $$corner in ss) libs="$(call corner_libraries,ss)";; ff) libs="$(call corner_libraries,ff)";; esac; \
+	  echo "eco-paths: $$mode at $$corner, log in $(ECO_PATHS_DIR)/$${mode}_$$corner.log"; \
+	  LAYOUT_DEF=$(ECO_OUT)/final/$(TOP).def CORNER_LIBS="$$libs" SPEF=$$spef MODE_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    USED_SPARES=$(ECO_OUT)/final/spares_used.csv REPORT=$(ECO_PATHS_DIR)/$${mode}_$$corner.rpt \
+	    TABLE=$(ECO_PATHS_DIR)/$${mode}_$$corner.tsv CORNER=$$corner MODE=$$mode \
+	    $(CHECK_OPENROAD) eco/paths.tcl > $(ECO_PATHS_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(ECO_PATHS_DIR)/$${mode}_$$corner.log; echo "eco-paths: $$mode at $$corner failed"; exit 1; }; \
+	  grep -E '^\S+/(D|Y) +setup' $(ECO_PATHS_DIR)/$${mode}_$$corner.log; \
+	done; done
+	@echo "eco-paths: tables in $(ECO_PATHS_DIR)"
