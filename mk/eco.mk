@@ -167,7 +167,8 @@ $(ECO_OUT)/final/$(TOP).gds: $(ECO_OUT)/final/$(TOP).odb flow/gds.sh
 
 # The project's own checks of the ECO layout
 # Each runs as on the base, pointed at the ECO's database and netlist. The scan chains are the base's, since the
-# ECO keeps every chain, and the spares in use are left out of the spare pool's checks.
+# ECO keeps every chain, and the spares in use are left out of the spare pool's checks. Last, the two final DEFs
+# are compared: only the touched nets' wires may differ.
 .PHONY: eco-checks
 eco-checks: eco-layout eco-synth
 	@$(MAKE) --no-print-directory check-flow CHECK_DB=$(ECO_OUT)/final/$(TOP).odb CHECK_FLOW_DIR=$(ECO_OUT)/check-flow
@@ -178,6 +179,8 @@ eco-checks: eco-layout eco-synth
 	@$(MAKE) --no-print-directory check-scan-shift NETLIST=$(ECO_OUT)/final/$(TOP).v CHECK_DIR=$(ECO_CHECK_DIR)
 	@$(MAKE) --no-print-directory eco-equivalence
 	@$(MAKE) --no-print-directory test-eco-equivalence
+	@$(MAKE) --no-print-directory eco-layout-diff
+	@$(MAKE) --no-print-directory test-eco-layout-diff
 
 # Sign-off of the ECO layout and its own checks
 .PHONY: eco-signoff
@@ -219,3 +222,32 @@ eco-paths:
 	  grep -E '^\S+/(D|Y) +setup' $(ECO_PATHS_DIR)/$${mode}_$$corner.log; \
 	done; done
 	@echo "eco-paths: tables in $(ECO_PATHS_DIR)"
+
+# Sections, nets and layers that the ECO changed, from the base's and the ECO's final DEFs
+# Every section but the nets must be equal, and the nets that changed must be those that the ECO touched.
+.PHONY: eco-layout-diff test-eco-layout-diff
+ECO_DIFF_INPUTS = $(OUT)/final/$(TOP).def $(ECO_OUT)/final/$(TOP).def $(ECO_OUT)/final/touched_nets.txt
+eco-layout-diff:
+	@for file in $(ECO_DIFF_INPUTS); do test -s $$file || { echo "eco-layout-diff: $$file is missing"; exit 1; }; done
+	@mkdir -p $(ECO_CHECK_DIR)
+	@python3 eco/layout_diff.py --base $(OUT)/final/$(TOP).def --eco $(ECO_OUT)/final/$(TOP).def \
+	  --touched $(ECO_OUT)/final/touched_nets.txt --output $(ECO_CHECK_DIR)/layout_diff.tsv
+
+# The bad input moves one wire of a net that the ECO did not touch.
+test-eco-layout-diff:
+	@for file in $(ECO_DIFF_INPUTS); do test -s $$file || { echo "test-eco-layout-diff: $$file is missing"; exit 1; }; done
+	@mkdir -p $(ECO_CHECK_DIR)/layout_diff_bad
+	@python3 tests/cases/shift_untouched_wire.py --input $(ECO_OUT)/final/$(TOP).def \
+	  --touched $(ECO_OUT)/final/touched_nets.txt --output $(ECO_CHECK_DIR)/layout_diff_bad/$(TOP).def
+	@python3 eco/layout_diff.py --base $(OUT)/final/$(TOP).def --eco $(ECO_CHECK_DIR)/layout_diff_bad/$(TOP).def \
+	  --touched $(ECO_OUT)/final/touched_nets.txt --output $(ECO_CHECK_DIR)/layout_diff_bad/layout_diff.tsv \
+	  > $(ECO_CHECK_DIR)/layout_diff_bad/check.log 2>&1; status=$$?; rm -f $(ECO_CHECK_DIR)/layout_diff_bad/$(TOP).def; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "test-eco-layout-diff: the comparison passed a moved wire of an untouched net"; exit 1; \
+	  elif grep -q '^layout_diff: FAIL 1 nets changed that the ECO did not touch' \
+	      $(ECO_CHECK_DIR)/layout_diff_bad/check.log; then \
+	    grep '^layout_diff: FAIL' $(ECO_CHECK_DIR)/layout_diff_bad/check.log; \
+	    echo "test-eco-layout-diff: failed as expected"; \
+	  else \
+	    tail -n 5 $(ECO_CHECK_DIR)/layout_diff_bad/check.log; echo "test-eco-layout-diff: not the expected failure"; exit 1; \
+	  fi
