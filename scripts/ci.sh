@@ -63,6 +63,12 @@ step layout-bad make test-layout-checks
 step scan-shift make check-scan-shift
 step scan-shift-bad make test-check-scan-shift
 
+# The metal-only ECO of release 1.3 on this build's layout: only the nets that it touched change, and a copy with
+# a wire of an untouched net moved must fail
+step eco-layout make eco-layout
+step eco-layout-diff make eco-layout-diff
+step eco-layout-diff-bad make test-eco-layout-diff
+
 # Bump feed points for sign-off match the power grid
 step bump-sources make check-bump-sources
 
