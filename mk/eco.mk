@@ -251,3 +251,19 @@ test-eco-layout-diff:
 	  else \
 	    tail -n 5 $(ECO_CHECK_DIR)/layout_diff_bad/check.log; echo "test-eco-layout-diff: not the expected failure"; exit 1; \
 	  fi
+
+# Pictures of the ECO layout: the whole block and the part that the ECO rewired, with every spare cell in one colour
+# and the touched nets and used spares in another
+ECO_PICTURE_AREA ?= 0 5 230 62
+.PHONY: eco-picture
+eco-picture: $(ECO_OUT)/final/routed.png $(ECO_OUT)/final/eco-zoom.png
+$(ECO_OUT)/final/routed.png $(ECO_OUT)/final/eco-zoom.png &: $(ECO_OUT)/final/$(TOP).odb flow/picture.tcl
+	@echo "eco-picture: drawing $(ECO_OUT)/final/routed.png and eco-zoom.png"
+	@cd $(ECO_OUT)/final && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_OUT)/final/$(TOP).def PICTURE=routed.png \
+	  PICTURE_SPARES=1 PICTURE_ECO_DIR=$(ECO_OUT)/final $(OPENROAD) $(FLOW_DIR)/picture.tcl > picture.log 2>&1 \
+	  || { tail -n 20 picture.log; exit 1; }
+	@cd $(ECO_OUT)/final && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_OUT)/final/$(TOP).def PICTURE=eco-zoom.png \
+	  PICTURE_SPARES=1 PICTURE_ECO_DIR=$(ECO_OUT)/final PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	  $(OPENROAD) $(FLOW_DIR)/picture.tcl > picture-zoom.log 2>&1 || { tail -n 20 picture-zoom.log; exit 1; }
+	@grep -h '^picture:' $(ECO_OUT)/final/picture.log
+	@test -s $(ECO_OUT)/final/routed.png && test -s $(ECO_OUT)/final/eco-zoom.png
