@@ -188,15 +188,17 @@ eco-signoff: eco-sources eco-synth eco-gds
 	$(SIGNOFF) $(ECO_CONFIG) -D eco=$(ECO_BUILD) -D base=$(BUILD) -j 4; status=$$?; \
 	  $(MAKE) --no-print-directory eco-checks || status=1; exit $$status
 
-# Hand-off views of the ECO layout
+# Hand-off views of the ECO layout, the views of release 1.3
 # The base's hand-off rules, pointed at the ECO's final layout, its own hand-off folders and its sign-off run. Like
 # the base's, they never rebuild the layout, and the power-virus activity comes from the patched bench on the ECO
 # netlist. The views are compared with flat timing of the ECO netlist, and the comparison is seen to fail on a
 # shifted arc.
 ECO_SIGNOFF_RUN ?= build/signoff/mcs-eco
-.PHONY: eco-handoff
+.PHONY: handoff eco-handoff
+handoff: eco-handoff
 eco-handoff: eco-sources
-	@$(MAKE) --no-print-directory handoff check-views test-check-views FINAL_DIR=$(ECO_OUT)/final \
+	@test -s $(ECO_OUT)/final/$(TOP).gds || { echo "eco-handoff: no ECO layout in $(ECO_OUT)/final, run make eco-gds"; exit 1; }
+	@$(MAKE) --no-print-directory handoff-build check-views test-check-views FINAL_DIR=$(ECO_OUT)/final \
 	  HANDOFF_DIR=$(ECO_OUT)/handoff HANDOFF_WORK=$(ECO_OUT)/handoff-work CHECK_DIR=$(ECO_CHECK_DIR) \
 	  SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) HANDOFF_BASE_LAYOUT=$(OUT)/final/$(TOP).def VIRUS_DIR=$(ECO_OUT)/virus VIRUS_NETLIST=$(ECO_OUT)/final/$(TOP).v \
 	  VIRUS_DESIGN=$(ECO_SRC)/design.json VIRUS_MODELS=$(ECO_SRC)/tb/models

@@ -30,8 +30,10 @@ define run_view
 	@cd $(HANDOFF_WORK) && $(2) > $(1).log 2>&1 || { tail -n 30 $(1).log; echo "handoff: $(1) failed"; exit 1; }
 endef
 
-.PHONY: handoff handoff-views handoff-reports handoff-activity
-handoff: handoff-views handoff-reports handoff-activity
+# Views of a build folder's own final layout: release 1.2 for build/mcs. make handoff builds those of the current
+# release, 1.3, from the ECO layout with these same rules (see the ECO's make include).
+.PHONY: handoff-build handoff-views handoff-reports handoff-activity
+handoff-build: handoff-views handoff-reports handoff-activity
 	@echo "handoff: done, views in $(HANDOFF_DIR)"
 
 handoff-views: $(HANDOFF_VIEWS)
