@@ -263,7 +263,8 @@ synthesized and final netlists. A ``make`` target runs in CI, and a run record i
        off and frozen before any ECO. The ECO is release 1.3, a change of
        metal and vias against 1.2.
      - ``make signoff`` on the 1.2 base; the ECO's ``frozen`` check against
-       the 1.2 base's final layout
+       the 1.2 base's final layout; ``make eco-layout-diff`` (only the
+       touched nets' wires differ) and its bad input, in CI
    * - 28
      - medium
      - The read-data register loads only while the core side performs a

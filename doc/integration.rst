@@ -29,7 +29,8 @@ Clocks and timing
 Port budgets count from the mean clock arrival at the block's registers, as
 sign-off measures them. Balance the parent's clock to that mean insertion
 delay, which is 401 ps for ``clk_core`` at SS in the routed block of release
-1.2 (295 ps at TT and 236 ps at FF, run signoff-11). The registers of the
+1.3, whose clock tree is release 1.2's (295 ps at TT and 236 ps at FF, run
+eco-signoff-2). The registers of the
 descriptor and die ports lie within 18 ps of that mean. The descriptor pins stand on the north edge on either
 side of the descriptor buffer, none over it, and the die ports on the south
 edge above their own banks.
@@ -55,7 +56,7 @@ synchronizer. You see only the register port (``reg_req`` and ``reg_ack``),
 which is timed on ``clk_reg`` with 45% of its period outside the block. The
 interface specification gives the port's protocol.
 
-.. table:: Clock insertion and skew at each corner, run signoff-11
+.. table:: Clock insertion and skew at each corner, run eco-signoff-2
 
    ======  ====================  ====================  ===========================
    Corner  ``clk_core`` mean     ``clk_reg`` mean      Core skew (flops and SRAMs)
@@ -81,7 +82,8 @@ Scan
 Scan is full, with 16 chains stitched by location. Chains 0 to 14 hold the
 core flops (1,183 to 1,195 each) on ``clk_core``, chain 15 the 85 flops of
 the register domain and one spare flop (86) on ``clk_reg``. The 33 spare
-flops stand at the ends of their chains, after every logic flop. Every chain starts at ``scan_in[n]`` and
+flops stand at the ends of their chains, after every logic flop; in release
+1.3 the one at the end of chain 1 holds ``STATUS[1]``. Every chain starts at ``scan_in[n]`` and
 ends at ``scan_out[n]`` on the west edge. ASAP7's scan flop has an inverted
 output only, so each stage inverts the shifted bit: a chain of odd length
 returns the complement. Hold ``scan_en`` high to shift; the shift mode's
@@ -98,9 +100,10 @@ it, alternating VDD and VSS, landing on its M9 straps. On the 432 x 108 um
 outline that is 9 columns of 2 rows, at x 16 to 416 um and y 29 and 79 um;
 the bump at the west end of the lower row is VDD. Each is taken as a 16 um
 pad over the M9 straps of its rail (``signoff/bumps.toml`` lists the feed
-points). The virus run draws 224.2 mW at TT (113.0 mW in the SRAMs, an
-estimate), and the static drop is 2.10% on VDD and 2.12% on VSS against 2.4%
-(run signoff-11), 2.63% and 2.65% at 1.25 times the virus power against 3%.
+points). In release 1.3 the virus run draws 224.2 mW at TT (113.0 mW in the SRAMs,
+an estimate), and the static drop is 2.10% on VDD and 2.12% on VSS against
+2.4% (run eco-signoff-2, as in release 1.2), so 2.63% and 2.65% at 1.25
+times the virus power against 3%, static drop being linear in the current.
 On the layout of release 1.1 the virus led every other sustained run of the
 bench in total power and in every 54 um square of logic. Two 27 um squares
 under macros drew a little more under the fill and credits runs, whose drop
@@ -125,10 +128,11 @@ estimate at SS and FF.
 Open items
 ----------
 
-The block is signed off at release 1.2 (run release-1.2), with the
-power-virus run as the workload. Setup at SS has 7.9 ps in hand and hold
-7.2 ps, so keep the parent's clock within the insertion and skew figures
-above. Global routing of the block ended with 12 gcell edges one track over
+The block is signed off at release 1.3 (run release-1.3) and at release
+1.2 (run release-1.2), with the power-virus run as the workload. Setup at
+SS has 7.9 ps in hand in ``func`` and 16.2 ps in ``shift`` (on the new
+register read path, under its 689 ps bound), and hold 7.2 ps, so keep the
+parent's clock within the insertion and skew figures above. Global routing of the block ended with 12 gcell edges one track over
 its adjusted capacity, each with free tracks, and detailed routing ended
 clean. That item stands in ``signoff/pending``, as a
 target that three different attempts missed (see the run record
@@ -146,16 +150,49 @@ flop is clocked from ``clk_core`` but the one beside the register bridge,
 at (54.1, 54.0) um, which is on ``clk_reg``. Release 1.2 differs from 1.1 in
 every layer, so a parent that used the 1.1 views must take all of 1.2's.
 
-Release 1.3, still open, adds ``STATUS[1]`` (``draw_ready``) and the
-revision field in bits 15:8 of ``ID`` (0x4D430102; release 1.2 reads
-``STATUS[1]`` as 0 and ``ID`` as 0x4D430002), as described in the interface
-specification. Its layout is that of release 1.2 with 12 spare cells put to
-use (the flop and seven gates of group 0, beside the read-data register,
-three buffers of other groups and an inverter beside the input stage) and
-24 nets routed again,
-so only M2 to M7 and their vias change, and the cells, pins, outline, M1,
-M8 and M9 stay as in release 1.2. 384 spare cells stay free for later
-fixes. The views of release 1.3 are not built yet.
+Release 1.3 adds ``STATUS[1]`` (``draw_ready``) and the revision field in
+bits 15:8 of ``ID`` (0x4D430102), as described in the interface
+specification. Release 1.2 reads ``STATUS[1]`` as 0 and ``ID`` as
+0x4D430002, so software tells the two apart by the revision. ``STATUS[1]``
+is high while the input stage holds a complete draw header. It rises two
+core clock edges after the second draw beat's transfer and falls on a dropped
+short or lone draw header and on a core reset; the interface specification
+gives the cycles and what a read in the first cycle after a reset returns.
+
+Release 1.3 is a metal-only ECO on release 1.2. 12 spare cells are put to
+use, and the 24 nets that they touch are routed again:
+
+.. table:: Spare cells used by release 1.3
+
+   ====================  ========  ===============  ================================
+   Cell                  Function  Place (um)       Use
+   ====================  ========  ===============  ================================
+   ``spare_00_flop``     SDFH      (20.2, 24.4)     holding register of ``has_draw``
+   ``spare_15_inv_2``    INV       (196.2, 54.4)    ``has_draw`` from the flag's QN
+   ``spare_08_buf_1``    BUF       (111.2, 22.5)    repeater towards the holding flop
+   ``spare_14_buf_1``    BUF       (198.9, 19.3)    ``STATUS`` decode tap
+   ``spare_11_buf_1``    BUF       (155.4, 22.5)    ``ID`` decode tap
+   ``spare_00_nor2_2``,  NOR2,     (19.5 to 21.7,   read-data bits 1 and 8: their
+   ``_nor2_1``,          INV,      19.0 to 19.3)    new D logic, each term entering
+   ``_inv_1``,           OAI22,                     as ``D | (load & term)``
+   ``_oai22_1``,         NAND2
+   ``_nand2_2``,
+   ``_inv_2``,
+   ``_nand2_1``
+   ====================  ========  ===============  ================================
+
+The holding flop stays on scan chain 1, at its end, and on ``clk_core``.
+Only M2 to M7 and the vias V1 to V6 change. The cells, pins, outline, M1,
+M8, M9, the power meshes and the clock tree stay as in release 1.2
+(sign-off's frozen check against the 1.2 layout, and the project's
+comparison of the two final DEFs, ``make eco-layout-diff``). The LEF
+abstract and the two modes' constraints of the hand-off are the same files
+as release 1.2's; the GDS, netlist, SPEF, Liberty views and virus activity
+are new, so take all of them. 384 spare cells stay free for later fixes:
+28 groups untouched, groups 8, 11, 14 and 15 less one buffer or inverter
+each, and group 0's AOI22, XOR2, buffer and tie cell. 32 spare flops stay
+free, 31 on ``clk_core`` and group 3's, beside the register bridge, on
+``clk_reg``.
 
 Hand-off views
 --------------
@@ -218,19 +255,28 @@ at SS and FF.
 Rebuilding the views
 ~~~~~~~~~~~~~~~~~~~~
 
-Build the layout first (``make gds``), then run::
+Build the layouts first (``make gds eco-gds``), then run::
 
-   make handoff BUILD=build/mcs SIGNOFF_RUN=build/signoff/mcs
+   make handoff
 
-The views are written to ``BUILD/handoff``. The target never rebuilds the
-layout, and it rebuilds a view only when the final database or the view's
-script has changed. It copies the reports of ``SIGNOFF_RUN`` without the
-run's scripts and logs, and fails when the run has no ``report.json``, no
-setup or hold report for a mode and corner, or no IR report, or when it read
-another GDS or DEF than the final layout. The power-virus activity is that of
-``make virus-activity`` on the same build, which runs first where it is
-missing. Give ``VIRUS_ACTIVITY=FILE`` to send another file, or an empty value
-to leave the activity out, which make then says.
+for the views of release 1.3, from the ECO layout in ``build/eco`` and the
+reports of its sign-off run ``build/signoff/mcs-eco``, or::
+
+   make handoff-build BUILD=build/mcs SIGNOFF_RUN=build/signoff/mcs
+
+for those of release 1.2. The views are written to ``build/eco/handoff``
+and ``BUILD/handoff``. The target never rebuilds the layout, and it
+rebuilds a view only when the final database or the view's script has
+changed. It copies the reports of the sign-off run without the run's
+scripts and logs, and fails when the run has no ``report.json``, no setup
+or hold report for a mode and corner, or no IR report, or when it read
+another GDS or DEF than the final layout (for release 1.3, the 1.2 DEF that
+the run compared it with excepted). The power-virus activity is that of
+``make virus-activity`` on the same layout, run first where it is missing;
+for release 1.3 it runs the patched bench on the ECO netlist. Give
+``VIRUS_ACTIVITY=FILE`` to send another file, or an empty value to leave
+the activity out, which make then says. ``make handoff`` also runs the
+comparison of the models below on the 1.3 views.
 
 To check the models against the routed netlist, run ``make check-views``.
 It times setup and hold at a few inputs (``desc_valid``, ``desc_kind``,

@@ -1,5 +1,5 @@
-eco-1: metal-only ECO for STATUS[1] and the ID revision, trial
-===============================================================
+eco-1 to release-1.3: the metal-only ECO for STATUS[1] and the ID revision
+==========================================================================
 
 The ECO of release 1.3 (``make eco-layout``, script ``eco/status.tcl``) was
 run on trial base layouts built with the spare cells of release 1.2: first
@@ -184,9 +184,169 @@ checkout: flow, spare, layout and clock checks, the scan shift through all
 16 chains, the equivalence with the patched RTL (exit 0 in 39 s) and its
 bad input (the unpatched RTL, exit 1).
 
-Not run
--------
+Sign-off of both layouts from one clean checkout
+------------------------------------------------
 
-A ``make signoff`` that builds and signs off both layouts from one clean
-checkout, a run with ``--record`` for the ECO's configuration, and the
-release run of the ECO; the hand-off views of the ECO layout.
+``make signoff SIGNOFF="signoff run --record"`` in a clean checkout of
+commit a5ada44 (its own build folder, 118 minutes on this machine) built
+the release 1.2 base from the sources, signed it off (run signoff-12), ran
+the base's own checks, then built the patched sources, their synthesis and
+the ECO layout, signed the ECO layout off (run eco-signoff-2) and ran
+``make eco-checks``. Both sign-off runs ended in SIGNOFF PASS, in both modes
+at every corner, with the virus run of each configuration's bench as the
+workload: the base's bench on the base netlist, the patched bench on the
+ECO netlist. ``--record`` wrote the ECO configuration's 21 figures to
+``runs/signoff.csv`` (commit 79c7cff); the base's came out unchanged. The
+base DEF is b12c's byte for byte and the ECO DEF eco12c's, so the figures
+of the trial runs above hold for this layout.
+
+- signoff-12 (``signoff/mcs.toml``): 28 checks passed; not applicable:
+  frozen, antenna, rebuilt, levels, faults, record.
+- eco-signoff-2 (``signoff/mcs-eco.toml``): 29 checks passed; not
+  applicable: antenna, rebuilt, levels, faults, record. ``frozen`` kept
+  ports, base layers, placement, pins, pin order, outline and clock tree
+  (0 changes each), and the goals held: 0 cells added, removed, resized or
+  moved and 24 nets rerouted. ``equiv`` proved 294 of 294 outputs and
+  17,847 of 17,847 register next states equal to the synthesized patched
+  RTL. Coverage of the patched bench 617 of 617 lines and 253 of 253
+  branches, mutants 30 of 30 and 20 of 20 in control.
+- The own checks after each passed, with the listed overflow open (12
+  gcells, base and ECO alike). On the ECO: 126,458 nets routed and 0 router
+  markers, the spare checks with the 12 cells in use skipped, SLVT 22.17%,
+  skew 51.7 ps at SS and 29.0 ps at FF, port registers within 17.9 ps, the
+  scan shift through all 16 chains (17,878 flops, the holding flop at the end
+  of chain 1), the equivalence with the patched RTL (exit 0 in 36 s) and
+  its bad input (the unpatched RTL, exit 1 at ``reg_rdata[8]``).
+
+.. table:: Sign-off of release 1.2 (signoff-12) and release 1.3 (eco-signoff-2)
+
+   ================================  ==================  ==================
+   Figure                            1.2                 1.3
+   ================================  ==================  ==================
+   Setup, ``func``, SS / TT / FF     +7.9 / +98.8 /      +7.9 / +98.7 /
+                                     +143.8 ps           +144.5 ps
+   Setup, ``shift``, SS / TT / FF    +73.7 / +239.6 /    +16.2 / +200.8 /
+                                     +327.5 ps           +298.5 ps
+   Hold, both modes, SS / TT / FF    +21.1 / +12.3 /     +21.1 / +12.3 /
+                                     +7.2 ps             +7.2 ps
+   Slew, worst pin, SS               273 ps              293 ps
+                                                         (``spare_08_buf_1/A``)
+   Clock skew, ``clk_core``          43.2 ps             43.2 ps
+   Port registers from the mean      15.8 ps             15.8 ps
+   Virus power at TT                 224.19 mW           224.20 mW
+   Static drop, VDD / VSS            2.10% / 2.12%       2.10% / 2.12%
+   Wire length                       956,839 um          957,464 um
+   Vias                              1,199,546           1,199,682
+   Cells at synthesis (logic)        92,411              92,955
+   Timed endpoints                   75,014              75,016
+   ================================  ==================  ==================
+
+The worst setup path in shift mode at SS moved onto the new address path
+into ``read_data[1]``: request address bit 10 through the existing decode,
+the old D logic, ``spare_00_inv_1`` and ``spare_00_oai22_1``, 632.8 ps
+against the 689 ps bound less 40 ps of setup. In ``func`` the worst path
+stays in the base (+7.9 ps). The worst slew is the input of the repeater on
+the long wire from the input stage, 27 ps under the limit. Power and IR
+rest on the SRAMs' typical-only views and are estimates.
+
+New paths with sign-off's parasitics
+------------------------------------
+
+``make eco-paths`` (``eco/paths.tcl``) timed the new paths in the timing
+tool that sign-off's timing runs, with eco-signoff-2's SPEF at SS and FF,
+one session a corner and mode. It reads +16.2 ps on the worst of them, as
+sign-off's shift report does. Hold from ``clk_reg`` to ``clk_core`` is a
+false path of the constraints, so the two decode taps, which only
+``clk_reg`` paths reach, have no hold path ("none").
+
+.. table:: Worst setup and hold slack of the new paths, ``func`` (ps); ``shift`` gives the same figures but for the holding flop's setup, at its 10 ns clock
+
+   ==================================  ===========  =======  =======  =======  =======
+   Point                               Start clock  Setup    Hold     Setup    Hold
+                                                    SS       SS       FF       FF
+   ==================================  ===========  =======  =======  =======  =======
+   ``spare_00_flop/D`` (holding)       clk_core     +112.2   +329.2   +414.4   +152.9
+   ``spare_15_inv_2/Y``, ``spare_08``  clk_core     +112.2   +329.2   +414.4   +152.9
+   ``spare_00_inv_1/Y``                clk_reg      +16.2    +179.0   +298.5   +84.5
+   ``spare_00_oai22_1/Y``              clk_reg      +16.2    +101.9   +298.5   +43.4
+   ``spare_14_buf_1/Y`` (``STATUS``)   clk_reg      +60.9    none     +338.9   none
+   ``spare_00_nor2_2``, ``_nor2_1``    clk_reg      +60.9    +259.1   +338.9   +127.8
+   ``spare_11_buf_1/Y`` (``ID``)       clk_reg      +103.0   none     +376.1   none
+   ``spare_00_nand2_2/Y``              clk_reg      +103.0   +175.7   +376.1   +90.1
+   ``spare_00_inv_2``, ``_nand2_1``    clk_reg      +19.1    +175.7   +305.8   +90.1
+   ``read_data[1]`` D                  clk_reg      +16.2    +101.9   +298.5   +43.4
+   ``read_data[8]`` D                  clk_reg      +19.1    +175.7   +305.8   +90.1
+   ==================================  ===========  =======  =======  =======  =======
+
+The start clock is that of the worst setup path; a hold path may start on
+the other clock (the old D logic and the load enable are on ``clk_core``).
+The layout tool's own timer, on the same parasitics, had read +10.1 ps on
+``read_data[1]`` at SS: 6.1 ps more pessimistic on an OA332 stage behind
+an 18-load buffer, so the table uses the sign-off tool's timer.
+
+Layers changed
+--------------
+
+``make eco-layout-diff`` (``eco/layout_diff.py``) compared the two final
+DEFs of that checkout: every section but the nets is identical
+(components, pins, special nets, rows, tracks, blockages, regions, groups,
+vias and the rest, 18 in all), 13 base nets changed and 11 nets are new,
+exactly the 24 nets that the ECO stage listed as touched. Their shapes:
+
+.. table:: Shapes of the 24 nets, base / ECO, and the shapes removed and added (``layout_diff.tsv``)
+
+   =====  =========  =======  =========  =======  =====
+   Layer  Segments   Patches  Vias       Removed  Added
+   =====  =========  =======  =========  =======  =====
+   M2     157 / 164  9 / 13              54       65
+   M3     90 / 109   0 / 3               49       71
+   M4     21 / 43    2 / 5               21       46
+   M5     2 / 23     0 / 18              2        41
+   M6     0 / 33     0 / 0               0        33
+   M7     0 / 24     0 / 0               0        24
+   V1                         146 / 158  26       38
+   V2                         109 / 126  38       55
+   V3                         37 / 54    30       47
+   V4                         4 / 28     4        28
+   V5                         0 / 18     0        18
+   V6                         0 / 48     0        48
+   =====  =========  =======  =========  =======  =====
+
+The ECO changes M2 to M7 and the vias V1 to V6 between M1 and M7. M1, M8,
+M9 and every base layer are unchanged, as sign-off's ``frozen`` check
+found. The comparison's bad input (``make test-eco-layout-diff``, a copy of
+the ECO DEF with one point of net ``_000001_`` moved by 36 nm) failed
+naming that net. CI runs the ECO stage, the comparison and its bad input on
+its own build.
+
+Release run and hand-off
+------------------------
+
+In the same checkout, at commit 79c7cff (the recorded figures; the commits
+between a5ada44 and it change no input of either layout, and ``make gds
+eco-gds`` and ``make check-stamps`` then rebuilt nothing), ``signoff run
+signoff/mcs-eco.toml --release -j 4`` (run release-1.3) ended in SIGNOFF
+PASS: 30 checks passed, ``record`` among them with its 23 figures within
+their bounds; not applicable: antenna, rebuilt, levels, faults.
+
+``make handoff`` then built the views of release 1.3 from the ECO layout,
+with the release run's reports and the patched bench's virus activity on
+the ECO netlist (BENCH PASS, 125 of 125 clock gates open in every cycle of
+the window, 100% of the cell pins given activity). The report copy found
+that the run read this layout's DEF and GDS and, as the start of its frozen
+check, the 1.2 base's DEF. The timing models agree with flat timing of the
+ECO netlist within 10 ps on 28 arcs at each of SS, TT and FF, and the model
+with one arc 40 ps late failed. The LEF abstract and both modes'
+constraints are byte for byte those of the release 1.2 views.
+
+Failed on the way to the release
+--------------------------------
+
+- The first try of the ECO's hand-off on eco-signoff-1's run refused its
+  reports: that run had also read the 1.2 DEF, as its frozen start, which
+  the report copy took for another layout. It now accepts that DEF when
+  named as the base (``--base``) and still refuses any other.
+- The first timing of the new paths used the layout tool's own timer on
+  sign-off's parasitics and read 6.1 ps less than sign-off on the worst of
+  them (above). The timing tool that sign-off runs can't open the layout
+  tool's database (a newer schema), so ``eco/paths.tcl`` reads the DEF.

@@ -36,11 +36,14 @@ release-1.0,2026-12-24,e075ca7,signoff,4.3,0,7.2,,0,17414,117907,signoff run --r
 m6-trial,2026-12-24,84c115d,route,-8.6,-36.8,14.5,7,0,,,trial of M6 straps every 5.4 um (PDN_M6_PITCH 10.8 on the command line) for the global-route overflow; first route 9 gcells; global-route setup -32.8 ps (TNS -2603.4); stopped after detailed routing; not kept (runs/congestion.rst)
 virus-power-2,2026-12-24,a89f0eb,gds,,,,,,,,power of the flow-10 layout under each sustained run with the virus of release 1.1; virus 222.8 mW (next 178.1 mW); leads every 54 um tile and 61 of 63 tiles of 27 um; drop of the two runs that lead a tile 1.89% at most; estimates
 signoff-9,2026-12-24,a89f0eb,signoff,4.3,0,7.2,,0,17414,117907,whole sign-off by make signoff from a clean checkout; layout equal byte for byte to flow-10; failed on record alone (power 222.8 mW against 193.27 mW recorded); IR 2.21% VDD and 2.08% VSS; own checks pass with the global-route overflow open (11 gcells)
-release-1.1,2026-12-24,f5cf00d,signoff,4.3,0,7.2,,0,17414,117907,signoff run --release from the clean checkout of signoff-9 after the figures were recorded (--only bench,power --record); SIGNOFF PASS; power 222.8 mW (estimate); IR 2.21% VDD and 2.08% VSS; hand-off views built from it
+release-1.1,2026-12-24,f5cf00d,signoff,4.3,0,7.2,,0,17414,117907,"signoff run --release from the clean checkout of signoff-9 after the figures were recorded (--only bench,power --record); SIGNOFF PASS; power 222.8 mW (estimate); IR 2.21% VDD and 2.08% VSS; hand-off views built from it"
 flow-11,2026-12-25,2cb13a9,gds,1.1,0,7.3,12,0,,117690,first layout with 33 spare groups (396 cells apart from the cell count); figures by the flow's own extraction; equivalence and scan shift pass
 signoff-10,2026-12-25,73fa14b,signoff,7.9,0,7.2,12,0,17505,117690,make signoff from a clean checkout (layout of flow-11); SIGNOFF FAIL on electrical port_buffers alone (desc_data[103] on logic); own checks pass with the overflow open; power 224.2 mW (estimate)
 flow-12,2026-12-25,3b32025,gds,1.2,0,7.3,12,0,,117692,the timing ECO buffers ports left on logic (desc_data[103] and [203]); routed DEF identical to flow-11; figures by the flow's own extraction
 eco-1,2026-12-25,4c2d303,eco,1.1,0,7.3,,0,,117692,metal-only ECO for STATUS[1] and the ID revision on flow-12: 12 spares used and 24 nets rerouted; sign-off lock frozen equiv rtl structure crossings pass; own checks pass (runs/eco-1.rst)
 signoff-11,2026-12-25,4c2d303,signoff,7.9,0,7.2,12,0,17505,117692,make signoff with --record from a clean checkout; layout equal byte for byte to flow-12; SIGNOFF PASS; own checks pass with the overflow open; power 224.2 mW and IR 2.10% VDD and 2.12% VSS (estimates)
-release-1.2,2026-12-25,b840922,signoff,7.9,0,7.2,12,0,17505,117692,signoff run --release in the clean checkout of signoff-11 after its figures were recorded; SIGNOFF PASS (29 checks, record within its bounds); the base with spare cells; hand-off views built from it
+release-1.2,2026-12-25,b840922,signoff,7.9,0,7.2,12,0,17505,117692,"signoff run --release in the clean checkout of signoff-11 after its figures were recorded; SIGNOFF PASS (29 checks, record within its bounds); the base with spare cells; hand-off views built from it"
 eco-signoff-1,2026-12-25,c143357,signoff,7.9,0,7.2,,0,17505,117692,whole sign-off of the ECO layout (signoff/mcs-eco.toml) in the checkout of release 1.2; every check passes but record (no figures of the configuration recorded yet); frozen 0 cells changed and 24 nets rerouted; shift setup at SS +16.2 ps; own ECO checks pass
+signoff-12,2026-12-25,a5ada44,signoff,7.9,0,7.2,12,0,17505,117692,make signoff with --record from a clean checkout: the release 1.2 base built from the sources and signed off; SIGNOFF PASS (28 checks); figures equal to signoff-11's and DEF equal to flow-12's; own checks pass with the overflow open
+eco-signoff-2,2026-12-25,a5ada44,signoff,7.9,0,7.2,12,0,17505,117692,the ECO layout built and signed off by the same make signoff; SIGNOFF PASS (29 checks) with frozen 0 cells changed and 24 nets rerouted; shift setup at SS +16.2 ps; power 224.2 mW and IR 2.10% VDD and 2.12% VSS (estimates); eco-checks pass; figures recorded (79c7cff)
+release-1.3,2026-12-25,79c7cff,signoff,7.9,0,7.2,12,0,17505,117692,"signoff run signoff/mcs-eco.toml --release in the clean checkout of signoff-12 and eco-signoff-2 after the ECO's figures were recorded; SIGNOFF PASS (30 checks, record within its bounds); the metal-only ECO for STATUS[1] and the ID revision; hand-off views built from it"

@@ -7,62 +7,72 @@ and writes every survivor, in API order, into the queue of each die whose
 screen region it overlaps. It is one flat ASAP7 block (`mcs_top`) clocked at
 1.45 GHz, with two culling lanes and 18 SRAM macros.
 
-![Routed layout, run flow-12](doc/images/routed.png)
+![Routed layout of release 1.3, run eco-signoff-2](doc/images/routed.png)
 
-The final layout of release 1.2 (run flow-12), drawn by `make picture-routed`
-with its cells and macros (wires and power straps are too fine to show at
-this scale) and the spare cells highlighted in green: the two
-descriptor-buffer macros at the north centre with the descriptor pins on
-either side of them, the sixteen queue banks along the south edge in mirrored
-pairs, each macro spaced from its neighbours, and the lanes, rebase unit and
-queue logic in the band between. The retire unit is fenced in the middle of
-the south edge. The 33 spare groups stand on a grid of about 36 um, in the
-pin channels between the banks and in the retire fence.
+The final layout of release 1.3 (the ECO layout of run eco-signoff-2, drawn
+by `make eco-picture`) with its cells and macros (wires and power straps are
+too fine to show at this scale), the spare cells in green and the ECO's 24
+rerouted nets and 12 used spare cells in yellow: the two descriptor-buffer
+macros at the north centre with the descriptor pins on either side of them,
+the sixteen queue banks along the south edge in mirrored pairs, each macro
+spaced from its neighbours, and the lanes, rebase unit and queue logic in
+the band between. The retire unit is fenced in the middle of the south edge.
+The 33 spare groups stand on a grid of about 36 um, in the pin channels
+between the banks and in the retire fence. The new wires run from the input
+stage under the descriptor buffer westward to group 0 beside the read-data
+register, with spare buffers in the pin channels; the rewired part is drawn
+larger in `doc/images/eco-zoom.png`. Apart from those wires, the layout is
+release 1.2's.
 
-![Static drop of VSS, run release-1.2](doc/images/drop-vss.png)
+![Static drop of VSS, run eco-signoff-2](doc/images/drop-vss.png)
 
-The static drop of VSS under the virus run, from sign-off's drop analysis of
-the same layout (`make picture-drop`), green for none to red at the limit of
-2.4%. The clock nets (`doc/images/clock.png`), the drop of VDD and the global
-route's overflow (`doc/images/congestion.png`) are drawn beside it.
+The static drop of VSS under the virus run of release 1.3, from sign-off's
+drop analysis of that layout (`make picture-drop
+SIGNOFF_RUN=build/signoff/mcs-eco`), green for none to red at the limit of
+2.4%. The drop of VDD (`doc/images/drop-vdd.png`), the clock nets of release
+1.2, which release 1.3 keeps (`doc/images/clock.png`), and the global route's
+overflow (`doc/images/congestion.png`) are drawn beside it.
 
 ## Status
 
-Release 1.2 is signed off. It is the layout of release 1.1 rebuilt with 33
-groups of spare cells (396 cells), so that a later logic fix can be made in
-metal and vias alone (see the specification's spare cell section). The RTL
-is that of release 1.1, but release 1.2 differs from 1.1 in every layer of
-the layout. `make signoff` from a clean checkout of commit 4c2d303 (run
-signoff-11, with `--record`) ended in SIGNOFF PASS in both modes (`func` and
-`shift`) at every corner, with the power-virus run as the workload, and
-every own check passed but the listed overflow below. Its figures were
-committed as b840922, and the release run of sign-off (`signoff run
-signoff/mcs.toml --release`, run release-1.2) ended in SIGNOFF PASS in that
-checkout. The first whole sign-off of the spare base (signoff-10) failed on
-one item, a port left on logic by setup repair; the timing ECO now buffers
-such ports (`runs/spare-base.rst`, which also compares 1.1 and 1.2). The
-scripts, checks and RTL of release 1.2 are frozen: `make` rebuilds its
-database from them exactly.
-
-Release 1.3 is open. It adds `STATUS[1]` (`draw_ready`) and a revision field
-in `ID` (see the interface's register map and its releases section) as a
-metal-only ECO on the release 1.2 database: the change is specified, the
+Release 1.3 is signed off. It adds `STATUS[1]` (`draw_ready`) and a
+revision field in `ID` (0x4D430102; see the interface's register map and its
+releases section) as a metal-only ECO on the release 1.2 database: the
 patches to copies of the RTL, the model and the testbench are in `eco/`, and
-`make eco-layout` applies it with 12 spare cells and routes only the 24 nets
-it touched (`runs/eco-1.rst`). The whole sign-off of the ECO layout
-(`signoff run signoff/mcs-eco.toml`, run eco-signoff-1, in the checkout of
-release 1.2 at commit c143357) passed every check in both modes at every
-corner, the frozen check against release 1.2 among them (0 cells added,
-removed, resized or moved, only metal and vias changed), but failed on
-`record`, since no figures of the ECO's configuration are recorded yet. Its
-own checks (`make eco-checks`) passed. No `make signoff` that builds and
-signs off both layouts from one clean checkout, no `--record` run and no
-release run of the ECO have been made, so release 1.3 is not signed off.
+`make eco-layout` applies the change with 12 spare cells already placed,
+routing only the 24 nets it touched. `make signoff` with `--record` from a
+clean checkout of commit a5ada44 built the release 1.2 base from the
+sources, signed it off (run signoff-12), then built the ECO layout and
+signed it off (run eco-signoff-2): SIGNOFF PASS on both, in both modes
+(`func` and `shift`) at every corner, with the virus run on each netlist as
+the workload for power and IR, and every own check passed but the listed
+overflow below, on both layouts. The ECO's sign-off compares it with the
+release 1.2 layout (`frozen`): 0 cells added, removed, resized or moved,
+and only metal and vias changed (M2 to M7 and V1 to V6; see
+`runs/eco-1.rst`). Its figures were committed as 79c7cff, and the release
+run of the ECO's configuration (`signoff run signoff/mcs-eco.toml
+--release`, run release-1.3) ended in SIGNOFF PASS in that checkout at
+commit 79c7cff (30 checks passed, `record` within its bounds). `make
+handoff` built the views of release 1.3 there, and their timing models
+agree with flat timing of the ECO netlist within 10 ps at every corner.
+
+Release 1.2 is signed off too (runs signoff-11 and release-1.2, and again
+signoff-12 above, whose figures equal signoff-11's). It is the layout of
+release 1.1 rebuilt with 33 groups of spare cells (396 cells), so that a
+later logic fix can be made in metal and vias alone (see the
+specification's spare cell section). Its RTL is that of release 1.1, but
+release 1.2 differs from 1.1 in every layer of the layout. The first whole
+sign-off of the spare base (signoff-10) failed on one item, a port left on
+logic by setup repair; the timing ECO now buffers such ports
+(`runs/spare-base.rst`, which also compares 1.1 and 1.2). The scripts,
+checks and RTL of release 1.2 are frozen, and `make` rebuilds its database
+from them exactly: signoff-12's base DEF equals that of signoff-11 byte
+for byte.
 
 One item of the project's own flow check stands in `signoff/pending`, as a
 target that three different attempts have missed: global routing ends with
-12 gcell edges one track over its adjusted capacity in release 1.2 (11 in
-1.1), all with free tracks, at the descriptor buffer's pin edges and under
+12 gcell edges one track over its adjusted capacity in release 1.2, whose
+routing release 1.3 keeps but for 24 nets (11 in 1.1), all with free tracks, at the descriptor buffer's pin edges and under
 its lower west corner. The buffer blocks M1 to M4 and signals stay on M1 to
 M7, so M6 alone carries wires east-west across it, and about 530 cross each
 pin edge. The attempts, a later grid trial and the measurements are in
@@ -76,46 +86,50 @@ their own, and the input stage loads its skid entries under register
 selects. The block is one flat level, so sign-off's timing is its flat
 timing.
 
-Figures below come from runs signoff-11 and release-1.2 (see
-`runs/runs.csv`), built from commit 4c2d303, whose layout is that of
-flow-12 byte for byte; later commits change records, documents, the ECO and
-scripts that the base layout does not read. Cell counts keep the 396 spare
-cells apart. Power and IR figures rest on the SRAMs' typical-only views and
-are estimates.
+Figures below are those of release 1.3, from runs eco-signoff-2 (the ECO
+layout's sign-off inside `make signoff`) and release-1.3 (see
+`runs/runs.csv`), built from commit a5ada44; later commits change records,
+documents, pictures and scripts that neither layout reads. Where release
+1.2 (run signoff-12, same checkout) differs, its figure follows in
+brackets. Cell counts keep the 396 spare cells apart. Power and IR figures
+rest on the SRAMs' typical-only views and are estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured, release 1.3 [1.2] | Run |
 |---|---|---|---|
-| Throughput (power-virus run) | at least 0.5 meshlets per lane per cycle | 0.5000 | signoff-11 bench |
-| Latency beyond 16 cycles plus culling time | at most 0 cycles | 0 | signoff-11 bench |
-| Draw header before every group | LANES/2 meshlets per cycle | 1.0 | signoff-11 bench |
-| Line and branch coverage | 90% | 100% lines (616 of 616), 100% branches (253 of 253) | release-1.2 coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 100% (30 of 30), 100% in control (20 of 20) | release-1.2 mutants |
-| Cells at synthesis | planned 85,000 | 92,411 (two lanes) | signoff-11 size |
-| Placed cells (with scan, tree, repair) | | 117,692 logic cells and 396 spare cells | signoff-11 placement |
-| Utilization | 62% at RTL freeze | 61.9% at freeze, 70.8% routed | flow-2, signoff-11 |
-| Outline | 4:1, at most 46,656 um2 | 432 x 108 um, 46,656 um2 | signoff-11 goals |
-| Setup slack, `func`, SS | at least 0 | +7.9 ps | signoff-11 slack |
-| Setup slack, `func`, TT and FF | at least 0 | +98.8 ps, +143.8 ps | signoff-11 slack |
-| Setup slack, `shift`, SS | at least 0 | +73.7 ps | signoff-11 slack |
-| Hold slack, every mode and corner | at least 0 | +7.2 ps (FF) | signoff-11 slack |
-| Clock skew in the core domain | at most 60 ps | 51.7 ps SS, 29.0 ps FF over flops and SRAM pins (own check), 43.2 ps (sign-off) | signoff-11 own checks, signoff-11 |
-| Port registers from the mean arrival | within 30 ps | 17.9 ps (own check), 15.8 ps (sign-off) | signoff-11 own checks, signoff-11 |
-| Clock pin slew at TT | at most 60 ps | 23.2 ps | signoff-11 clocks |
-| Mean clock insertion delay at SS | | 401 ps (295 ps at TT, 236 ps at FF) | signoff-11 clocks |
-| Slew, every net, SS | at most 320 ps | 273 ps | signoff-11 electrical |
-| SLVT share | at most 35% of cells | 22.2% (26,089 of 117,692 logic cells) | signoff-11 own checks |
-| Power, virus run at TT (estimate) | | 224.2 mW, 113.0 mW in SRAMs, 25.6 mW in the clock | signoff-11 power |
-| Static IR drop at the virus power | at most 2.4% (3% at 1.25 times) | 2.10% VDD (14.7 mV), 2.12% VSS (14.8 mV); 2.63% and 2.65% at 1.25 times | signoff-11 ir |
-| Global-route overflow before detailed routing | none | 12 gcells, one track each (stands: three attempts missed) | signoff-11 own checks |
-| DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules) | signoff-11 |
-| Router markers | none | 0 | signoff-11 own checks |
-| Equivalence, final netlist to RTL | proven | proven (scan_en held at 0, clock gate copies merged) | signoff-11 own checks, signoff-11 equiv |
-| Scan shift through all 16 chains | every chain | 16 of 16, 17,878 flops (33 spares among them) | signoff-11 own checks |
-| Spare cells | groups on a grid of about 36 um | 33 groups, 396 cells, each near its point, tied, dont_touch, flops at chain ends | signoff-11 own checks |
+| Throughput (power-virus run) | at least 0.5 meshlets per lane per cycle | 0.5000 | eco-signoff-2 bench |
+| Latency beyond 16 cycles plus culling time | at most 0 cycles | 0 | eco-signoff-2 bench |
+| Draw header before every group | LANES/2 meshlets per cycle | 1.0 | eco-signoff-2 bench |
+| Line and branch coverage | 90% | 100% lines (617 of 617 [616 of 616]), 100% branches (253 of 253) | eco-signoff-2 coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 100% (30 of 30), 100% in control (20 of 20) | eco-signoff-2 mutants |
+| Cells at synthesis | planned 85,000 | 92,955 [92,411] (two lanes) | eco-signoff-2 size |
+| Placed cells (with scan, tree, repair) | | 117,692 logic cells and 396 spare cells, 12 of them in use [none] | eco-signoff-2 placement |
+| Utilization | 62% at RTL freeze | 61.9% at freeze, 70.8% routed | flow-2, eco-signoff-2 |
+| Outline | 4:1, at most 46,656 um2 | 432 x 108 um, 46,656 um2 | eco-signoff-2 goals |
+| ECO against release 1.2 | metal and vias only | 0 cells added, removed, resized or moved; 24 nets rerouted; M2 to M7 and V1 to V6 changed | eco-signoff-2 frozen and goals, own checks |
+| Setup slack, `func`, SS | at least 0 | +7.9 ps | eco-signoff-2 slack |
+| Setup slack, `func`, TT and FF | at least 0 | +98.7 ps, +144.5 ps [+98.8, +143.8] | eco-signoff-2 slack |
+| Setup slack, `shift`, SS | at least 0 | +16.2 ps, on the new address path [+73.7] | eco-signoff-2 slack |
+| Hold slack, every mode and corner | at least 0 | +7.2 ps (FF) | eco-signoff-2 slack |
+| Clock skew in the core domain | at most 60 ps | 51.7 ps SS, 29.0 ps FF over flops and SRAM pins (own check), 43.2 ps (sign-off) | eco-signoff-2 own checks, eco-signoff-2 |
+| Port registers from the mean arrival | within 30 ps | 17.9 ps (own check), 15.8 ps (sign-off) | eco-signoff-2 own checks, eco-signoff-2 |
+| Clock pin slew at TT | at most 60 ps | 23.2 ps | eco-signoff-2 clocks |
+| Mean clock insertion delay at SS | | 401 ps (295 ps at TT, 236 ps at FF) | eco-signoff-2 clocks |
+| Slew, every net, SS | at most 320 ps | 293 ps at `spare_08_buf_1/A` [273] | eco-signoff-2 electrical |
+| SLVT share | at most 35% of cells | 22.2% (26,089 of 117,692 logic cells) | eco-signoff-2 own checks |
+| Power, virus run at TT (estimate) | | 224.2 mW, 113.0 mW in SRAMs, 25.6 mW in the clock | eco-signoff-2 power |
+| Static IR drop at the virus power | at most 2.4% (3% at 1.25 times) | 2.10% VDD (14.7 mV), 2.12% VSS (14.8 mV); 2.63% and 2.65% at 1.25 times (scaled, as static drop is linear in the current) | eco-signoff-2 ir |
+| Global-route overflow before detailed routing | none | 12 gcells, one track each (stands: three attempts missed) | signoff-12 own checks |
+| DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules) | eco-signoff-2 |
+| Router markers | none | 0 | eco-signoff-2 own checks |
+| Equivalence, final netlist to RTL | proven | proven against the patched RTL (scan_en held at 0, clock gate copies merged; the holding register named at its spare flop) | eco-signoff-2 own checks, eco-signoff-2 equiv |
+| Scan shift through all 16 chains | every chain | 16 of 16, 17,878 flops (33 spares among them, the used one at the end of chain 1) | eco-signoff-2 own checks |
+| Spare cells | groups on a grid of about 36 um | 33 groups, 396 cells, each near its point, tied, dont_touch, flops at chain ends; 384 free after the ECO | eco-signoff-2 own checks |
 
-"signoff-11 own checks" are the project's checks that `make signoff` runs after
-sign-off (`make own-checks`); CI runs the same checks on its own build. The
-stamp check (`make check-stamps`) is one of them.
+"own checks" are the project's checks that `make signoff` runs after each
+sign-off: `make own-checks` on the base, `make eco-checks` on the ECO
+layout. CI runs the base's checks, the ECO stage and the comparison of the
+two layouts on its own build. The stamp check (`make check-stamps`) is one
+of them.
 
 Power and IR figures rest on the SRAMs' typical-only views and are estimates.
 On the layout of release 1.1 the virus run drew the most power of the bench's
@@ -127,10 +141,11 @@ queue bank, written twice as often because every meshlet survives) and the
 credits run (the input stage under the descriptor buffer, 1 uW more) led.
 Their drops, from sign-off's IR check at their own power, were 1.86% and
 1.64% on VDD and 1.89% and 1.83% on VSS, so the block's drop figure is the
-virus's. That comparison was not repeated on release 1.2, whose logic and
-virus power (224.2 against 222.8 mW) changed little. In release 1.2 the worst
-VDD point is a clock buffer of region 0 at (63.3, 16.7) um and the worst VSS
-point a clock buffer over the die 3 banks at (405.3, 10.0) um. At two lanes
+virus's. That comparison was not repeated on releases 1.2 and 1.3, whose
+logic and virus power (224.2 against 222.8 mW) changed little. In releases
+1.2 and 1.3 the worst VDD point is a clock buffer of region 0 at (63.3,
+16.7) um and the worst VSS point a clock buffer over the die 3 banks at
+(405.3, 10.0) um. At two lanes
 each queue gets 0.5 entries a cycle in the virus run, so "every queue is
 read every cycle" holds only as far as entries exist, while sign-off charges
 each SRAM at its full-rate power. The lane count was set to 2 by trial synthesis (see
@@ -185,11 +200,16 @@ failed:
   their bad inputs,
 - the scan-shift simulation through every chain of the final netlist, and its
   bad inputs,
+- the metal-only ECO of release 1.3 on this build's layout (`make
+  eco-layout`), the comparison of the base's and the ECO's final DEFs, in
+  which only the touched nets may differ (`make eco-layout-diff`), and a
+  copy with one wire of an untouched net moved that must fail,
 - a check that the bump feed points given to sign-off match the power grid,
 - the hand-off timing models against flat timing of the routed netlist, and a
   model with one arc changed that must fail.
 
-A clean run takes about 30 minutes.
+A clean run took 32 minutes (25 steps passed, commit d6dbb39, with a
+sign-off running beside it).
 
 The bench's `virus` run is the power-virus stimulus, and `make virus-activity`
 writes its activity for the final netlist to `build/mcs/virus/mcs_top.saif`
@@ -207,11 +227,13 @@ The ECO of release 1.3 has targets of its own, in `build/eco/`: `make
 eco-sources` (the patched copies), `eco-synth` (their synthesis, for
 sign-off's equivalence and the ECO's hints), `eco-layout` and `eco-gds` (the
 ECO on the base's final database), `eco-checks` (the own checks on the ECO
-layout) and `eco-signoff` (`signoff run signoff/mcs-eco.toml`, with the
-frozen check against the base, then `eco-checks`). `make signoff` runs
-`eco-signoff` after the base's sign-off and own checks, so it builds and
-signs off both layouts (about 2.5 hours). Release 1.2 was signed off before
-this step was added, and no `make signoff` with it has run yet.
+layout, the comparison of the two layouts among them), `eco-signoff`
+(`signoff run signoff/mcs-eco.toml`, with the frozen check against the base,
+then `eco-checks`), `eco-paths` (the new paths' slack with the parasitics of
+the ECO's sign-off run, at SS and FF in both modes) and `eco-picture`.
+`make signoff` runs `eco-signoff` after the base's sign-off and own checks,
+so it builds and signs off both layouts (118 minutes for signoff-12 and
+eco-signoff-2).
 
 Each stage (`synth`, `floorplan`, `tapcell`, `pdn`, `scan`, `place`, `cts`,
 `route`, `eco`, `final`, `gds`) writes its database under `build/mcs/` and
@@ -221,7 +243,9 @@ folder reruns nothing (`make check-stamps`). `make picture` draws the
 placed layout, `make picture-routed` the routed one, `make picture-congestion`
 the global route's overflow and `make picture-drop` the static drop of both
 rails from a sign-off run.
-`make handoff` builds the hand-off views (see `doc/integration.rst`).
+`make handoff` builds the hand-off views of release 1.3 from the ECO layout
+and `make handoff-build` those of a build folder's own layout, release 1.2
+for `build/mcs` (see `doc/integration.rst`).
 `make bump-sources` rewrites `signoff/bumps.toml` after a change
 of the power grid.
 
