@@ -208,8 +208,8 @@ failed:
 - the hand-off timing models against flat timing of the routed netlist, and a
   model with one arc changed that must fail.
 
-A clean run took 32 minutes (25 steps passed, commit d6dbb39, with a
-sign-off running beside it).
+A clean run on a fresh clone of commit 04bfccb took 28 minutes: "ci: 25
+passed, 0 failed".
 
 The bench's `virus` run is the power-virus stimulus, and `make virus-activity`
 writes its activity for the final netlist to `build/mcs/virus/mcs_top.saif`
