@@ -226,6 +226,7 @@ include mk/handoff.mk
 include mk/checks-sim.mk
 include tools/eqcheck.mk
 include mk/eco.mk
+include mk/frozen.mk
 
 # Timing, routing, macros and supplies of the routed design against the open items
 CHECK_DB ?= $(OUT)/final/$(TOP).odb
@@ -261,4 +262,4 @@ signoff: gds
 	$(SIGNOFF) signoff/$(LEVEL).toml -j 4; status=$$?; $(MAKE) own-checks || status=1; \
 	  $(MAKE) eco-signoff || status=1; exit $$status
 
-own-checks: check-flow check-stamps check-floorplan check-layout check-clocks check-scan-shift check-reset-x equivalence
+own-checks: check-frozen check-flow check-stamps check-floorplan check-layout check-clocks check-scan-shift check-reset-x equivalence

@@ -167,10 +167,11 @@ $(ECO_OUT)/final/$(TOP).gds: $(ECO_OUT)/final/$(TOP).odb flow/gds.sh
 
 # The project's own checks of the ECO layout
 # Each runs as on the base, pointed at the ECO's database and netlist. The scan chains are the base's, since the
-# ECO keeps every chain, and the spares in use are left out of the spare pool's checks. Last, the two final DEFs
-# are compared: only the touched nets' wires may differ.
+# ECO keeps every chain, and the spares in use are left out of the spare pool's checks. First, the final netlist and
+# DEF must equal release 1.3's digests; last, the two final DEFs are compared: only the touched nets' wires may differ.
 .PHONY: eco-checks
 eco-checks: eco-layout eco-synth
+	@$(MAKE) --no-print-directory eco-check-frozen
 	@$(MAKE) --no-print-directory check-flow CHECK_DB=$(ECO_OUT)/final/$(TOP).odb CHECK_FLOW_DIR=$(ECO_OUT)/check-flow
 	@$(MAKE) --no-print-directory check-spares SPARES_DB=$(ECO_OUT)/final/$(TOP).odb \
 	  USED_SPARES=$(ECO_OUT)/final/spares_used.csv CHECK_DIR=$(ECO_CHECK_DIR)

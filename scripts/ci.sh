@@ -38,6 +38,10 @@ step reset-x-bad make test-check-reset-x
 # The flow at full size through detailed routing, the timing ECO, fill and the GDS
 step flow make gds picture
 
+# The base's final netlist and DEF equal those of release 1.2, and a copy with one changed line must fail
+step frozen make check-frozen
+step frozen-bad make test-check-frozen
+
 # Stage stamps follow content: a copy of the build at another path reruns no stage, and a changed netlist is seen
 step stamps make check-stamps
 step stamps-bad make test-check-stamps
@@ -63,9 +67,10 @@ step layout-bad make test-layout-checks
 step scan-shift make check-scan-shift
 step scan-shift-bad make test-check-scan-shift
 
-# The metal-only ECO of release 1.3 on this build's layout: only the nets that it touched change, and a copy with
-# a wire of an untouched net moved must fail
+# The metal-only ECO of release 1.3 on this build's layout: its final netlist and DEF equal those of release 1.3,
+# only the nets that it touched change, and a copy with a wire of an untouched net moved must fail
 step eco-layout make eco-layout
+step eco-frozen make eco-check-frozen
 step eco-layout-diff make eco-layout-diff
 step eco-layout-diff-bad make test-eco-layout-diff
 
