@@ -4,7 +4,7 @@ set top mcs_top
 set out $::env(SYNTH_DIR)
 set rtl_files $::env(RTL_FILES)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set_thread_count 8
+set_thread_count $::env(FLOW_THREADS)
 
 # Read the SS libraries of the three flavours, macros last
 foreach vt {LVT RVT SLVT} {

@@ -1,10 +1,15 @@
 # Tool command lines
 
+# Threads of synthesis and of every layout stage, pinned so that runs repeat exactly
+# The frozen releases' digests hold at eight; a grade pins its own count in its settings.
+export FLOW_THREADS ?= 8
+
 # Synthesis reads its constraints with the sign-off helper beside them
-SYNTH = gatesyn $(CURDIR)/tools/synth.tcl
+SYNTH_SCRIPT ?= tools/synth.tcl
+SYNTH = gatesyn $(CURDIR)/$(SYNTH_SCRIPT)
 
 # Floorplan, power grid, scan and placement stages
-PNR = laypnr -no_init -no_splash -threads 8 -exit
+PNR = laypnr -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 # Sign-off command
 SIGNOFF = signoff run
