@@ -5,13 +5,19 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 TOP := mcs_top
 LEVEL := mcs
-BUILD ?= build/$(LEVEL)
+
+# A grade is a variant of the flow with constraints, settings and a build folder of its own: make GRADE=fast builds
+# the 1.5 GHz grade from the patched sources into build/fast. Without GRADE the flow is the base's, as released.
+GRADE ?=
+BUILD ?= build/$(or $(GRADE),$(LEVEL))
 OUT := $(abspath $(BUILD))
 export FLOW_DIR := $(CURDIR)/flow
-export SDC_FILE := $(CURDIR)/constraints/func.sdc
+export SDC_FILE := $(CURDIR)/constraints/$(if $(GRADE),$(GRADE)/)func.sdc
+SETTINGS_FILES := flow/settings.mk $(if $(GRADE),flow/$(GRADE)/settings.mk)
+POST_SETTINGS_FILES := flow/settings_post.mk $(if $(GRADE),flow/$(GRADE)/settings_post.mk)
 
-include flow/settings.mk
-include flow/settings_post.mk
+include $(SETTINGS_FILES)
+include $(POST_SETTINGS_FILES)
 include tools/tools.mk
 
 # RTL from the design description, else every file in rtl/
@@ -46,7 +52,7 @@ endef
 # Synthesis
 synth: $(OUT)/synth/$(TOP).v
 $(OUT)/synth/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk,$(TOP))
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk,$(TOP))
 $(OUT)/synth/$(TOP).v: $(OUT)/synth/inputs.sha
 	@rm -rf $(OUT)/synth/stages
 	$(call run_stage,synth,SYNTH_DIR=$(OUT)/synth RTL_FILES="$(abspath $(RTL_FILES))" $(SYNTH))
@@ -54,40 +60,40 @@ $(OUT)/synth/$(TOP).v: $(OUT)/synth/inputs.sha
 # Floorplan
 floorplan: $(OUT)/floorplan/floorplan.odb
 $(OUT)/floorplan/inputs.sha: $(OUT)/synth/$(TOP).v FORCE
-	$(call stamp,$< $(SDC_FILE) flow/floorplan.tcl flow/load.tcl flow/settings.mk tools/tools.mk)
+	$(call stamp,$< $(SDC_FILE) flow/floorplan.tcl flow/load.tcl $(SETTINGS_FILES) tools/tools.mk)
 $(OUT)/floorplan/floorplan.odb: $(OUT)/floorplan/inputs.sha
 	$(call run_stage,floorplan,SYNTH_NETLIST=$(OUT)/synth/$(TOP).v $(PNR) $(FLOW_DIR)/floorplan.tcl)
 
 # Well taps
 tapcell: $(OUT)/tapcell/tapcell.odb
 $(OUT)/tapcell/inputs.sha: $(OUT)/floorplan/floorplan.odb FORCE
-	$(call stamp,$< $(SDC_FILE) flow/tapcell.tcl flow/load.tcl flow/settings.mk tools/tools.mk)
+	$(call stamp,$< $(SDC_FILE) flow/tapcell.tcl flow/load.tcl $(SETTINGS_FILES) tools/tools.mk)
 $(OUT)/tapcell/tapcell.odb: $(OUT)/tapcell/inputs.sha
 	$(call run_stage,tapcell,PREVIOUS_DB=$(OUT)/floorplan/floorplan.odb $(PNR) $(FLOW_DIR)/tapcell.tcl)
 
 # Power grid
 pdn: $(OUT)/pdn/pdn.odb
 $(OUT)/pdn/inputs.sha: $(OUT)/tapcell/tapcell.odb FORCE
-	$(call stamp,$< $(SDC_FILE) flow/pdn.tcl flow/load.tcl flow/settings.mk tools/tools.mk)
+	$(call stamp,$< $(SDC_FILE) flow/pdn.tcl flow/load.tcl $(SETTINGS_FILES) tools/tools.mk)
 $(OUT)/pdn/pdn.odb: $(OUT)/pdn/inputs.sha
 	$(call run_stage,pdn,PREVIOUS_DB=$(OUT)/tapcell/tapcell.odb $(PNR) $(FLOW_DIR)/pdn.tcl)
 
 # Scan flop swap
 scan: $(OUT)/scan/scan.odb
 $(OUT)/scan/inputs.sha: $(OUT)/pdn/pdn.odb FORCE
-	$(call stamp,$< $(SDC_FILE) flow/scan.tcl flow/load.tcl flow/settings.mk tools/tools.mk)
+	$(call stamp,$< $(SDC_FILE) flow/scan.tcl flow/load.tcl $(SETTINGS_FILES) tools/tools.mk)
 $(OUT)/scan/scan.odb: $(OUT)/scan/inputs.sha
 	$(call run_stage,scan,PREVIOUS_DB=$(OUT)/pdn/pdn.odb $(PNR) $(FLOW_DIR)/scan.tcl)
 
 # Placement
 place: $(OUT)/place/place.odb
 $(OUT)/place/inputs.sha: $(OUT)/scan/scan.odb FORCE
-	$(call stamp,$< $(SDC_FILE) flow/place.tcl flow/spares.tcl flow/stitch.tcl flow/load.tcl tools/hooks.tcl flow/settings.mk tools/tools.mk)
+	$(call stamp,$< $(SDC_FILE) flow/place.tcl flow/spares.tcl flow/stitch.tcl flow/load.tcl tools/hooks.tcl $(SETTINGS_FILES) tools/tools.mk)
 $(OUT)/place/place.odb: $(OUT)/place/inputs.sha
 	$(call run_stage,place,PREVIOUS_DB=$(OUT)/scan/scan.odb $(PNR) $(FLOW_DIR)/place.tcl)
 
 # Stages after placement
-POST_INPUTS := $(SDC_FILE) flow/corners.tcl flow/load.tcl flow/settings.mk flow/settings_post.mk tools/tools.mk tools/hooks.tcl
+POST_INPUTS := $(SDC_FILE) flow/corners.tcl flow/load.tcl $(SETTINGS_FILES) $(POST_SETTINGS_FILES) tools/tools.mk tools/hooks.tcl
 
 # Clock tree
 cts: $(OUT)/cts/cts.odb
@@ -169,7 +175,7 @@ picture-drop: $(OUT)/final/$(TOP).odb scripts/drop_picture.py
 	done
 
 # Floorplan and scan targets of the placed design, and the spare grid
-CHECK_SETTINGS ?= flow/settings.mk
+CHECK_SETTINGS ?= $(SETTINGS_FILES)
 check-floorplan: $(OUT)/place/place.odb
 	@FLOORPLAN_DEF=$(OUT)/floorplan/floorplan.def PLACED_DEF=$(OUT)/place/place.def \
 	  SETTINGS_FILE=$(abspath $(CHECK_SETTINGS)) $(OPENROAD) scripts/check_floorplan.tcl
@@ -227,6 +233,7 @@ include mk/checks-sim.mk
 include tools/eqcheck.mk
 include mk/eco.mk
 include mk/frozen.mk
+include mk/grade.mk
 
 # Timing, routing, macros and supplies of the routed design against the open items
 CHECK_DB ?= $(OUT)/final/$(TOP).odb
@@ -256,10 +263,18 @@ test-check-flow: $(OUT)/final/$(TOP).odb
 	  tail -n 20 $(OUT)/check-flow-bad/check.log; echo "test-check-flow: not the expected failure"; exit 1; \
 	fi
 
-# Whole sign-off and the project's own checks, from the sources to the GDS, of the base and then of its ECO
+# Whole sign-off and the project's own checks, from the sources to the GDS, of the base, its ECO and the grade
+# The grade's flow runs beside the base's sign-off, and the three sign-offs run one at a time, since each takes most of
+# the memory.
 .PHONY: signoff own-checks
 signoff: gds
-	$(SIGNOFF) signoff/$(LEVEL).toml -j 4; status=$$?; $(MAKE) own-checks || status=1; \
-	  $(MAKE) eco-signoff || status=1; exit $$status
+	@$(MAKE) --no-print-directory eco-sources
+	@mkdir -p $(GRADE_OUT)
+	@echo "signoff: the grade's flow runs in the background, log in $(GRADE_OUT)/flow.log"
+	@$(MAKE) --no-print-directory fast-gds > $(GRADE_OUT)/flow.log 2>&1 & grade=$$!; \
+	  $(SIGNOFF) signoff/$(LEVEL).toml -j 4; status=$$?; $(MAKE) own-checks || status=1; \
+	  $(MAKE) eco-signoff || status=1; \
+	  wait $$grade || { tail -n 30 $(GRADE_OUT)/flow.log; echo "signoff: the grade's flow failed"; status=1; }; \
+	  $(MAKE) fast-signoff || status=1; $(MAKE) fast-tiles || status=1; exit $$status
 
 own-checks: check-frozen check-flow check-stamps check-floorplan check-layout check-clocks check-scan-shift check-reset-x equivalence

@@ -1,6 +1,6 @@
 # Design loading for every stage
 
-set_thread_count 8
+set_thread_count $::env(FLOW_THREADS)
 source $::env(PNR_HOOKS)
 
 # Read the kit's views

@@ -70,19 +70,28 @@ proc draw_to_sources {patterns max_fanout} {
     if {[llength $sources] == 0} {
       continue
     }
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach source $sources {
-      set box [$source getBBox]
-      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    if {$::held_draw_to eq "launch"} {
+      set target [launch_median $sources $inst]
+      if {[llength $target] == 0} {
+        continue
+      }
+      lassign $target x y
+    } else {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach source $sources {
+        set box [$source getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      }
+      set x [expr {round($sum_x / [llength $sources])}]
+      set y [expr {round($sum_y / [llength $sources])}]
     }
-    set x [expr {round($sum_x / [llength $sources])}]
-    set y [expr {round($sum_y / [llength $sources])}]
     set from [$inst getLocation]
     set distance [expr {$distance + abs([lindex $from 0] - $x) + abs([lindex $from 1] - $y)}]
     foreach cell [concat [list $inst] $cone] {
       $cell setLocation $x $y
+      lappend ::held_cells $cell
     }
     incr moved
   }
@@ -93,7 +102,71 @@ proc draw_to_sources {patterns max_fanout} {
     error "no register matches HELD_REGISTERS ($patterns)"
   }
 }
+# Median place of the registers that launch a cone's paths
+# The sources' drivers are followed back through logic of any fanout to the registers that start the stage, and the
+# held register goes to the median of their places. The register itself is not counted.
+proc launch_median {sources held} {
+  set seen [dict create]
+  set queue $sources
+  set xs {}
+  set ys {}
+  while {[llength $queue] > 0 && [dict size $seen] < 20000} {
+    set cell [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set name [$cell getName]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    set master [$cell getMaster]
+    if {[regexp {^(SDF|DFF)} [$master getName]] || [$master isBlock]} {
+      if {$name ne [$held getName]} {
+        set box [$cell getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      continue
+    }
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          lappend queue [$driver getInst]
+        }
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  set middle [expr {[llength $xs] / 2}]
+  return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+}
+
+# HELD_DRAW_TO picks the target: sources, the mean of the cone's drivers, or launch, the median of its launching
+# registers.
+set held_draw_to [expr {[info exists ::env(HELD_DRAW_TO)] ? $::env(HELD_DRAW_TO) : "sources"}]
+set held_cells {}
 draw_to_sources $::env(HELD_REGISTERS) $::env(HELD_SOURCE_FANOUT)
+
+# Place the rest again around the held registers
+# With HELD_PLACE_AGAIN set, the moved registers and their cones stay fixed while placement goes on from the present
+# places, so that the logic of the stage that they end follows them.
+if {[info exists ::env(HELD_PLACE_AGAIN)] && $::env(HELD_PLACE_AGAIN)} {
+  foreach cell $held_cells {
+    $cell setPlacementStatus FIRM
+  }
+  global_placement {*}$placer_options -incremental
+  foreach cell $held_cells {
+    $cell setPlacementStatus PLACED
+  }
+}
 
 # Add the spare cells before the chains and the clock tree
 source $::env(FLOW_DIR)/spares.tcl

@@ -60,8 +60,9 @@ $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEF) &: $(HANDOFF_W
 	  test -s $$file || { echo "handoff: $$file was not written"; exit 1; }; \
 	done
 
-# Stand-alone constraints of each mode
-$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(HANDOFF_SPEF) flow/handoff_sdc.tcl flow/views.tcl
+# Stand-alone constraints of each mode, from the grade's constraints for a grade
+HANDOFF_SDC_DIR ?= constraints$(if $(GRADE),/$(GRADE))
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_SDC_DIR)/%.sdc $(HANDOFF_SPEF) flow/handoff_sdc.tcl flow/views.tcl
 	$(call run_view,sdc_$*,$(HANDOFF_ENV) MODE_SDC=$(CURDIR)/$< OUTPUT_SDC=$@ \
 	  $(PNR) $(FLOW_DIR)/handoff_sdc.tcl)
 	@if grep -n -E '^\s*source\b' $@; then echo "handoff: $@ still sources a file"; exit 1; fi

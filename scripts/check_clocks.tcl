@@ -86,9 +86,11 @@ verdict clock_parasitics [expr {[llength $bare] == 0}] \
   "[llength $bare][expr {[llength $bare] >= 50 ? " or more" : ""}] loaded clock nets without parasitics[expr {[llength $bare] ? ": [lrange $bare 0 4]" : ""}]"
 
 # Check the time unit and the propagated clocks
+# CORE_PERIOD_PS names the period of the constraints read, 689.65 ps unless a grade sets its own.
+set expected_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 689.65}]
 set period [get_property [get_clocks clk_core] period]
-if {abs($period - 689.65) > 0.01} {
-  error "clk_core has a period of $period, not 689.65 ps: the time unit is not ps"
+if {abs($period - $expected_period) > 0.01} {
+  error "clk_core has a period of $period, not $expected_period ps: the time unit is not ps"
 }
 foreach clock {clk_core clk_reg} {
   verdict ${clock}_propagated [get_property [get_clocks $clock] is_propagated] "$clock is propagated through its nets and cells"

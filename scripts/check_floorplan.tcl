@@ -3,14 +3,17 @@
 source [file join [file dirname [info script]] verdict.tcl]
 
 # Read the flow settings
+# SETTINGS_FILE may name several files, such as the base's and a grade's, and a later file's setting wins.
 set settings {}
-set handle [open $::env(SETTINGS_FILE)]
-foreach line [split [read $handle] "\n"] {
-  if {[regexp {^\s*(?:export\s+)?([A-Z][A-Z0-9_]*)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach settings_file $::env(SETTINGS_FILE) {
+  set handle [open $settings_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*(?:export\s+)?([A-Z][A-Z0-9_]*)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $handle
 }
-close $handle
 proc setting {name} {
   if {![dict exists $::settings $name]} {
     error "$::env(SETTINGS_FILE) does not set $name"

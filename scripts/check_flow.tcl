@@ -156,8 +156,12 @@ if {![file exists $congestion_report]} {
 }
 
 # Slack on extracted wires at both corners
+# The constraints are read again once the wires are extracted, because the port budgets count from the mean clock
+# arrival, which the routed tree's wires set. Sign-off reads its parasitics before the constraints too.
 set_propagated_clock [all_clocks]
 extract_with_couplings $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   foreach {kind side} {setup max hold min} {
     set slack [worst_slack -$side -corner $corner]

@@ -3,13 +3,16 @@
 source [file join [file dirname [info script]] verdict.tcl]
 
 # Read the flow settings
+# SETTINGS_FILE may name several files, such as the base's and a grade's, and a later file's setting wins.
 set settings {}
-set handle [open $::env(SETTINGS_FILE)]
-set text [regsub -all {\\\n} [read $handle] " "]
-close $handle
-foreach line [split $text "\n"] {
-  if {[regexp {^\s*(?:export\s+)?([A-Z][A-Z0-9_]*)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name [regsub -all {\s+} $value " "]
+foreach settings_file $::env(SETTINGS_FILE) {
+  set handle [open $settings_file]
+  set text [regsub -all {\\\n} [read $handle] " "]
+  close $handle
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(?:export\s+)?([A-Z][A-Z0-9_]*)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name [regsub -all {\s+} $value " "]
+    }
   }
 }
 proc setting {name} {

@@ -35,6 +35,25 @@ step eco-bench-bad make test-eco-bench
 step reset-x make check-reset-x
 step reset-x-bad make test-check-reset-x
 
+# Wait for a step started in the background, then count it as the others
+finish() {
+  local name=$1 pid=$2 start=$3
+  if wait "$pid"; then
+    passed=$((passed + 1))
+    echo "ci: $name: PASS ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "ci: $name: FAIL ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
+    tail -n 40 "build/ci/$name.log"
+  fi
+}
+
+# The 1.5 GHz grade's flow beside the base's, its seven threads and the base's eight sharing the fifteen cores
+echo "ci: fast-flow: running in the background"
+fast_start=$SECONDS
+make fast-gds > build/ci/fast-flow.log 2>&1 &
+fast_pid=$!
+
 # The flow at full size through detailed routing, the timing ECO, fill and the GDS
 step flow make gds picture
 
@@ -49,6 +68,10 @@ step stamps-bad make test-check-stamps
 # Routing, macros, supplies, constraints and slack of the routed design against the open items
 step flow-check make check-flow
 step flow-check-bad make test-check-flow
+
+# The grade's flow and its flow check against the open items
+finish fast-flow $fast_pid $fast_start
+step fast-flow-check make fast-check-flow
 
 # Equivalence of the final netlist with the RTL, and a changed netlist that must fail
 step equivalence make equivalence

@@ -1,0 +1,7 @@
+# Mullein-MCS flow settings of the 1.5 GHz grade after placement
+# Read after the base's settings after placement; a setting here replaces the base's for the grade alone.
+
+# Routed timing repair
+# Registers whose data inputs end within 20 ps at SS take the SLVT twin before the routed repair, twice the base's
+# margin, because the die queues' port registers end that close behind their shorter input budget.
+export LATE_REGISTER_MARGIN = 20
