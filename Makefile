@@ -178,7 +178,7 @@ picture-drop: $(OUT)/final/$(TOP).odb scripts/drop_picture.py
 CHECK_SETTINGS ?= $(SETTINGS_FILES)
 check-floorplan: $(OUT)/place/place.odb
 	@FLOORPLAN_DEF=$(OUT)/floorplan/floorplan.def PLACED_DEF=$(OUT)/place/place.def \
-	  SETTINGS_FILE=$(abspath $(CHECK_SETTINGS)) $(OPENROAD) scripts/check_floorplan.tcl
+	  SETTINGS_FILE="$(abspath $(CHECK_SETTINGS))" $(OPENROAD) scripts/check_floorplan.tcl
 	@$(MAKE) --no-print-directory check-spares
 
 # Constraints and taps before routing

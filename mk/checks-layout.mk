@@ -55,7 +55,7 @@ check-clocks-slow check-clocks-fast: check-clocks-%:
 SPARES_DB ?= $(firstword $(wildcard $(OUT)/final/$(TOP).odb) $(OUT)/place/place.odb)
 USED_SPARES ?=
 check-spares:
-	$(call run_check,check_spares,CHECK_DB=$(abspath $(SPARES_DB)) SETTINGS_FILE=$(abspath $(CHECK_SETTINGS)) \
+	$(call run_check,check_spares,CHECK_DB=$(abspath $(SPARES_DB)) SETTINGS_FILE="$(abspath $(CHECK_SETTINGS))" \
 	  USED_SPARES=$(USED_SPARES) timeout 1800 $(PNR) scripts/check_spares.tcl)
 
 # Bad inputs that each check must refuse
@@ -106,7 +106,7 @@ test-check-scan:
 	  || { tail -n 5 $(CHECK_DIR)/break_scan_chains.log; exit 1; }
 	$(call expect_failure,bad_scan,FLOORPLAN_DEF=$(OUT)/floorplan/floorplan.def \
 	  PLACED_DEF=$(CHECK_DIR)/broken_scan/place.def SCAN_CHAINS=$(CHECK_DIR)/broken_scan/scan_chains.csv \
-	  SETTINGS_FILE=$(abspath $(CHECK_SETTINGS)) ROUTED_DEF= \
+	  SETTINGS_FILE="$(abspath $(CHECK_SETTINGS))" ROUTED_DEF= \
 	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl,scan_chain_coverage scan_chain_clocks scan_chain_links scan_chain_ends)
 
 # The macro case asks for more room between the macros than the pin channels
@@ -117,7 +117,7 @@ test-check-macros:
 
 test-check-routing:
 	$(call expect_failure,bad_routing,FLOORPLAN_DEF=$(OUT)/floorplan/floorplan.def PLACED_DEF=$(OUT)/place/place.def \
-	  SETTINGS_FILE=$(abspath $(CHECK_SETTINGS)) ROUTED_DEF=$(CURDIR)/tests/cases/routed_signal_on_m8.def \
+	  SETTINGS_FILE="$(abspath $(CHECK_SETTINGS))" ROUTED_DEF=$(CURDIR)/tests/cases/routed_signal_on_m8.def \
 	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl,routed_layers)
 
 # The spare case removes one group and puts one fault into each of five others
@@ -126,6 +126,6 @@ test-check-spares:
 	@echo "bad_spares: writing $(CHECK_DIR)/bad_spares.odb"
 	@GOOD_DB=$(abspath $(SPARES_DB)) BAD_DB=$(CHECK_DIR)/bad_spares.odb timeout 1800 $(PNR) tests/cases/break_spares.tcl \
 	  > $(CHECK_DIR)/break_spares.log 2>&1 || { tail -n 5 $(CHECK_DIR)/break_spares.log; exit 1; }
-	$(call expect_failure,bad_spares,CHECK_DB=$(CHECK_DIR)/bad_spares.odb SETTINGS_FILE=$(abspath $(CHECK_SETTINGS)) \
+	$(call expect_failure,bad_spares,CHECK_DB=$(CHECK_DIR)/bad_spares.odb SETTINGS_FILE="$(abspath $(CHECK_SETTINGS))" \
 	  timeout 1800 $(PNR) scripts/check_spares.tcl,spare_grid spare_mix spare_inputs spare_dont_touch spare_clocks \
 	  spare_chain_ends)
