@@ -234,6 +234,7 @@ include tools/eqcheck.mk
 include mk/eco.mk
 include mk/frozen.mk
 include mk/grade.mk
+include mk/grade-power.mk
 
 # Timing, routing, macros and supplies of the routed design against the open items
 CHECK_DB ?= $(OUT)/final/$(TOP).odb
