@@ -84,3 +84,49 @@ proc speed_up_late_registers {margin} {
   puts "Registers given the SLVT flavour: $swapped (inputs within $margin ps at SS)"
   return $swapped
 }
+
+# Give the cells of the closest paths the SLVT flavour
+# Every LVT or RVT cell on the worst path of each end within the margin at the slow corner takes its SLVT twin, which
+# has the same footprint and pins, so no wire changes. Spare and clock cells keep their flavour, and the swaps stop
+# at the SLVT share.
+proc speed_up_late_paths {margin share} {
+  set total 0
+  set slvt 0
+  foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_*"] {
+    set master [get_property $cell ref_name]
+    if {[string match TAPCELL* $master] || [string match spare_* [get_full_name $cell]]} {
+      continue
+    }
+    incr total
+    if {[string match *_SL $master]} {
+      incr slvt
+    }
+  }
+  set room [expr {int(floor($share * $total)) - $slvt}]
+  set swapped 0
+  set ends 0
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 20000 \
+      -endpoint_path_count 1] {
+    incr ends
+    foreach pin [[$path_end path] pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || $room <= 0} {
+        continue
+      }
+      set name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      if {[string match spare_* $name] || [string match clkbuf* $name] || ![regexp {_ASAP7_75t_(R|L)$} $master]} {
+        continue
+      }
+      regsub {_(R|L)$} $master _SL twin
+      if {[llength [get_lib_cells -quiet */$twin]] == 0} {
+        continue
+      }
+      replace_cell $name $twin
+      incr swapped
+      incr room -1
+    }
+  }
+  puts "Cells given the SLVT flavour on the paths of $ends ends within $margin ps at SS: $swapped"
+  return $swapped
+}

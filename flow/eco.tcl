@@ -33,6 +33,14 @@ speed_up_late_registers $::env(LATE_REGISTER_MARGIN)
 # hold was repaired on global routes with scan_en free, and the shift mode's own constraints time them.
 repair_routed $::env(ECO_ROUNDS) $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) $rules
 
+# Speed up the closest paths by flavour alone
+# A grade may give the cells of the paths within ECO_SLVT_PATH_MARGIN at SS the SLVT flavour, to keep a few
+# picoseconds over the spread between the flow's timing and sign-off's. Unset, nothing changes.
+if {[info exists ::env(ECO_SLVT_PATH_MARGIN)] && $::env(ECO_SLVT_PATH_MARGIN) ne ""} {
+  speed_up_late_paths $::env(ECO_SLVT_PATH_MARGIN) $::env(SLVT_MAX_SHARE)
+  report_stage_timing flavour
+}
+
 # Buffer the ports that repair left on logic
 # Setup repair takes buffers out of late paths, port buffers among them, while sign-off wants a buffer between each
 # port and the logic. A port left on logic gets a buffer beside its pin, and only the nets that change are routed
