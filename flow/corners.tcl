@@ -87,8 +87,8 @@ proc speed_up_late_registers {margin} {
 
 # Give the cells of the closest paths the SLVT flavour
 # Every LVT or RVT cell on the worst path of each end within the margin at the slow corner takes its SLVT twin, which
-# has the same footprint and pins, so no wire changes. Spare and clock cells keep their flavour, and the swaps stop
-# at the SLVT share.
+# has the same footprint and pins, so no wire changes. Spare cells, clock buffers and clock gates keep their flavour,
+# since a faster gate on an enable path would also move its registers' clock, and the swaps stop at the SLVT share.
 proc speed_up_late_paths {margin share} {
   set total 0
   set slvt 0
@@ -115,7 +115,8 @@ proc speed_up_late_paths {margin share} {
       }
       set name [get_full_name $cell]
       set master [get_property $cell ref_name]
-      if {[string match spare_* $name] || [string match clkbuf* $name] || ![regexp {_ASAP7_75t_(R|L)$} $master]} {
+      if {[string match spare_* $name] || [string match clkbuf* $name] || [string match ICG* $master]
+          || ![regexp {_ASAP7_75t_(R|L)$} $master]} {
         continue
       }
       regsub {_(R|L)$} $master _SL twin
