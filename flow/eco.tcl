@@ -31,7 +31,9 @@ speed_up_late_registers $::env(LATE_REGISTER_MARGIN)
 # scan_en stays held by case analysis here. Freed, its input delay on the register clock makes every scan enable
 # pin miss by over 5 ns in this mode's constraints, and the repair spends its rounds on those ends. The shift paths'
 # hold was repaired on global routes with scan_en free, and the shift mode's own constraints time them.
-repair_routed $::env(ECO_ROUNDS) $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) $rules
+# A grade may aim the routed repair past zero (ECO_SETUP_MARGIN); unset, the margin is that of the earlier stages.
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : $::env(SETUP_SLACK_MARGIN)}]
+repair_routed $::env(ECO_ROUNDS) $eco_setup_margin $::env(HOLD_SLACK_MARGIN) $rules
 
 # Speed up the closest paths by flavour alone
 # A grade may give the cells of the paths within ECO_SLVT_PATH_MARGIN at SS the SLVT flavour, to keep a few

@@ -6,7 +6,8 @@
 # margin, because the die queues' port registers end that close behind their shorter input budget.
 export LATE_REGISTER_MARGIN = 20
 
-# After the routed repair, every LVT and RVT cell on the paths that end within 15 ps at SS takes its SLVT twin, so
-# that the die input and lane paths keep a few picoseconds over the spread between the flow's timing and sign-off's.
-# At 25 ps the swaps broke hold.
+# The routed repair aims 10 ps past zero, then every LVT and RVT cell on the paths that end within 15 ps at SS takes
+# its SLVT twin, so that the die input and lane paths keep a few picoseconds over the spread between the flow's timing
+# and sign-off's. At 25 ps the swaps broke hold.
+export ECO_SETUP_MARGIN = 10
 export ECO_SLVT_PATH_MARGIN = 15
