@@ -40,7 +40,7 @@ fast-check-flow: eco-sources
 	@$(GRADE_MAKE) check-flow
 
 fast-checks: eco-sources
-	@$(GRADE_MAKE) $(GRADE_CHECKS)
+	@$(GRADE_MAKE) $(GRADE_CHECKS) ROUTED_DEF=$(GRADE_OUT)/final/$(TOP).def
 	@$(MAKE) --no-print-directory fast-drop
 
 # Sign-off of the grade and its own checks
@@ -52,7 +52,8 @@ fast-signoff: fast-design fast-gds
 # The base's hand-off rules in the grade's build folder, with the grade's constraints, its sign-off run, and the
 # power-virus activity of the patched bench on the grade's netlist at the grade's period.
 GRADE_SIGNOFF_RUN ?= build/signoff/mcs-fast
-.PHONY: fast-handoff
+.PHONY: handoff fast-handoff
+handoff: fast-handoff
 fast-handoff: fast-design
 	@test -s $(GRADE_OUT)/final/$(TOP).gds || { echo "fast-handoff: no grade layout in $(GRADE_OUT)/final, run make fast-gds"; exit 1; }
 	@$(GRADE_MAKE) handoff-build check-views test-check-views SIGNOFF_RUN=$(GRADE_SIGNOFF_RUN) \

@@ -41,3 +41,25 @@ mcs-eco,setup_slack_ns,0.007852
 mcs-eco,synth_cells,93426
 mcs-eco,timed_endpoints,75016
 mcs-eco,wire_length_um,957464
+mcs-fast,bench_cycles,3863
+mcs-fast,bench_draw_per_group_meshlets_per_cycle,1
+mcs-fast,bench_latency_excess_cycles,0
+mcs-fast,bench_latency_excess_draw_ahead_cycles,0
+mcs-fast,bench_latency_excess_single_draw_cycles,0
+mcs-fast,bench_meshlets_per_lane_cycle,0.5
+mcs-fast,bench_virus_end_ns,2502.49
+mcs-fast,bench_virus_start_ns,797.535
+mcs-fast,cell_area_um2,17539.8
+mcs-fast,core_area_um2,45205.3
+mcs-fast,die_area_um2,46656
+mcs-fast,excepted_endpoints,1640
+mcs-fast,exceptions,18
+mcs-fast,hold_slack_ns,0.001578
+mcs-fast,ir_drop_scaled_pct,2.35955
+mcs-fast,max_delays_ns,0.666
+mcs-fast,period_ns,0.66667
+mcs-fast,power_mw,237.374
+mcs-fast,setup_slack_ns,0.004101
+mcs-fast,synth_cells,93479
+mcs-fast,timed_endpoints,75016
+mcs-fast,wire_length_um,1.08289e+06
