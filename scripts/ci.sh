@@ -7,13 +7,10 @@ passed=0
 failed=0
 mkdir -p build/ci
 
-# Run one step, count it and keep its log
-step() {
-  local name=$1
-  shift
-  echo "ci: $name: running"
-  local start=$SECONDS
-  if "$@" > "build/ci/$name.log" 2>&1; then
+# Count a step that has ended, and show its verdicts
+count() {
+  local name=$1 status=$2 start=$3
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "ci: $name: PASS ($((SECONDS - start)) s)"
   else
@@ -22,6 +19,16 @@ step() {
     tail -n 40 "build/ci/$name.log"
   fi
   grep -E '^(PASS|FAIL|OPEN|SKIP|N/A) |^SIGNOFF|^figures:|^check_[a-z_]*:|^[a-z_-]*: (failed|passed)|failed as expected' "build/ci/$name.log" || true
+}
+
+# Run one step, count it and keep its log
+step() {
+  local name=$1
+  shift
+  echo "ci: $name: running"
+  local start=$SECONDS
+  "$@" > "build/ci/$name.log" 2>&1
+  count "$name" $? "$start"
 }
 
 # Sign-off of the sources, the bench, coverage and mutants
@@ -38,14 +45,8 @@ step reset-x-bad make test-check-reset-x
 # Wait for a step started in the background, then count it as the others
 finish() {
   local name=$1 pid=$2 start=$3
-  if wait "$pid"; then
-    passed=$((passed + 1))
-    echo "ci: $name: PASS ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    echo "ci: $name: FAIL ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
-    tail -n 40 "build/ci/$name.log"
-  fi
+  wait "$pid"
+  count "$name" $? "$start"
 }
 
 # The 1.5 GHz grade's flow beside the base's, its seven threads and the base's eight sharing the fifteen cores
