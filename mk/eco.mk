@@ -195,8 +195,7 @@ eco-signoff: eco-sources eco-synth eco-gds
 # netlist. The views are compared with flat timing of the ECO netlist, and the comparison is seen to fail on a
 # shifted arc.
 ECO_SIGNOFF_RUN ?= build/signoff/mcs-eco
-.PHONY: handoff eco-handoff
-handoff: eco-handoff
+.PHONY: eco-handoff
 eco-handoff: eco-sources
 	@test -s $(ECO_OUT)/final/$(TOP).gds || { echo "eco-handoff: no ECO layout in $(ECO_OUT)/final, run make eco-gds"; exit 1; }
 	@$(MAKE) --no-print-directory handoff-build check-views test-check-views FINAL_DIR=$(ECO_OUT)/final \

@@ -31,7 +31,7 @@ define run_view
 endef
 
 # Views of a build folder's own final layout: release 1.2 for build/mcs. make handoff builds those of the current
-# release, 1.3, from the ECO layout with these same rules (see the ECO's make include).
+# release, 1.4, from the grade's layout, and make eco-handoff those of 1.3 from the ECO layout, with these same rules.
 .PHONY: handoff-build handoff-views handoff-reports handoff-activity
 handoff-build: handoff-views handoff-reports handoff-activity
 	@echo "handoff: done, views in $(HANDOFF_DIR)"
