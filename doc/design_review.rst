@@ -7,10 +7,11 @@ reports of the first whole sign-off run (signoff-4, setup at SS -122.5 ps)
 showed eight more faults of the plan (rows 16 to 23). A comparison of the
 virus run with the other sustained runs showed one more (row 24). The plan for
 releases 1.2 and 1.3, spare cells and a register change made in metal alone,
-was read in the same way and gave rows 25 to 29. Each fault below is fixed in
+was read in the same way and gave rows 25 to 29, and the plan for the 1.5 GHz
+grade of release 1.4 gave rows 30 to 33. Each fault below is fixed in
 the specification. The last column names what shows that the fix holds at
-release 1.0, at release 1.1 for row 24, and at releases 1.2 and 1.3 for rows
-25 to 29. A testbench run
+release 1.0, at release 1.1 for row 24, at releases 1.2 and 1.3 for rows
+25 to 29, and on the grade's layout for rows 30 to 33. A testbench run
 (``+test=NAME``) ran in the release sign-off run on the RTL and on the
 synthesized and final netlists. A ``make`` target runs in CI, and a run record is under ``runs/``.
 
@@ -283,3 +284,52 @@ synthesized and final netlists. A ``make`` target runs in CI, and a run record i
        channels and the retire fence, 33 groups of 396 cells.
      - ``make check-floorplan`` (``spare_grid``); the specification's spare
        cell section and the README
+   * - 30
+     - high
+     - The grade's sign-off configuration includes only the locked limits,
+       which bound ``clk_core`` at 689.65 ps. A grade whose constraints are
+       set back to 680 ps after the limit stage misses at 666.67 ps still
+       passes, and no item exists under which to list the miss.
+     - The grade's design description gives ``clk_core`` a period and target
+       of 666.67 ps, so sign-off's constraint check holds the grade's
+       constraints to it. A grade built at any longer period is not release
+       1.4.
+     - The grade's sign-off (``sdc`` and setup in ``func`` at SS), runs
+       grade-signoff-1 (setup missed by 2.6 ps) and grade-signoff-2 (+4.1 ps)
+   * - 31
+     - medium
+     - Sign-off charges the SRAMs their full-rate power at 1.45 GHz, so at
+       1.5 GHz the drop near the macros is understated, and scaling by the
+       ratio of total power understates it further.
+     - Each rail's drop is taken as sign-off's drop times 1.0345, an upper
+       bound, and held under 2.4% of the supply by an own check under a key
+       of its own (``scaled_drop_VDD``, ``scaled_drop_VSS``), and by the
+       grade's goal ``ir_drop_scaled_pct`` on the worse rail.
+     - ``make fast-drop`` and its bad input ``make test-fast-drop``; the
+       README's figure beside sign-off's drop
+   * - 32
+     - medium
+     - Hold repair with more SLVT cells crowds the lane band, and a report
+       blames the outline. A wider outline breaks the locked outline, and
+       lane signals on M8 break the layer rule.
+     - The outline, pin sides, signal layers and bump pattern are fixed.
+       Only macro places inside the outline, the spare grid, the chain order
+       and strap widths and pitches may change, each with its report. The
+       grade changed none of them.
+     - ``make check-floorplan`` on the grade's layout (outline, pin sides,
+       macros, routed layers, spare grid, chains) and sign-off's outline
+       goal; SLVT share 27.5% in ``make check-layout``
+   * - 33
+     - medium
+     - No routed database is committed, so "the base equals release 1.2"
+       has no reference, a grade change to a shared script or to the
+       shared ``func`` constraints would change the 1.2 base unseen, and
+       the 1.3 ECO's output is compared with nothing.
+     - The grade's constraints, settings and scripts are files of its own,
+       and a shared script takes a new variable only where its default keeps
+       the base. The SHA-256 digests of the 1.2 base's and the 1.3 ECO's
+       final netlists and DEFs are committed with the script that writes
+       them, and every build of either is compared with them.
+     - ``make check-frozen`` and ``make eco-check-frozen`` in CI and in
+       ``make signoff``; ``make test-check-frozen`` (one changed line of the
+       DEF) in CI

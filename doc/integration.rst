@@ -128,8 +128,11 @@ estimate at SS and FF.
 Open items
 ----------
 
-The block is signed off at release 1.3 (run release-1.3) and at release
-1.2 (run release-1.2), with the power-virus run as the workload. Setup at
+The block is signed off at release 1.4 (run release-1.4, at 666.67 ps), at
+release 1.3 (run release-1.3) and at release 1.2 (run release-1.2), with the
+power-virus run as the workload. The figures in the rest of this paragraph
+are those of release 1.3; release 1.4's are in its section above, and its
+global routing ended with 34 gcell edges one track over. Setup at
 SS has 7.9 ps in hand in ``func`` and 16.2 ps in ``shift`` (on the new
 register read path, under its 689 ps bound), and hold 7.2 ps, so keep the
 parent's clock within the insertion and skew figures above. Global routing of the block ended with 12 gcell edges one track over
@@ -194,6 +197,44 @@ each, and group 0's AOI22, XOR2, buffer and tie cell. 32 spare flops stay
 free, 31 on ``clk_core`` and group 3's, beside the register bridge, on
 ``clk_reg``.
 
+Release 1.4, the 1.5 GHz grade
+------------------------------
+
+Release 1.4 has release 1.3's function, registers and ``ID`` (0x4D430102),
+laid out again so that it meets ``clk_core`` at 666.67 ps (1.5 GHz) as well
+as 689.65 ps. The port budgets of the table above are absolute, so at
+1.5 GHz the descriptor inputs keep 366.7 ps and the die ports 306.7 ps
+inside the block after the 20 ps of uncertainty. Take every view of release
+1.4 again: its cells, wires, clock tree and pins' timing differ from 1.3's.
+The outline, pin sides and order, signal layers, bump pattern and spare
+grid are those of releases 1.2 and 1.3. No spare cell is in use, so all 396
+stay free for later fixes, and the ``STATUS[1]`` holding register is a flop
+of the netlist.
+
+.. table:: Clock insertion and skew of release 1.4, run grade-signoff-2
+
+   ======  ====================  ====================  ==========================================
+   Corner  ``clk_core`` mean     ``clk_reg`` mean      Core skew (flops and SRAMs)
+   ======  ====================  ====================  ==========================================
+   SS      394 ps                62 ps                 41.8 ps (sign-off), 47.8 ps (own check)
+   TT      296 ps                45 ps
+   FF      240 ps                36 ps                 34.0 ps (own check)
+   ======  ====================  ====================  ==========================================
+
+Balance the parent's clock to the ``clk_core`` mean at the corner you
+sign off. The registers of the descriptor and die ports lie within 23 ps of
+that mean. Setup at SS has 4.1 ps in hand in ``func`` at 666.67 ps and hold
+1.6 ps at FF, less than release 1.3's 7.9 and 7.2 ps, so keep the parent's
+clock within these figures.
+
+The virus run draws 237.4 mW at TT at 1.5 GHz (115.7 mW in the SRAMs, 26.7
+mW in the clock, estimates). Sign-off charges each SRAM its full-rate power
+at 1.45 GHz, so the drop of each rail is also taken times 1.0345, an upper
+bound: 2.11% on VDD and 2.28% on VSS from sign-off, 2.18% and 2.36% scaled,
+against 2.4% (2.73% and 2.95% at 1.25 times the virus power, against 3%).
+The worst VSS point is a clock buffer over the die 3 banks at (405.3, 10.0)
+um, as in release 1.3.
+
 Hand-off views
 --------------
 
@@ -255,17 +296,23 @@ at SS and FF.
 Rebuilding the views
 ~~~~~~~~~~~~~~~~~~~~
 
-Build the layouts first (``make gds eco-gds``), then run::
+Build the layouts first (``make fast-gds``, or ``make gds eco-gds`` for the
+earlier releases), then run::
 
    make handoff
 
-for the views of release 1.3, from the ECO layout in ``build/eco`` and the
-reports of its sign-off run ``build/signoff/mcs-eco``, or::
+for the views of release 1.4, from the grade's layout in ``build/fast`` and
+the reports of its sign-off run ``build/signoff/mcs-fast``, or::
+
+   make eco-handoff
+
+for those of release 1.3, from the ECO layout in ``build/eco`` and the
+reports of ``build/signoff/mcs-eco``, or::
 
    make handoff-build BUILD=build/mcs SIGNOFF_RUN=build/signoff/mcs
 
-for those of release 1.2. The views are written to ``build/eco/handoff``
-and ``BUILD/handoff``. The target never rebuilds the layout, and it
+for those of release 1.2. The views are written to ``build/fast/handoff``,
+``build/eco/handoff`` and ``BUILD/handoff``. The target never rebuilds the layout, and it
 rebuilds a view only when the final database or the view's script has
 changed. It copies the reports of the sign-off run without the run's
 scripts and logs, and fails when the run has no ``report.json``, no setup
@@ -273,10 +320,11 @@ or hold report for a mode and corner, or no IR report, or when it read
 another GDS or DEF than the final layout (for release 1.3, the 1.2 DEF that
 the run compared it with excepted). The power-virus activity is that of
 ``make virus-activity`` on the same layout, run first where it is missing;
-for release 1.3 it runs the patched bench on the ECO netlist. Give
+for releases 1.3 and 1.4 it runs the patched bench on the ECO's or the
+grade's netlist, at the grade's period for 1.4. Give
 ``VIRUS_ACTIVITY=FILE`` to send another file, or an empty value to leave
-the activity out, which make then says. ``make handoff`` also runs the
-comparison of the models below on the 1.3 views.
+the activity out, which make then says. ``make handoff`` and ``make
+eco-handoff`` also run the comparison of the models below on their views.
 
 To check the models against the routed netlist, run ``make check-views``.
 It times setup and hold at a few inputs (``desc_valid``, ``desc_kind``,

@@ -798,6 +798,44 @@ sign-off configuration keeps the base's ports, base layers, placement, pins,
 pin order, outline and clock tree, and bounds the cells added, removed,
 resized and moved at 0.
 
+1.5 GHz grade
+~~~~~~~~~~~~~
+
+Release 1.4 is release 1.3's function laid out again so that it signs off
+with ``clk_core`` at 666.67 ps (1.5 GHz) in ``func`` at SS, with the same
+derates and uncertainty, and hold at FF. Port budgets are absolute and hold
+does not depend on the period, so the same layout also meets 689.65 ps and
+serves both parts. The sources are the patched copies that ``make
+eco-sources`` writes, and ``ID`` still reads 0x4D430102. The grade is a
+variant of the flow (``make GRADE=fast``) with its own constraints, settings,
+design description and build folder, and the base and the ECO stay as
+released: the digests of their final netlists and DEFs are committed, and
+every build of either is compared with them.
+
+Cycles do not change, so the latency budget has no cycle to spare and no
+stage may be added. After 20 ps of uncertainty the descriptor inputs keep
+366.7 ps and the die ports 306.7 ps, 23 ps less than at 1.45 GHz. The
+crossing and reset bounds of the grade's constraints are one grade period,
+666 ps.
+
+The limit stage ends at the held limits, whose own loads, the plane sets and
+both lanes, are far from critical (see the floorplan above). In the grade
+each held register and the cells that feed it alone go to the median place
+of the registers that launch the stage, and, with them fixed, placement goes
+on from where the other cells stand, so that the stage's logic gathers
+between its two ends. Registers within 20 ps at SS take the SLVT twin before
+the routed repair.
+
+Sign-off charges each SRAM its full-rate power at 1.45 GHz (4 and 2 mW),
+while the virus runs at 1.5 GHz. The grade's drop on each rail is therefore
+taken as sign-off's drop times 689.65 / 666.67 (1.0345), an upper bound
+because leakage and the logic's share are scaled twice, and it must stay
+under 2.4% of the supply at the virus power. The outline, pin sides, signal
+layers and bump pattern are those of the base. Macro places inside the
+outline, the spare grid, the chain order and the strap widths and pitches
+could change only for a report that shows them limiting the grade, and none
+did.
+
 Size
 ----
 

@@ -8,8 +8,8 @@ flow-5 to flow-7 in ``rebase-sets``, ``congestion`` and ``clock-regions``,
 the sign-off runs in ``flow-8``, the runs from held-1 to release-1.0
 in ``held-limits``, m6-trial in ``congestion``, virus-power-2,
 signoff-9 and release-1.1 in ``virus-power``, flow-11 to release-1.2 in
-``spare-base``, and eco-1, eco-signoff-1, signoff-12, eco-signoff-2 and
-release-1.3 in ``eco-1``). The record
+``spare-base``, eco-1, eco-signoff-1, signoff-12, eco-signoff-2 and
+release-1.3 in ``eco-1``, and grade-0 to release-1.4 in ``grade-1``). The record
 ``build-stamps`` holds a check of the flow, not a run. Figures come
 from the run named in the row, at the commit it names.
 

@@ -47,3 +47,22 @@ eco-signoff-1,2026-12-25,c143357,signoff,7.9,0,7.2,,0,17505,117692,whole sign-of
 signoff-12,2026-12-25,a5ada44,signoff,7.9,0,7.2,12,0,17505,117692,make signoff with --record from a clean checkout: the release 1.2 base built from the sources and signed off; SIGNOFF PASS (28 checks); figures equal to signoff-11's and DEF equal to flow-12's; own checks pass with the overflow open
 eco-signoff-2,2026-12-25,a5ada44,signoff,7.9,0,7.2,12,0,17505,117692,the ECO layout built and signed off by the same make signoff; SIGNOFF PASS (29 checks) with frozen 0 cells changed and 24 nets rerouted; shift setup at SS +16.2 ps; power 224.2 mW and IR 2.10% VDD and 2.12% VSS (estimates); eco-checks pass; figures recorded (79c7cff)
 release-1.3,2026-12-25,79c7cff,signoff,7.9,0,7.2,12,0,17505,117692,"signoff run signoff/mcs-eco.toml --release in the clean checkout of signoff-12 and eco-signoff-2 after the ECO's figures were recorded; SIGNOFF PASS (30 checks, record within its bounds); the metal-only ECO for STATUS[1] and the ID revision; hand-off views built from it"
+grade-0,2026-12-25,9f4c3e5,eco,-80.9,-13633,7.1,22,0,32364,,"the 1.5 GHz grade with the base's settings (working tree before 9f4c3e5); synthesis 93,497 cells; placed -60.9 ps on the rebase unit's held limits, which the repair judged out of reach (runs/grade-1.rst)"
+grade-p1,2026-12-25,9f4c3e5,place,-64.3,-10316,,,,30999,109237,placement trial from grade-0's scan database: repair effort high; not kept
+grade-p2,2026-12-25,9f4c3e5,place,-72.5,-10968,,,,31058,109338,placement trial: repair's price of area for speed at 10; not kept
+grade-p3,2026-12-25,9f4c3e5,place,-150.4,-30480,,,,30964,109312,placement trial: held limits moved to the median of their launching registers alone; the stage's selects stayed west; not kept
+grade-p4,2026-12-25,9f4c3e5,place,-51.5,-6168,,,,31185,110897,placement trial: timing weight of late nets at 15; within the spread of placements; not kept
+grade-p5,2026-12-25,9f4c3e5,place,-64.5,-8921,,,,31022,109721,placement trial: as p4 with 25% of the ends weighting nets; not kept
+grade-p6,2026-12-25,9f4c3e5,eco,-2.0,-6.0,5.4,34,0,30867,108379,"held limits drawn to their launching registers and the rest placed again around them: placed +2.8 ps, routed -21.2, ECO -2.0 ps; sign-off's slack check +1.4 ps setup and +1.6 ps hold; kept"
+grade-e1,2026-12-25,9f4c3e5,eco,0.7,0,5.1,34,0,,,routed repair of grade-p6 with the SLVT twin for registers within 20 ps (255 registers); kept
+grade-e2,2026-12-25,9f4c3e5,eco,-2.0,-6.0,5.4,34,0,,,routed repair of grade-p6 with five rounds; no gain; not kept
+grade-1,2026-12-25,9f4c3e5,gds,0.7,0,5.1,34,0,32051,117538,"make fast-gds with the committed settings; placement equal to grade-p6's; flow check +0.3 ps setup, +5.1 ps hold, overflow 34 open; own checks pass (SLVT 27.2%, skew 47.8 ps SS, scan, reset, equivalence)"
+grade-signoff-1,2026-12-25,9f4c3e5,signoff,-2.6,,1.6,34,0,,,"whole sign-off of grade-1 from a clean checkout with --record, stopped after its checks: slack failed in func at SS on die0_ready into the die 0 queue's head pointer (-2.6 ps) and a lane path (-0.3 ps); every other check that ran passed; IR 2.11% VDD and 2.28% VSS (scaled 2.18% and 2.36%)"
+grade-e3,2026-12-25,9f4c3e5,eco,0.7,0,5.8,34,0,,,routed repair of grade-1 aimed 10 ps past zero; the same worst slack in the flow's view; kept later together with the swap (grade-e8)
+grade-e5,2026-12-25,4284ed0,eco,0.7,0,5.8,34,0,,,"routed repair of grade-1 with the SLVT twin for the cells of paths within 15 ps (501): sign-off slack +3.8 ps, but 13 clock gates swapped raised the core skew to 61.2 ps; not kept"
+grade-e6,2026-12-25,4284ed0,eco,3.2,0,-5.3,34,0,,,routed repair with the swap within 25 ps (1278 cells): hold -5.3 ps at SS; not kept
+grade-e7,2026-12-25,3b95016,eco,0.5,0,5.8,34,0,,,"as e5 with clock gates kept out (488 cells): skew 47.8 ps, sign-off slack -0.15 ps on die0_ready into the die 0 port payload; not kept"
+grade-e8,2026-12-25,c033987,eco,0.7,0,5.8,34,0,,,"routed repair aimed 10 ps past zero, then the swap within 15 ps (278 cells on 135 ends): sign-off slack +4.1 ps setup, +1.6 ps hold, skew 47.8 ps; kept"
+grade-signoff-2,2026-12-25,c033987,signoff,4.1,0,1.6,34,0,17540,117553,"make fast-signoff with --record from a clean checkout: SIGNOFF PASS (28 checks) at 666.67 ps; layout equal to grade-e8; power 237.4 mW, IR 2.11% VDD and 2.28% VSS, scaled 2.18% and 2.36% (estimates); own checks pass with the overflow open; figures recorded (cf829c6)"
+grade-tiles-1,2026-12-25,cf829c6,power,,,,,,,,"make fast-tiles on the grade-signoff-2 layout: virus 237.4 mW against 187.6 (random) to 160.9 mW (credits) at TT, 1.5 GHz (estimates); the virus leads in 16 of 16 tiles of 54 um and 63 of 63 of 27 um"
+release-1.4,2026-12-25,cf829c6,signoff,4.1,0,1.6,34,0,17540,117553,"signoff run signoff/mcs-fast.toml --release in the clean checkout of grade-signoff-2 after the grade's figures were recorded (first start stopped on a full disk, run again); SIGNOFF PASS (29 checks, record within its bounds); the 1.5 GHz grade of release 1.3; hand-off views built from it"

@@ -7,35 +7,69 @@ and writes every survivor, in API order, into the queue of each die whose
 screen region it overlaps. It is one flat ASAP7 block (`mcs_top`) clocked at
 1.45 GHz, with two culling lanes and 18 SRAM macros.
 
-![Routed layout of release 1.3, run eco-signoff-2](doc/images/routed.png)
+![Routed layout of release 1.4, run grade-signoff-2](doc/images/routed.png)
 
-The final layout of release 1.3 (the ECO layout of run eco-signoff-2, drawn
-by `make eco-picture`) with its cells and macros (wires and power straps are
-too fine to show at this scale), the spare cells in green and the ECO's 24
-rerouted nets and 12 used spare cells in yellow: the two descriptor-buffer
-macros at the north centre with the descriptor pins on either side of them,
-the sixteen queue banks along the south edge in mirrored pairs, each macro
-spaced from its neighbours, and the lanes, rebase unit and queue logic in
-the band between. The retire unit is fenced in the middle of the south edge.
-The 33 spare groups stand on a grid of about 36 um, in the pin channels
-between the banks and in the retire fence. The new wires run from the input
-stage under the descriptor buffer westward to group 0 beside the read-data
-register, with spare buffers in the pin channels; the rewired part is drawn
-larger in `doc/images/eco-zoom.png`. Apart from those wires, the layout is
-release 1.2's.
+The final layout of release 1.4, the 1.5 GHz grade (run grade-signoff-2,
+drawn by `make fast-picture`), with its cells and macros (wires and power
+straps are too fine to show at this scale) and the spare cells in green:
+the two descriptor-buffer macros at the north centre with the descriptor
+pins on either side of them, the sixteen queue banks along the south edge
+in mirrored pairs, each macro spaced from its neighbours, and the lanes,
+rebase unit and queue logic in the band between. The retire unit is fenced
+in the middle of the south edge. The 33 spare groups stand on a grid of
+about 36 um, in the pin channels between the banks and in the retire
+fence. The floorplan is release 1.2's. Release 1.3's layout, with the ECO's
+rewired nets, is kept in `doc/images/routed-1.3.png` and
+`doc/images/eco-zoom.png`.
 
-![Static drop of VSS, run eco-signoff-2](doc/images/drop-vss.png)
+![Static drop of VSS, run grade-signoff-2](doc/images/drop-vss.png)
 
-The static drop of VSS under the virus run of release 1.3, from sign-off's
-drop analysis of that layout (`make picture-drop
-SIGNOFF_RUN=build/signoff/mcs-eco`), green for none to red at the limit of
-2.4%. The drop of VDD (`doc/images/drop-vdd.png`), the clock nets of release
-1.2, which release 1.3 keeps (`doc/images/clock.png`), and the global route's
-overflow (`doc/images/congestion.png`) are drawn beside it.
+The static drop of VSS under the virus run of release 1.4 at 1.5 GHz, from
+sign-off's drop analysis of that layout (`make GRADE=fast picture-drop
+SIGNOFF_RUN=build/signoff/mcs-fast`), green for none to red at the limit
+of 2.4%. The drop of VDD (`doc/images/drop-vdd.png`), release 1.3's maps
+(`doc/images/drop-vss-1.3.png`, `drop-vdd-1.3.png`), the clock nets of
+release 1.2 (`doc/images/clock.png`), and the global route's overflow of
+release 1.2 (`doc/images/congestion.png`) are drawn beside it.
 
 ## Status
 
-Release 1.3 is signed off. It adds `STATUS[1]` (`draw_ready`) and a
+Release 1.4 is signed off: release 1.3's function laid out again so that it
+signs off with `clk_core` at 666.67 ps (1.5 GHz) in `func` at SS, with the
+same OCV, uncertainty and port budgets. Port budgets are absolute and hold
+does not depend on the period, so this layout also meets 689.65 ps and
+release 1.4 covers both the 1.45 GHz and the 1.5 GHz parts. The sources are
+release 1.3's patched copies (`ID` reads 0x4D430102), and the grade is
+reached by synthesis and layout alone: `make GRADE=fast` with its own
+constraints, settings, design description and build folder (see Building
+and testing, and the specification's 1.5 GHz grade section). `make
+fast-signoff` with `--record` from a clean checkout of commit c033987 built
+the grade and signed it off (run grade-signoff-2): SIGNOFF PASS on 28
+checks, in both modes at every corner, with the virus run at 666.67 ps for
+power and IR, and every own check of the grade passed but the listed
+overflow. The release run (`signoff run signoff/mcs-fast.toml --release`,
+run release-1.4) ended in SIGNOFF PASS in that checkout at commit cf829c6,
+which adds the recorded figures and changes no layout input. `make
+fast-handoff`, which `make handoff` now runs, built the views of release 1.4
+there, and their timing models agree with flat timing of the grade's
+netlist within 10 ps at every corner. The closure is in
+`runs/grade-1.rst`: drawing the held limits of the rebase unit to the
+product registers that launch their stage and placing the rest again
+around them took placed setup from -60.9 to +2.8 ps, and an SLVT swap on
+the closest routed paths gave the last picoseconds.
+
+Not yet done for release 1.4: one `make signoff` from a clean checkout that
+builds and signs off the 1.2 base, the 1.3 ECO and the grade in one run.
+The base and the ECO were not signed off again here. Their final netlists
+and DEFs, rebuilt by CI from this commit's scripts, equal the committed
+digests of releases 1.2 and 1.3 (`make check-frozen`, `make
+eco-check-frozen`), so their sign-offs (signoff-12 and eco-signoff-2, below)
+hold for the layouts that these scripts build. The virus's lead over the
+other sustained runs was measured again on the grade's layout, in the same
+checkout (`make fast-tiles`, see below), and not inside a `make signoff`.
+
+Release 1.3 stays signed off and buildable (`make eco-gds`, `make
+eco-handoff`). It adds `STATUS[1]` (`draw_ready`) and a
 revision field in `ID` (0x4D430102; see the interface's register map and its
 releases section) as a metal-only ECO on the release 1.2 database: the
 patches to copies of the RTL, the model and the testbench are in `eco/`, and
@@ -77,7 +111,12 @@ its lower west corner. The buffer blocks M1 to M4 and signals stay on M1 to
 M7, so M6 alone carries wires east-west across it, and about 530 cross each
 pin edge. The attempts, a later grid trial and the measurements are in
 `runs/congestion.rst`. Detailed routing ends without markers. Sign-off does
-not judge this figure.
+not judge this figure. The grade's layout ends global routing with 34 such
+edges, at the same pin edges, and its detailed routing ends without markers
+too. The grade's first run, with the base's placement of the held limits,
+had 22; what adds the rest was not examined. The grade's closure began
+detailed routing with this overflow, beyond the base's 12, and no attempt
+was made to bring it down (`runs/grade-1.rst`).
 
 The RTL was frozen at commit 308ecc6 (see the specification's Floorplan
 section). Two units changed since, each for a failing timing report: the
@@ -86,7 +125,46 @@ their own, and the input stage loads its skid entries under register
 selects. The block is one flat level, so sign-off's timing is its flat
 timing.
 
-Figures below are those of release 1.3, from runs eco-signoff-2 (the ECO
+Figures in the first table are those of release 1.4, from run
+grade-signoff-2 (the grade's whole sign-off with `--record` in a clean
+checkout of commit c033987) and its own checks in the same checkout, and
+from release-1.4 (commit cf829c6, same layout). Where release 1.3 (run
+eco-signoff-2) differs, its figure follows in brackets. Cell counts keep
+the 396 spare cells apart. Power and IR figures rest on the SRAMs'
+typical-only views and are estimates.
+
+| Target | Specification | Measured, release 1.4 [1.3] | Run |
+|---|---|---|---|
+| Core clock | 689.65 ps; the grade 666.67 ps | 666.67 ps in `func` (design description and constraints) [689.65] | grade-signoff-2 sdc |
+| Throughput (power-virus run) | at least 0.5 meshlets per lane per cycle | 0.5000 | grade-signoff-2 bench |
+| Latency beyond 16 cycles plus culling time | at most 0 cycles | 0 | grade-signoff-2 bench |
+| Line and branch coverage | 90% | 100% lines, 100% branches | grade-signoff-2 coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 100%, 100% in control | grade-signoff-2 mutants |
+| Cells at synthesis | planned 85,000 | 92,955 logic cells, 93,479 in all [93,426] | grade-signoff-2 size |
+| Placed cells (with scan, tree, repair) | | 117,553 logic cells [117,692] and 396 spare cells, none in use [12] | grade-signoff-2 placement, own checks |
+| Utilization | 62% at RTL freeze | 62.2% at the floorplan, 70.9% routed [70.8%] | grade-signoff-2 |
+| Outline, pin sides, layers, bumps | 432 x 108 um, M1 to M7 | as release 1.2 | grade-signoff-2 goals, routing; own checks |
+| Setup slack, `func`, SS | at least 0 | +4.1 ps [+7.9] | grade-signoff-2 slack |
+| Setup slack, `func`, TT and FF | at least 0 | +87.0 ps, +126.9 ps [+98.7, +144.5] | grade-signoff-2 slack |
+| Setup slack, `shift`, SS | at least 0 | +69.3 ps [+16.2] | grade-signoff-2 slack |
+| Hold slack, every mode and corner | at least 0 | +1.6 ps (FF) [+7.2] | grade-signoff-2 slack |
+| Clock skew in the core domain | at most 60 ps | 47.8 ps SS, 34.0 ps FF (own check) [51.7, 29.0], 41.8 ps (sign-off) [43.2] | grade-signoff-2 own checks, grade-signoff-2 |
+| Port registers from the mean arrival | within 30 ps | 22.1 ps (own check) [17.9], 19.6 ps (sign-off) [15.8] | grade-signoff-2 own checks, grade-signoff-2 |
+| Clock pin slew at TT | at most 60 ps | 32.0 ps [23.2] | grade-signoff-2 clocks |
+| Mean clock insertion delay | | 394 ps at SS, 296 ps at TT, 240 ps at FF [401, 295, 236] | grade-signoff-2 clocks |
+| Slew, every net, SS | at most 320 ps | 277 ps at `rebuffer28063/A` [293] | grade-signoff-2 electrical |
+| SLVT share | at most 35% of cells | 27.5% (32,308 of 117,553 cells) [22.2%] | grade-signoff-2 own checks |
+| Power, virus run at TT at 1.5 GHz (estimate) | | 237.4 mW, 115.7 mW in SRAMs, 26.7 mW in the clock [224.2, 113.0, 25.6 at 1.45 GHz] | grade-signoff-2 power |
+| Static IR drop at the virus power | at most 2.4% (3% at 1.25 times) | 2.11% VDD (14.7 mV), 2.28% VSS (16.0 mV) [2.10%, 2.12%] | grade-signoff-2 ir |
+| Drop scaled to the SRAMs' 1.5 GHz power (times 1.0345) | at most 2.4% | 2.18% VDD, 2.36% VSS; 2.73% and 2.95% at 1.25 times | grade-signoff-2 goals (`ir_drop_scaled_pct`), `make fast-drop` |
+| Global-route overflow before detailed routing | none | 34 gcells, one track each [12] (stands: see below) | grade-signoff-2 own checks |
+| DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules) | grade-signoff-2 |
+| Router markers | none | 0 | grade-signoff-2 own checks |
+| Equivalence, final netlist to RTL | proven | proven against the patched RTL (scan_en held at 0, clock gate copies merged) | grade-signoff-2 own checks, grade-signoff-2 equiv |
+| Scan shift through all 16 chains | every chain | 16 of 16, 17,879 flops (33 spares among them) | grade-signoff-2 own checks |
+| Spare cells | groups on a grid of about 36 um | 33 groups, 396 cells, each near its point, tied, dont_touch, flops at chain ends | grade-signoff-2 own checks |
+
+The second table holds the figures of release 1.3, from runs eco-signoff-2 (the ECO
 layout's sign-off inside `make signoff`) and release-1.3 (see
 `runs/runs.csv`), built from commit a5ada44; later commits change records,
 documents, pictures and scripts that neither layout reads. Where release
@@ -142,7 +220,10 @@ credits run (the input stage under the descriptor buffer, 1 uW more) led.
 Their drops, from sign-off's IR check at their own power, were 1.86% and
 1.64% on VDD and 1.89% and 1.83% on VSS, so the block's drop figure is the
 virus's. That comparison was not repeated on releases 1.2 and 1.3, whose
-logic and virus power (224.2 against 222.8 mW) changed little. In releases
+logic and virus power (224.2 against 222.8 mW) changed little. On the
+layout of release 1.4 at 1.5 GHz (`make fast-tiles`, run grade-tiles-1) the
+virus drew 237.4 mW against 187.6 mW for the next run (random draws) and
+led in every square of 54 um and of 27 um. In releases
 1.2 and 1.3 the worst VDD point is a clock buffer of region 0 at (63.3,
 16.7) um and the worst VSS point a clock buffer over the die 3 banks at
 (405.3, 10.0) um. At two lanes
@@ -184,14 +265,18 @@ failed:
   the patched testbench on the unpatched RTL, which must fail with its new
   checks' messages (`make test-eco-bench`),
 - the four-state reset check and its bad input,
-- the flow at full size from synthesis to the GDS (about 6 minutes on 8
-  threads),
+- the flow at full size from synthesis to the GDS (about 8 minutes on 8
+  threads), with the 1.5 GHz grade's flow beside it on 7 threads,
+- the comparison of the base's final netlist and DEF with the digests of
+  release 1.2 (`make check-frozen`), and a copy with one changed DEF line
+  that must fail (`make test-check-frozen`),
 - a check that a copy of the build folder at another path finds every
   stage's inputs unchanged, and a copy with a changed netlist that must fail,
 - the flow check of the routed design (unconstrained endpoints, constraints
   that match nothing, macros, supplies, unrouted nets, router markers, the
   global route's overflow and slack at SS and FF), which fails on any miss
-  that `signoff/pending` does not list, and its bad input,
+  that `signoff/pending` does not list, and its bad input, then the same
+  flow check on the grade's layout (`make fast-check-flow`),
 - the equivalence check of the final netlist against the RTL, and a changed
   netlist that must fail,
 - the early sign-off of the placed design,
@@ -201,15 +286,21 @@ failed:
 - the scan-shift simulation through every chain of the final netlist, and its
   bad inputs,
 - the metal-only ECO of release 1.3 on this build's layout (`make
-  eco-layout`), the comparison of the base's and the ECO's final DEFs, in
+  eco-layout`), the comparison of its final netlist and DEF with the digests
+  of release 1.3 (`make eco-check-frozen`), the comparison of the base's and
+  the ECO's final DEFs, in
   which only the touched nets may differ (`make eco-layout-diff`), and a
   copy with one wire of an untouched net moved that must fail,
 - a check that the bump feed points given to sign-off match the power grid,
 - the hand-off timing models against flat timing of the routed netlist, and a
   model with one arc changed that must fail.
 
-A clean run on a fresh clone of commit 04bfccb took 28 minutes: "ci: 25
-passed, 0 failed".
+A clean run on a fresh clone of commit cf829c6 gave "ci: 30 passed, 0
+failed" in 38 minutes, on a machine that ran the release sign-off and the
+grade's power runs beside it (the base's flow took 998 s of it). An earlier
+run at commit 3b95016, with less beside it, took 33 minutes. The grade's
+flow, on 7 threads beside the base's 8, ends about when the base's flow
+check does.
 
 The bench's `virus` run is the power-virus stimulus, and `make virus-activity`
 writes its activity for the final netlist to `build/mcs/virus/mcs_top.saif`
@@ -219,7 +310,9 @@ which it holds a released entry, not in every cycle. Sign-off charges each
 SRAM its full-rate power either way.
 
 The whole sign-off and the project's own checks, rebuilding from the sources
-to the GDS, for the base and then for its ECO (up to about 36 GB):
+to the GDS, for the base, its ECO and the 1.5 GHz grade (up to about 36 GB
+for each sign-off, which run one at a time; the grade's flow runs beside the
+base's sign-off):
 
     make signoff
 
@@ -233,7 +326,27 @@ then `eco-checks`), `eco-paths` (the new paths' slack with the parasitics of
 the ECO's sign-off run, at SS and FF in both modes) and `eco-picture`.
 `make signoff` runs `eco-signoff` after the base's sign-off and own checks,
 so it builds and signs off both layouts (118 minutes for signoff-12 and
-eco-signoff-2).
+eco-signoff-2), then `fast-signoff` and `fast-tiles` for the grade.
+
+The base's and the ECO's final netlists and DEFs must equal the SHA-256
+digests in `frozen/digests.txt`, which `scripts/frozen_digests.py` wrote
+from the release 1.3 record build at eight threads (`make frozen-digests`
+writes them again). `make check-frozen` and `make eco-check-frozen` compare
+a build with them and open the base's and the ECO's own checks.
+
+The 1.5 GHz grade of release 1.4 is the flow run with `GRADE=fast`: the
+patched sources, the constraints in `constraints/fast/`, the settings in
+`flow/fast/` (read after the base's), the build folder `build/fast/` and
+the sign-off configuration `signoff/mcs-fast.toml`, whose design
+description (`build/fast/design.json`, written by
+`scripts/grade_design.py`) gives `clk_core` 666.67 ps. Its targets are
+`make fast-gds`, `fast-check-flow`, `fast-checks` (the base's own checks in
+the grade's folder, then `fast-drop`), `fast-signoff`, `fast-drop` (each
+rail's drop from the grade's sign-off run times 1.0345, at most 2.4%) with
+its bad input `test-fast-drop`, `fast-tiles` (the virus against the other
+sustained runs, tile by tile), `fast-picture` and `fast-handoff`.
+`scripts/path_classes.tcl` lists the worst setup path of each class of a
+stage's database (`make run-script SCRIPT=scripts/path_classes.tcl`).
 
 Each stage (`synth`, `floorplan`, `tapcell`, `pdn`, `scan`, `place`, `cts`,
 `route`, `eco`, `final`, `gds`) writes its database under `build/mcs/` and
@@ -243,9 +356,10 @@ folder reruns nothing (`make check-stamps`). `make picture` draws the
 placed layout, `make picture-routed` the routed one, `make picture-congestion`
 the global route's overflow and `make picture-drop` the static drop of both
 rails from a sign-off run.
-`make handoff` builds the hand-off views of release 1.3 from the ECO layout
-and `make handoff-build` those of a build folder's own layout, release 1.2
-for `build/mcs` (see `doc/integration.rst`).
+`make handoff` builds the hand-off views of release 1.4 from the grade's
+layout (`make fast-handoff`), `make eco-handoff` those of release 1.3 from
+the ECO layout, and `make handoff-build` those of a build folder's own
+layout, release 1.2 for `build/mcs` (see `doc/integration.rst`).
 `make bump-sources` rewrites `signoff/bumps.toml` after a change
 of the power grid.
 
