@@ -166,8 +166,9 @@ typical-only views and are estimates.
 
 The second table holds the figures of release 1.3, from runs eco-signoff-2 (the ECO
 layout's sign-off inside `make signoff`) and release-1.3 (see
-`runs/runs.csv`), built from commit a5ada44; later commits change records,
-documents, pictures and scripts that neither layout reads. Where release
+`runs/runs.csv`), built from commit a5ada44. Later commits change shared
+scripts only where their defaults keep both layouts, which CI shows by
+comparing each rebuilt final netlist and DEF with the frozen digests. Where release
 1.2 (run signoff-12, same checkout) differs, its figure follows in
 brackets. Cell counts keep the 396 spare cells apart. Power and IR figures
 rest on the SRAMs' typical-only views and are estimates.
