@@ -6,7 +6,7 @@ too. Each such run has a short record here, named after its row, or is
 described in the record of the change that it judged (the closure layouts
 flow-5 to flow-7 in ``rebase-sets``, ``congestion`` and ``clock-regions``,
 the sign-off runs in ``flow-8``, the runs from held-1 to release-1.0
-in ``held-limits``, m6-trial in ``congestion``, virus-power-2,
+in ``held-limits``, m6-trial, grade-ovf-1 and grade-ovf-2 in ``congestion``, virus-power-2,
 signoff-9 and release-1.1 in ``virus-power``, flow-11 to release-1.2 in
 ``spare-base``, eco-1, eco-signoff-1, signoff-12, eco-signoff-2 and
 release-1.3 in ``eco-1``, and grade-0 to release-1.4 in ``grade-1``). The record

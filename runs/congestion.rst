@@ -147,3 +147,61 @@ over the buffer, which M6 alone carries. Going further would take fewer wires ac
 the buffer (either lane takes a whole beat, whose halves lie in the two macros)
 or a layer that the requirements give to power. Detailed routing of every closure run ended
 without markers.
+
+The 1.5 GHz grade
+-----------------
+
+The grade's layout (grade-signoff-2) began detailed routing with 34 gcells
+over the adjusted capacity (the flow's route log counts 37 gcell edges), one
+track each, all with free tracks and all horizontal; the 1.2 base began with
+12. Its first global route, before the repair on it, had 19 (the base's 14).
+The picture made by ``scripts/congestion_picture.py`` from the grade's
+repaired congestion report puts 27 of the 34 on the east pin edge of the
+buffer (x 248.5 to 255.9 um) and 7 on the west edge (x 182.4 to 183.0 um).
+
+Wires that cross the buffer on M6, counted from the routed DEFs (nets with
+an M6 segment across the line, y 57.4 to 105 um; build of run signoff-14 for the
+base, whose layout equals its frozen digest, and of grade-signoff-2 for the
+grade):
+
+.. table:: Nets crossing the buffer on M6 (of them, nets on a buffer macro's pins)
+
+   ==========================  ============  ============  ============
+   Layout                      x 182.8 um    x 215.8 um    x 248.8 um
+   ==========================  ============  ============  ============
+   1.2 base                    531 (188)     491 (159)     533 (155)
+   1.5 GHz grade               547 (153)     518 (124)     557 (148)
+   ==========================  ============  ============  ============
+
+The grade takes 16 to 27 more nets across the buffer with a netlist no
+larger than the base's (117,553 cells against 117,692): its netlist is
+synthesized for 666.67 ps and placed otherwise (the held limits drawn to
+their launching registers and the rest placed around them; record
+``grade-1``). Its rows at the east pin edge, where the high macro's pins
+leave, come out one track over where the base's stayed at the capacity. The
+cause is the same as the base's: M6 alone carries wires east-west over the
+buffer.
+
+Two changes to the route stage's global routing were tried on the grade's
+clock tree database (the build of grade-signoff-2), judged at the repaired
+global route with the grade's settings, 3 threads each (runs grade-ovf-1 and
+grade-ovf-2). The routing script was changed in a scratch copy only:
+
+.. table:: The grade's global route after its repair, two changes in routing alone
+
+   ====================================================  ===========  ==============  ==============
+   Trial                                                 Repaired     Setup at SS     Hold at FF
+   ====================================================  ===========  ==============  ==============
+   As built: incremental route after the repair          34           -23.3 ps        +5.5 ps
+   grade-ovf-1: incremental routing opened before it     34           -23.3 ps        +5.5 ps
+   grade-ovf-2: a whole global route after it            30           -112.4 ps       +5.1 ps
+   ====================================================  ===========  ==============  ==============
+
+Opening the incremental route before the repair changed nothing (the router
+still reports 0 nets routed incrementally and then reroutes those around the
+congestion, as in the flow). A whole new global route after the repair
+took 4 gcells off (26 east, 4 west) but lengthened the repaired critical
+wires, and setup at SS fell by 89 ps, far beyond what the routed ECO mends;
+it was not kept. No attempt on the grade's placement or floorplan was made;
+those tried on the base (channels, bands, pin places, M6 straps) are the
+ones that would apply. The grade's overflow stays open in ``signoff/pending``.

@@ -66,3 +66,5 @@ grade-e8,2026-12-25,c033987,eco,0.7,0,5.8,34,0,,,"routed repair aimed 10 ps past
 grade-signoff-2,2026-12-25,c033987,signoff,4.1,0,1.6,34,0,17540,117553,"make fast-signoff with --record from a clean checkout: SIGNOFF PASS (28 checks) at 666.67 ps; layout equal to grade-e8; power 237.4 mW, IR 2.11% VDD and 2.28% VSS, scaled 2.18% and 2.36% (estimates); own checks pass with the overflow open; figures recorded (cf829c6)"
 grade-tiles-1,2026-12-25,cf829c6,power,,,,,,,,"make fast-tiles on the grade-signoff-2 layout: virus 237.4 mW against 187.6 (random) to 160.9 mW (credits) at TT, 1.5 GHz (estimates); the virus leads in 16 of 16 tiles of 54 um and 63 of 63 of 27 um"
 release-1.4,2026-12-25,cf829c6,signoff,4.1,0,1.6,34,0,17540,117553,"signoff run signoff/mcs-fast.toml --release in the clean checkout of grade-signoff-2 after the grade's figures were recorded (first start stopped on a full disk, run again); SIGNOFF PASS (29 checks, record within its bounds); the 1.5 GHz grade of release 1.3; hand-off views built from it"
+grade-ovf-1,2026-12-25,ffd4bd4,global route,-23.3,-666.9,5.5,34,,,,"the grade's route stage on the clock tree database of grade-signoff-2 with incremental routing opened before the repair on global routes (scratch copy of the routing script): same overflow and slack as built; not kept (record congestion)"
+grade-ovf-2,2026-12-25,ffd4bd4,global route,-112.4,-3203.1,5.1,30,,,,"as grade-ovf-1 with a whole global route after the repair: 30 gcells (26 at the east pin edge) but setup at SS 89 ps worse; not kept (record congestion)"

@@ -114,9 +114,14 @@ pin edge. The attempts, a later grid trial and the measurements are in
 not judge this figure. The grade's layout ends global routing with 34 such
 edges, at the same pin edges, and its detailed routing ends without markers
 too. The grade's first run, with the base's placement of the held limits,
-had 22; what adds the rest was not examined. The grade's closure began
-detailed routing with this overflow, beyond the base's 12, and no attempt
-was made to bring it down (`runs/grade-1.rst`).
+had 22. The grade's closure began detailed routing with this overflow,
+beyond the base's 12 (`runs/grade-1.rst`). Counted afterwards, the grade's
+layout takes 16 to 27 more nets across the buffer on M6 than the base's,
+and 27 of its 34 gcells lie at the east pin edge. Two changes to its global
+routing alone were then tried on its clock tree database and not kept: an
+incremental route opened before the repair (34) and a whole global route
+after it (30, with setup at SS 89 ps worse); its placement and floorplan
+were not tried (`runs/congestion.rst`, runs grade-ovf-1 and grade-ovf-2).
 
 The RTL was frozen at commit 308ecc6 (see the specification's Floorplan
 section). Two units changed since, each for a failing timing report: the
