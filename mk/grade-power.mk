@@ -50,9 +50,10 @@ TILES_NAME = $(basename $(notdir $(TILES_CONFIG)))
 TILES_ARGS = --config $(TILES_CONFIG) $(addprefix --define ,$(TILES_DEFINES))
 
 # Build the bench with a monitor of the group entries
+# The grade's design description comes first, so that make fast-tiles runs alone once the grade's layout is built.
 # Sign-off's power check simulates with Verilator, and the bench's stall and credits runs take other sequences
 # in the project's simulator (other entry counts per die), so the windows come from a Verilator build as well.
-$(TILES_WORK)/files.f $(TILES_WORK)/files.f.sha &: FORCE
+$(TILES_WORK)/files.f $(TILES_WORK)/files.f.sha &: FORCE | fast-design
 	@test -f $(TILES_LAYOUT) || { echo "fast-tiles: FAIL no layout in $(TILES_LAYOUT)"; exit 1; }
 	@mkdir -p $(TILES_WORK)
 	@python3 scripts/power_variants.py files $(TILES_ARGS) --monitor scripts/group_entries.sv \
