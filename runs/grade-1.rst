@@ -278,6 +278,46 @@ um tiles under macros were led by the fill and credits runs; on the grade's
 none is. The drop of the other runs was not computed, since the virus leads
 everywhere.
 
+One make signoff for the three layouts
+--------------------------------------
+
+``make signoff SIGNOFF="signoff run --record"`` ran in a clean checkout of
+commit ffd4bd4 (build folder empty at the start) and built, checked and
+signed off the 1.2 base (run signoff-14), the 1.3 ECO (eco-signoff-3) and
+the grade (grade-signoff-3) in one run, from 15:45 to 18:32 UTC: the
+grade's flow at 7 threads beside the base's sign-off, then the base's own
+checks, the ECO's layout, sign-off and checks, then the grade's sign-off,
+its own checks and the tile comparison. Every own check passed but the
+listed overflow on each layout (12, 12 and 34 gcells). Excerpts of its log::
+
+    SIGNOFF PASS mcs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS frozen 1.2 netlist: /tmp/rel15/build/mcs/final/mcs_top.v 6ea3664b2aa525e8
+    PASS frozen 1.2 def: /tmp/rel15/build/mcs/final/mcs_top.def d5da687b7907f830
+    SIGNOFF PASS mcs-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS frozen 1.3 netlist: /tmp/rel15/build/eco/final/mcs_top.v 881d787598342cd2
+    PASS frozen 1.3 def: /tmp/rel15/build/eco/final/mcs_top.def 2ea51727187221fa
+    SIGNOFF PASS mcs-fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    OPEN route_overflow: 34 gcells over the adjusted capacity when detailed routing began, listed in ...
+    PASS slvt_share: 32308 SLVT of 117553 standard cells, 27.48%, limit 35%
+    PASS clk_core_skew: slow corner, 17793 flops and 18 SRAM clock pins, ... skew 47.8 ps ...
+    PASS scaled_drop_VSS: 2.28% x 1.0345 = 2.36% (at most 2.4%), 16.0 mV at (405.32, 9.99) ...
+    tile_power: tiles of 27 um in which another run leads virus: 0 of 63
+
+The figures that ``--record`` wrote for the three configurations equal those
+already in ``runs/signoff.csv`` (the file came out unchanged). The grade's
+final DEF and netlist equal those of grade-signoff-2 byte for byte (SHA-256
+53c7f20b556becc9... and 999ce779b81821ad...; its GDS differs in its header
+date), so the figures of release 1.4 stand for this build. The tile
+comparison's six power runs and the virus's own power run were measured by
+``make fast-design fast-tiles`` in the same checkout while the base's
+sign-off ran (run grade-tiles-2, 16:03 to 17:10; same figures as
+grade-tiles-1); the call inside ``make signoff`` found each run measured on
+this layout, took the virus from the grade's sign-off run, simulated the
+bench again for the windows and compared the tiles (0 of 16 and 0 of 63
+led by another run). ``make fast-tiles`` alone then stopped on the missing
+design description, which only ``make fast-signoff`` had made; it now makes
+it first.
+
 Not settled
 -----------
 

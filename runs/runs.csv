@@ -68,3 +68,7 @@ grade-tiles-1,2026-12-25,cf829c6,power,,,,,,,,"make fast-tiles on the grade-sign
 release-1.4,2026-12-25,cf829c6,signoff,4.1,0,1.6,34,0,17540,117553,"signoff run signoff/mcs-fast.toml --release in the clean checkout of grade-signoff-2 after the grade's figures were recorded (first start stopped on a full disk, run again); SIGNOFF PASS (29 checks, record within its bounds); the 1.5 GHz grade of release 1.3; hand-off views built from it"
 grade-ovf-1,2026-12-25,ffd4bd4,global route,-23.3,-666.9,5.5,34,,,,"the grade's route stage on the clock tree database of grade-signoff-2 with incremental routing opened before the repair on global routes (scratch copy of the routing script): same overflow and slack as built; not kept (record congestion)"
 grade-ovf-2,2026-12-25,ffd4bd4,global route,-112.4,-3203.1,5.1,30,,,,"as grade-ovf-1 with a whole global route after the repair: 30 gcells (26 at the east pin edge) but setup at SS 89 ps worse; not kept (record congestion)"
+signoff-14,2026-12-25,ffd4bd4,signoff,7.9,0,7.2,12,0,17505,117692,"make signoff with --record from a clean checkout: the release 1.2 base built from the sources and signed off; SIGNOFF PASS (28 checks); netlist and DEF equal to the frozen digests of release 1.2; own checks pass with the overflow open; figures equal to signoff-12's"
+eco-signoff-3,2026-12-25,ffd4bd4,signoff,7.9,0,7.2,12,0,17505,117692,"the ECO layout built and signed off by the same make signoff; SIGNOFF PASS (29 checks); netlist and DEF equal to the frozen digests of release 1.3; eco-checks pass; figures equal to eco-signoff-2's"
+grade-signoff-3,2026-12-25,ffd4bd4,signoff,4.1,0,1.6,34,0,17540,117553,"the grade built beside the base's sign-off and signed off by the same make signoff; SIGNOFF PASS (28 checks) at 666.67 ps; DEF and netlist equal to grade-signoff-2's; own checks pass with the overflow open, scaled drop 2.18% and 2.36% (estimates); recorded figures unchanged"
+grade-tiles-2,2026-12-25,ffd4bd4,power,,,,,,,,"make fast-design fast-tiles in the checkout of grade-signoff-3 during the base's sign-off, then checked and compared again inside make signoff: same figures as grade-tiles-1; the virus leads in 16 of 16 and 63 of 63 tiles (estimates)"

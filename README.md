@@ -58,15 +58,18 @@ product registers that launch their stage and placing the rest again
 around them took placed setup from -60.9 to +2.8 ps, and an SLVT swap on
 the closest routed paths gave the last picoseconds.
 
-Not yet done for release 1.4: one `make signoff` from a clean checkout that
-builds and signs off the 1.2 base, the 1.3 ECO and the grade in one run.
-The base and the ECO were not signed off again here. Their final netlists
-and DEFs, rebuilt by CI from this commit's scripts, equal the committed
-digests of releases 1.2 and 1.3 (`make check-frozen`, `make
-eco-check-frozen`), so their sign-offs (signoff-12 and eco-signoff-2, below)
-hold for the layouts that these scripts build. The virus's lead over the
-other sustained runs was measured again on the grade's layout, in the same
-checkout (`make fast-tiles`, see below), and not inside a `make signoff`.
+One `make signoff` with `--record` from a clean checkout of commit ffd4bd4
+then built and signed off all three layouts in one run (runs signoff-14,
+eco-signoff-3 and grade-signoff-3): SIGNOFF PASS on the 1.2 base (28
+checks), the 1.3 ECO (29) and the grade (28), the base's and the ECO's final
+netlists and DEFs equal to their frozen digests, and every own check of each
+layout passed but the listed overflow. The grade's final DEF and netlist
+equal those of grade-signoff-2, and the recorded figures of the three
+configurations came out unchanged. The virus's lead over the other
+sustained runs was measured on the grade's layout in that checkout (run
+grade-tiles-2, `make fast-design fast-tiles` beside the base's sign-off,
+then checked and compared again inside `make signoff`; see
+`runs/grade-1.rst`).
 
 Release 1.3 stays signed off and buildable (`make eco-gds`, `make
 eco-handoff`). It adds `STATUS[1]` (`draw_ready`) and a
@@ -133,7 +136,9 @@ timing.
 Figures in the first table are those of release 1.4, from run
 grade-signoff-2 (the grade's whole sign-off with `--record` in a clean
 checkout of commit c033987) and its own checks in the same checkout, and
-from release-1.4 (commit cf829c6, same layout). Where release 1.3 (run
+from release-1.4 (commit cf829c6, same layout). Run grade-signoff-3 (the
+one `make signoff` of commit ffd4bd4) gave the same layout and figures, and
+eco-signoff-3 the same as eco-signoff-2. Where release 1.3 (run
 eco-signoff-2) differs, its figure follows in brackets. Cell counts keep
 the 396 spare cells apart. Power and IR figures rest on the SRAMs'
 typical-only views and are estimates.
