@@ -306,11 +306,11 @@ failed:
 - the hand-off timing models against flat timing of the routed netlist, and a
   model with one arc changed that must fail.
 
-A clean run on a fresh clone of commit 60a02a5 (the release 1.4 documents'
-tree) with nothing beside it gave "ci: 30 passed, 0 failed" in 33 minutes;
-the base's flow took 576 s and the grade's, beside it on 7 threads, 614 s.
-At commit cf829c6, beside the release sign-off and the grade's power runs,
-the same steps took 38 minutes.
+A clean run on a fresh clone of commit 2ca8111 with an empty home and
+nothing beside it gave "ci: 30 passed, 0 failed" in 28 minutes; the base's
+flow took 488 s and the grade's, beside it on 7 threads, 516 s. Earlier,
+commit 60a02a5 took 33 minutes the same way, and commit cf829c6, beside
+the release sign-off and the grade's power runs, 38 minutes.
 
 The bench's `virus` run is the power-virus stimulus, and `make virus-activity`
 writes its activity for the final netlist to `build/mcs/virus/mcs_top.saif`
