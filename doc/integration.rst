@@ -73,8 +73,10 @@ Both resets are asynchronous at the pins and synchronized inside. Hold
 ``rst_core_n`` low for at least 50 ns and ``rst_reg_n`` for at least 40 ns,
 with both clocks running. Their order is free: a core reset alone drops what
 is in flight and keeps ``desc_ready`` and every ``die<d>_valid`` low until it
-ends, and a register reset alone ends any register access. An access that the
-core side had not acknowledged when a core reset began is performed after it.
+ends, and a register reset alone ends any register access. A request that the
+core side has not performed by the second core edge after ``rst_core_n`` falls
+is performed after the reset ends. One performed at those edges comes before
+the reset, which undoes a write.
 
 Scan
 ----

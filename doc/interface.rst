@@ -43,7 +43,8 @@ Streams
 The descriptor stream and the die ports are valid/ready streams. A beat or
 entry transfers at a rising edge of ``clk_core`` at which valid and ready are
 both high. Once the block raises ``die<d>_valid``, it holds the valid and the
-data until the entry transfers, unless a core reset intervenes. ``desc_ready``
+data until the entry transfers, unless a core reset intervenes. The front end
+may lower ``desc_valid`` before its beat transfers. ``desc_ready``
 and ``die<d>_valid`` depend only on registers. While the core is in reset,
 ``desc_ready`` and every ``die<d>_valid`` are low.
 
@@ -202,7 +203,10 @@ clears a counter.
    [1]     ``frustum_enable``  1       Cull against the frustum planes
    [2]     ``cone_enable``     1       Cull back-facing meshlets
    [3]     ``gate_open``       0       Force every clock gate open
-   [7:4]   ``die_enable``      0xF     Dies that may receive entries
+   [7:4]   ``die_enable``      0xF     Dies that may receive entries. A die's queued
+                                       entries are still sent after its bit is
+                                       cleared, and still hold space in its queue for
+                                       the start rule
    ======  ==================  ======  ===============================================
 
 .. table:: ``STATUS``
@@ -210,7 +214,8 @@ clears a counter.
    ========  ==================  ===============================================
    Bits      Field               Description
    ========  ==================  ===============================================
-   [0]       ``idle``            No beat, group or entry is held anywhere
+   [0]       ``idle``            No beat, group or entry is held anywhere. A
+                                 draw header kept for later groups does not count
    [1]       ``draw_ready``      The input stage holds a complete draw header
    [7:4]     ``sets_in_use``     Plane sets holding a group (0 to 8)
    [11:8]    ``above_mark``      Die ``d``'s level is at least its watermark
@@ -218,16 +223,17 @@ clears a counter.
 
 .. table:: ``ID``
 
-   ========  ==============  ======  ===============================================
-   Bits      Field           Value   Description
-   ========  ==============  ======  ===============================================
-   [31:16]   ``block``       0x4D43  Block code
-   [15:8]    ``revision``    1       Register revision of the release
-   [7:0]     ``lanes``       2       Culling lane count
-   ========  ==============  ======  ===============================================
+   ========  ==============  =============  ========================================
+   Bits      Field           Value          Description
+   ========  ==============  =============  ========================================
+   [31:16]   ``block``       0x4D43         Block code
+   [15:8]    ``revision``    1              Register revision of the release
+   [7:0]     ``lanes``       ``LANES`` (2)  Culling lane count
+   ========  ==============  =============  ========================================
 
 A credit write below 32 stores 32, and one above 1,024 stores 1,024, so that
-one full group always fits.
+one full group always fits. The clamp compares all 32 bits of the written
+value. Bits outside the listed fields read 0 and ignore writes.
 
 Releases
 --------
@@ -264,8 +270,9 @@ stage changes its flag at edge n + 1 and the holding register takes the new
 value at edge n + 2. A read returns the holding register as it stands before
 the edge at which the core side performs the read, so a read performed at
 edge n + 2 or earlier returns the old value and one performed at edge n + 3
-or later returns the new value. The core side performs a read at the third
-core edge after the ``clk_reg`` edge at which the block takes the request.
+or later returns the new value. The core side performs a read or a write at
+the third core edge after the ``clk_reg`` edge at which the block takes the
+request.
 
 A draw header whose first beat waits behind other beats, behind an open group,
 or for the rebase unit, which takes no draw header in the four core cycles
@@ -311,19 +318,28 @@ Where requests meet
    ``ERROR`` is written with a bit set in the   The bit stays set
    cycle in which that error occurs
    ``CTRL`` enables change while groups are     Each group uses the enables of the cycle in
-   held                                         which the rebase unit took its header
+   held                                         which the rebase unit took its header. A
+                                                group whose header transfers at or after
+                                                the edge at which a ``CTRL`` write is
+                                                performed, with nothing ahead of it and the
+                                                rebase unit idle, uses the new enables
    A credit register is lowered below the       Releases stop until that die's sent entries
    entries released and not sent                bring it back within the register
    Two entries of one cycle to one die          Written in meshlet order to different banks
    The prefetch and a compactor write meet in   The write goes first, the read waits
    one bank
-   A register request is pending when           Performed after the core reset ends
-   ``rst_core_n`` is asserted, not yet
-   acknowledged
+   A register request is pending when           A request that the core side has not
+   ``rst_core_n`` is asserted, not yet          performed by the second core edge after
+   acknowledged                                 ``rst_core_n`` falls is performed after the
+                                                reset ends. One performed at those edges
+                                                comes before the reset, which undoes a
+                                                write
    A register request has been acknowledged     The register side takes the data held before
    when ``rst_core_n`` is asserted              the reset. A write stays performed
    ``rst_reg_n`` is asserted during a request   The request ends. A write that the core side
-                                                had performed stays performed
+                                                had performed stays performed. A request
+                                                still high when the reset ends is taken
+                                                again
    A ``STATUS`` read as a draw header changes   Bit 1 is the old value if the core side
                                                 performs the read at or before edge n + 2
                                                 of the deciding beat, and the new value
@@ -338,6 +354,7 @@ low for at least 50 ns and ``rst_reg_n`` for at least 40 ns, with both clocks
 running. A reset takes effect two edges of its clock after the pin falls. The
 first access after a reset ends is taken normally: a descriptor beat at the
 first edge at which ``desc_ready`` is high, and a register request raised in
-the first ``clk_reg`` cycle after ``rst_reg_n`` rises.
+the first ``clk_reg`` cycle after ``rst_reg_n`` rises. ``clk_reg`` may stop
+while no request is in flight.
 
 After a core reset, beats are dropped until a complete draw header arrives.

@@ -173,7 +173,9 @@ edge ``6 + floor(m / 2)`` with four.
    =====================================================  ============  ============
 
 Latency is measured from edge 0 to the first edge at which the port shows the
-group's first entry for that die with ``die<d>_valid`` high. The culling time
+group's first entry for that die with ``die<d>_valid`` high. The figure holds
+for a group that finds the rebase unit and the lanes idle, with every die
+ready. A group behind another also waits for it. The culling time
 of a group of ``n`` meshlets is ``2 * ceil(n / LANES)`` cycles. The first issue
 can slip one edge when the lane phase does not match, which takes the budget's
 one spare cycle. The latency therefore meets the requirement with no cycle to
@@ -229,8 +231,9 @@ Tracking rules:
    =====  ===============  ============================================================
 
 One beat can set several bits (a draw beat 0 that closes a group and is itself
-cut short, for example). The error counter counts beats that set at least one
-bit.
+cut short, for example). A group header with a bad count and no draw header
+sets both ``BAD_COUNT`` and ``NO_DRAW``. The error counter counts beats that
+set at least one bit.
 
 The descriptor pins arrive 280 ps into the cycle, so no register that they
 reach may wait on a select from downstream ready. The two skid entries are
@@ -435,10 +438,11 @@ after the pin falls and ends two edges after it rises.
 A core reset alone drops everything in flight, leaves the die ports with
 ``die<d>_valid`` low and ``desc_ready`` low until it ends, and returns every
 register to its reset value, except the handshake's acknowledge described
-under Registers. A request that the core side had not acknowledged when the
-reset began is performed after the reset ends, because the register side still
-holds it. The minimum length of ``rst_core_n`` lets the register
-side take an acknowledge that was raised before the reset and lower its
+under Registers. A request that the core side has not performed by the second
+core edge after ``rst_core_n`` falls is performed after the reset ends, because
+the register side still holds it. One performed at those edges comes before
+the reset, which undoes a write. The minimum length of ``rst_core_n`` lets
+the register side take an acknowledge that was raised before the reset and lower its
 request, so that the core side never reloads read data that the register side
 is taking.
 
@@ -719,8 +723,8 @@ whole outline, fed by bumps at a 50 um pitch in a VDD and VSS checkerboard.
 Each bump is a 16 um square pad that feeds the M9 straps of its own rail under
 it. M9 straps run north-south in VSS and VDD pairs every 5.0 um (1.4 um wide),
 and M8 straps east-west in pairs every 6.0 um (2.0 um wide, the layer's
-widest), each pair centred on a bump row. M6 and M7 are sparse, since signals
-share them. M5 carries a VDD and VSS pair every 2.7 um (0.12 um wide), which
+widest), one pair centred on the lower bump row. M6 and M7 are sparse, since
+signals share them. M5 carries a VDD and VSS pair every 2.7 um (0.12 um wide), which
 is where the cells' M1 and M2 rails climb to the grid. In the 9.9 um pin
 channels between the banks a pitch of 5.4 um left one M5 strap of each rail,
 and those channels were the block's hot spots (see the record ``ir-channels``).
