@@ -246,6 +246,7 @@ include mk/frozen.mk
 include mk/grade.mk
 include mk/grade-power.mk
 include mk/grade-b.mk
+include mk/reset-eco.mk
 
 # Timing, routing, macros and supplies of the routed design against the open items
 CHECK_DB ?= $(OUT)/final/$(TOP).odb
@@ -275,21 +276,23 @@ test-check-flow: $(OUT)/final/$(TOP).odb
 	  tail -n 20 $(OUT)/check-flow-bad/check.log; echo "test-check-flow: not the expected failure"; exit 1; \
 	fi
 
-# Whole sign-off and the project's own checks, from the sources to the GDS, of the base, its ECO and release 1.5
-# Release 1.4 and release 1.5 are built one after the other beside the base's sign-off, release 1.4 for its digests
-# and as release 1.5's reference. The three sign-offs run one at a time, since each takes most of the memory.
+# Whole sign-off and the project's own checks, from the sources to the GDS, of the base, its ECO and release 1.6
+# Releases 1.4 and 1.5 and the ECO of release 1.6 are built one after the other beside the base's sign-off, releases
+# 1.4 and 1.5 for their digests and as the references of the later ones. The three sign-offs run one at a time,
+# since each takes most of the memory.
 .PHONY: signoff own-checks
 signoff: gds
 	@$(MAKE) --no-print-directory eco-sources
-	@mkdir -p $(GRADE_OUT) $(FASTB_OUT)
-	@echo "signoff: the flows of releases 1.4 and 1.5 run in the background, logs in flow.log of $(GRADE_BUILD) and $(FASTB_BUILD)"
+	@mkdir -p $(GRADE_OUT) $(FASTB_OUT) $(RESET_OUT)
+	@echo "signoff: the flows of releases 1.4, 1.5 and 1.6 run in the background, logs in flow.log of $(GRADE_BUILD), $(FASTB_BUILD) and $(RESET_BUILD)"
 	@{ $(MAKE) --no-print-directory fast-gds > $(GRADE_OUT)/flow.log 2>&1 \
-	    && $(MAKE) --no-print-directory fast-b-gds > $(FASTB_OUT)/flow.log 2>&1; } & grades=$$!; \
+	    && $(MAKE) --no-print-directory fast-b-gds > $(FASTB_OUT)/flow.log 2>&1 \
+	    && $(MAKE) --no-print-directory reset-eco-design reset-eco-synth reset-eco-gds > $(RESET_OUT)/flow.log 2>&1; } & grades=$$!; \
 	  $(SIGNOFF) signoff/$(LEVEL).toml -j 4; status=$$?; $(MAKE) own-checks || status=1; \
 	  $(MAKE) eco-signoff || status=1; \
-	  wait $$grades || { tail -n 30 $(GRADE_OUT)/flow.log $(FASTB_OUT)/flow.log; echo "signoff: a grade's flow failed"; \
-	    status=1; }; \
-	  $(MAKE) fast-check-frozen fast-test-check-frozen || status=1; \
-	  $(MAKE) fast-b-signoff || status=1; $(MAKE) fast-b-tiles || status=1; exit $$status
+	  wait $$grades || { tail -n 30 $(GRADE_OUT)/flow.log $(FASTB_OUT)/flow.log $(RESET_OUT)/flow.log; \
+	    echo "signoff: a later release's flow failed"; status=1; }; \
+	  $(MAKE) fast-check-frozen fast-test-check-frozen fast-b-check-frozen fast-b-test-check-frozen || status=1; \
+	  $(MAKE) reset-eco-signoff || status=1; $(MAKE) reset-eco-tiles || status=1; exit $$status
 
 own-checks: check-frozen check-flow check-stamps check-floorplan check-layout check-clocks check-scan-shift check-reset-x equivalence

@@ -84,10 +84,9 @@ fast-b-tiles:
 	  TILES_LAYOUT=$(FASTB_BUILD)/final/$(TOP).def TILES_VIRUS=$(FASTB_SIGNOFF_RUN) \
 	  TILES_OUT=build/signoff/fast-b-power TILES_WORK=$(GRADE_POWER_DIR)/fast-b
 
-# Hand-off views of release 1.5, the current release
+# Hand-off views of release 1.5 (make handoff builds release 1.6's)
 # Its sign-off run also read release 1.4's DEF, the start of its frozen check.
-.PHONY: handoff fast-b-handoff
-handoff: fast-b-handoff
+.PHONY: fast-b-handoff
 fast-b-handoff: fast-design
 	@test -s $(FASTB_OUT)/final/$(TOP).gds || { echo "fast-b-handoff: no layout in $(FASTB_OUT)/final, run make fast-b-gds"; exit 1; }
 	@$(FASTB_MAKE) handoff-build check-views test-check-views SIGNOFF_RUN=$(FASTB_SIGNOFF_RUN) \
