@@ -56,3 +56,16 @@ ECO_BAD_OUTPUT ?= reg_rdata[8]
 test-eco-equivalence: eco-synth eco-layout
 	@$(ECO_PAIRS); RTL_FILES="$(abspath $(RTL_FILES))" $(ECO_EQCHECK) $(ECO_OUT)/final/$(TOP).v \
 	  $(ECO_OUT)/eqcheck/unpatched different '$(ECO_BAD_OUTPUT)'
+
+# Equivalence of release 1.6's netlist with its patched RTL, guided by that RTL's synthesis stages
+RESET_EQCHECK = TOP=$(TOP) SYNTH_DIR=$(RESET_OUT)/synth EQ_THREADS=$(EQCHECK_THREADS) EQ_WALL_S=$(EQCHECK_WALL_S) \
+  bash tools/eqcheck.sh
+.PHONY: reset-eco-equivalence test-reset-eco-equivalence
+reset-eco-equivalence: reset-eco-synth
+	@RTL_FILES="$(abspath $(RESET_RTL_FILES))" $(RESET_EQCHECK) $(RESET_OUT)/final/$(TOP).v $(RESET_OUT)/eqcheck/final
+
+# Expect release 1.6's netlist to differ from release 1.3's RTL, which lacks the mend, at a die's valid
+RESET_BAD_OUTPUT ?= die0_valid
+test-reset-eco-equivalence: reset-eco-synth
+	@RTL_FILES="$(abspath $(ECO_RTL_FILES))" $(RESET_EQCHECK) $(RESET_OUT)/final/$(TOP).v \
+	  $(RESET_OUT)/eqcheck/unmended different '$(RESET_BAD_OUTPUT)'
