@@ -1,16 +1,17 @@
-# Frozen releases: the final netlists and DEFs of release 1.2 (the base layout), release 1.3 (its ECO) and
-# release 1.4 (the 1.5 GHz grade)
+# Frozen releases: the final netlists and DEFs of release 1.2 (the base layout), release 1.3 (its ECO), release 1.4
+# (the 1.5 GHz grade) and release 1.5 (the grade with its power and hold margin recovered)
 # Every build of each is compared with the digests committed in frozen/digests.txt, which
 # scripts/frozen_digests.py writes from builds at the flows' pinned thread counts (make frozen-digests).
 
 FROZEN_DIGESTS := frozen/digests.txt
 FROZEN_SCRIPT := python3 scripts/frozen_digests.py
 FROZEN_BAD := $(OUT)/frozen-bad
-.PHONY: frozen-digests check-frozen eco-check-frozen fast-check-frozen test-check-frozen fast-test-check-frozen
+.PHONY: frozen-digests check-frozen eco-check-frozen fast-check-frozen fast-b-check-frozen test-check-frozen \
+  fast-test-check-frozen fast-b-test-check-frozen
 
 frozen-digests:
 	$(FROZEN_SCRIPT) write --digests $(FROZEN_DIGESTS) --release 1.2 $(OUT)/final --release 1.3 $(ECO_OUT)/final \
-	  --release 1.4 $(GRADE_OUT)/final
+	  --release 1.4 $(GRADE_OUT)/final --release 1.5 $(FASTB_OUT)/final
 
 check-frozen:
 	@$(FROZEN_SCRIPT) check --digests $(FROZEN_DIGESTS) --release 1.2 $(OUT)/final
@@ -20,6 +21,9 @@ eco-check-frozen:
 
 fast-check-frozen:
 	@$(FROZEN_SCRIPT) check --digests $(FROZEN_DIGESTS) --release 1.4 $(GRADE_OUT)/final
+
+fast-b-check-frozen:
+	@$(FROZEN_SCRIPT) check --digests $(FROZEN_DIGESTS) --release 1.5 $(FASTB_OUT)/final
 
 # The bad input: a copy of a release's final views with one line of the DEF changed, the first placed cell moved
 # by one database unit. The check must fail on the DEF alone.
@@ -43,3 +47,6 @@ test-check-frozen:
 
 fast-test-check-frozen:
 	$(call frozen_bad_test,1.4,$(GRADE_OUT)/final,$(GRADE_OUT)/frozen-bad,$@)
+
+fast-b-test-check-frozen:
+	$(call frozen_bad_test,1.5,$(FASTB_OUT)/final,$(FASTB_OUT)/frozen-bad,$@)
