@@ -78,3 +78,31 @@ test-virus-activity: $(VIRUS_ACTIVITY)
 	else \
 	  cat $(VIRUS_DIR)/bad/gates.log; echo "test-virus-activity: not the expected failure"; exit 1; \
 	fi
+
+.PHONY: virus-queue-reads test-virus-queue-reads
+
+# Share of the window's cycles in which each die's queue sends an entry
+virus-queue-reads: $(VIRUS_ACTIVITY)
+	@python3 scripts/queue_reads.py --activity $(VIRUS_DIR)/window.saif --scope $(VIRUS_TOP)/dut \
+	  --period-ns $(VIRUS_PERIOD_NS)
+
+# A die that is not ready through the whole window hides its transfers, so the script must refuse its figure
+test-virus-queue-reads: $(VIRUS_ACTIVITY)
+	@mkdir -p $(VIRUS_DIR)/ready-low
+	@echo "virus: holding die2_ready low for half its high time in $(VIRUS_DIR)/ready-low/window.saif"
+	@awk 'index($$0, "(die2_ready ") && match($$0, /\(T0 [0-9]+\)/) { \
+	    low = substr($$0, RSTART + 4, RLENGTH - 5); \
+	    if (!match($$0, /\(T1 [0-9]+\)/)) next; \
+	    high = substr($$0, RSTART + 4, RLENGTH - 5); moved = int(high / 2); \
+	    sub(/\(T0 [0-9]+\)/, "(T0 " (low + moved) ")"); sub(/\(T1 [0-9]+\)/, "(T1 " (high - moved) ")"); edits++ } \
+	  { print } END { exit edits == 1 && moved > 0 ? 0 : 1 }' \
+	  $(VIRUS_DIR)/window.saif > $(VIRUS_DIR)/ready-low/window.saif \
+	  || { echo "test-virus-queue-reads: die2_ready not changed exactly once"; exit 1; }
+	@if python3 scripts/queue_reads.py --activity $(VIRUS_DIR)/ready-low/window.saif --scope $(VIRUS_TOP)/dut \
+	    --period-ns $(VIRUS_PERIOD_NS) > $(VIRUS_DIR)/ready-low/queue_reads.log; then \
+	  cat $(VIRUS_DIR)/ready-low/queue_reads.log; echo "test-virus-queue-reads: the check passed a die not always ready"; exit 1; \
+	elif grep -q '^FAIL die2: die2_ready ' $(VIRUS_DIR)/ready-low/queue_reads.log; then \
+	  grep 'FAIL' $(VIRUS_DIR)/ready-low/queue_reads.log; echo "test-virus-queue-reads: failed as expected"; \
+	else \
+	  cat $(VIRUS_DIR)/ready-low/queue_reads.log; echo "test-virus-queue-reads: not the expected failure"; exit 1; \
+	fi
