@@ -38,6 +38,10 @@ step function signoff run signoff/mcs.toml --only lock,design,bench,coverage,mut
 step eco-bench make eco-bench
 step eco-bench-bad make test-eco-bench
 
+# Sign-off of the sources and bench of release 1.6, and its bench on release 1.3's RTL, which lacks the mend
+step reset-eco-bench make reset-eco-bench
+step reset-eco-bench-bad make test-reset-eco-bench
+
 # Four-state reset check of the RTL, and its bad input
 step reset-x make check-reset-x
 step reset-x-bad make test-check-reset-x
@@ -70,10 +74,18 @@ step stamps-bad make test-check-stamps
 step flow-check make check-flow
 step flow-check-bad make test-check-flow
 
-# Release 1.5's flow and its flow check against the open items and release 1.4's overflow. Release 1.4 is left out:
-# make signoff builds it and compares it with its digests.
+# Release 1.5's flow, its flow check against the open items and release 1.4's overflow, and its digests. Release 1.4
+# is left out: make signoff builds it and compares it with its digests.
 finish fast-b-flow $fast_pid $fast_start
 step fast-b-flow-check make fast-b-check-flow
+step fast-b-frozen make fast-b-check-frozen
+
+# Release 1.6, the ECO on release 1.5's layout: its flow check, and equivalence with its RTL and with release 1.3's
+# RTL, from which it must differ
+step reset-eco-layout make reset-eco-synth reset-eco-gds
+step reset-eco-flow-check make reset-eco-check-flow
+step reset-eco-equivalence make reset-eco-equivalence
+step reset-eco-equivalence-bad make test-reset-eco-equivalence
 
 # Equivalence of the final netlist with the RTL, and a changed netlist that must fail
 step equivalence make equivalence
