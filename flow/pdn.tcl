@@ -45,7 +45,7 @@ puts "Bumps: $columns columns by $rows rows at $pitch um"
 # Lay out the core grid
 # Rails on M1 and M2 follow the rows. M5 to M7 are kept sparse, since signals share them. M8 and M9 carry power
 # only and are dense over the whole outline: each M9 pair of VSS and VDD is registered to the bump columns, so that
-# every pad covers straps of its own rail, and each M8 pair is centred on a bump row.
+# every pad covers straps of its own rail, and one M8 pair is centred on the lower bump row.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins

@@ -31,7 +31,8 @@ define run_view
 endef
 
 # Views of a build folder's own final layout: release 1.2 for build/mcs. make handoff builds those of the current
-# release, 1.4, from the grade's layout, and make eco-handoff those of 1.3 from the ECO layout, with these same rules.
+# release, 1.6, from its ECO layout, and make fast-b-handoff, fast-handoff and eco-handoff those of releases 1.5, 1.4
+# and 1.3, with these same rules.
 .PHONY: handoff-build handoff-views handoff-reports handoff-activity
 handoff-build: handoff-views handoff-reports handoff-activity
 	@echo "handoff: done, views in $(HANDOFF_DIR)"
