@@ -19,6 +19,7 @@ RESET_BASE ?= $(FASTB_OUT)/final/$(TOP)
 RESET_MAKE = $(MAKE) --no-print-directory GRADE=fast-b GRADE_FROM=fast BUILD=$(FASTB_BUILD)
 
 # Copy release 1.3's patched sources and apply the release's own patches
+# The targets below make the copy first, under the copy's lock, and then their own files.
 .PHONY: reset-eco-sources reset-eco-design reset-eco-synth
 reset-eco-sources: eco-sources
 	@mkdir -p $(RESET_OUT)/sources
@@ -45,7 +46,9 @@ $(RESET_SRC)/applied.txt: $(RESET_OUT)/sources/inputs.sha
 	@echo "reset-eco-sources: done, sources in $(RESET_SRC)"
 
 # The design description with release 1.4's clock, settings and constraints
-reset-eco-design: $(RESET_OUT)/design.json
+reset-eco-design: reset-eco-sources
+	@$(MAKE) --no-print-directory $(RESET_OUT)/design.json
+
 $(RESET_OUT)/design.json: $(RESET_SRC)/applied.txt scripts/grade_design.py flow/fast/settings.mk constraints/fast/func.sdc \
     constraints/fast/shift.sdc
 	@python3 scripts/grade_design.py --input $(RESET_SRC)/design.json --output $@ --clock clk_core \
@@ -53,7 +56,8 @@ $(RESET_OUT)/design.json: $(RESET_SRC)/applied.txt scripts/grade_design.py flow/
 
 # Synthesis of the patched RTL, with the constraints that release 1.5's netlist was synthesized with
 RESET_SYNTH_SDC := $(CURDIR)/constraints/func.sdc
-reset-eco-synth: $(RESET_OUT)/synth/$(TOP).v
+reset-eco-synth: reset-eco-sources
+	@$(MAKE) --no-print-directory $(RESET_OUT)/synth/$(TOP).v
 
 $(RESET_OUT)/synth/inputs.sha: $(RESET_SRC)/applied.txt FORCE
 	$(call stamp,$(RESET_RTL_FILES) $(RESET_SYNTH_SDC) tools/synth.tcl tools/tools.mk,$(TOP))
