@@ -25,41 +25,50 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--pin", default="die0_valid")
     parser.add_argument("--related-pin", default="clk_core")
-    parser.add_argument("--table", default="cell_rise")
+    parser.add_argument("--table", nargs="+", default=["cell_rise", "cell_fall"])
     parser.add_argument("--shift", type=float, default=40.0, help="added to every entry, in the file's time unit")
     args = parser.parse_args()
     text = open(args.input).read()
 
-    # Find the pin's timing group from the clock
+    # Find the pin's timing groups from the clock
+    # A pin can have more than one arc from the clock (an output gated by two registers has one for each), and
+    # the model's delay is the latest of them, so every one is shifted.
     pin = re.search(r"\bpin\s*\(\s*\"?%s\"?\s*\)" % re.escape(args.pin), text)
     if not pin:
         sys.exit(f"shift_liberty_arc: no pin {args.pin} in {args.input}")
     pin_end = group_end(text, pin.start())
-    timing = None
+    timings = []
     for match in re.finditer(r"\btiming\s*\(\s*\)", text[pin.start():pin_end]):
         start = pin.start() + match.start()
         end = group_end(text, start)
-        if re.search(r"related_pin\s*:\s*\"?%s\"?" % re.escape(args.related_pin), text[start:end]):
-            timing = (start, end)
-            break
-    if timing is None:
+        body = text[start:end]
+        if re.search(r"related_pin\s*:\s*\"?%s\"?" % re.escape(args.related_pin), body) \
+                and re.search(r"timing_type\s*:\s*rising_edge", body):
+            timings.append((start, end))
+    if not timings:
         sys.exit(f"shift_liberty_arc: pin {args.pin} has no arc from {args.related_pin}")
 
-    # Shift every entry of the table
-    table = re.compile(r"\b%s\s*\([^)]*\)\s*\{" % re.escape(args.table))
-    found = table.search(text, timing[0], timing[1])
-    if not found:
-        sys.exit(f"shift_liberty_arc: the arc has no {args.table} table")
-    table_end = group_end(text, found.start())
-    values = re.search(r"values\s*\((.*?)\)\s*;", text[found.start():table_end], re.S)
-    values_start = found.start() + values.start(1)
-    values_end = found.start() + values.end(1)
-    shifted = re.sub(r"-?\d+(\.\d*)?([eE][-+]?\d+)?",
-                     lambda number: "%.6g" % (float(number.group(0)) + args.shift),
-                     text[values_start:values_end])
-    open(args.output, "w").write(text[:values_start] + shifted + text[values_end:])
-    print(f"shift_liberty_arc: {args.table} of {args.related_pin} to {args.pin} shifted by {args.shift}, "
-          f"written to {args.output}")
+    # Shift every entry of the delay tables, from the last arc back so that earlier offsets hold
+    shifted_tables = 0
+    table = re.compile(r"\b(%s)\s*\([^)]*\)\s*\{" % "|".join(re.escape(name) for name in args.table))
+    for start, end in reversed(timings):
+        for found in reversed(list(table.finditer(text, start, end))):
+            table_end = group_end(text, found.start())
+            values = re.search(r"values\s*\((.*?)\)\s*;", text[found.start():table_end], re.S)
+            if not values:
+                sys.exit(f"shift_liberty_arc: a {found.group(1)} table of {args.pin} has no values")
+            values_start = found.start() + values.start(1)
+            values_end = found.start() + values.end(1)
+            shifted = re.sub(r"-?\d+(\.\d*)?([eE][-+]?\d+)?",
+                             lambda number: "%.6g" % (float(number.group(0)) + args.shift),
+                             text[values_start:values_end])
+            text = text[:values_start] + shifted + text[values_end:]
+            shifted_tables += 1
+    if shifted_tables == 0:
+        sys.exit(f"shift_liberty_arc: the arcs of {args.pin} have no {' or '.join(args.table)} table")
+    open(args.output, "w").write(text)
+    print(f"shift_liberty_arc: {shifted_tables} tables of {len(timings)} arcs from {args.related_pin} to {args.pin} "
+          f"shifted by {args.shift}, written to {args.output}")
 
 
 if __name__ == "__main__":
