@@ -176,6 +176,13 @@ reset-eco-handoff: reset-eco-design
 	  HANDOFF_DIR=$(RESET_OUT)/handoff HANDOFF_WORK=$(RESET_OUT)/handoff-work CHECK_DIR=$(RESET_CHECK_DIR) \
 	  SIGNOFF_RUN=$(RESET_SIGNOFF_RUN) HANDOFF_BASE_LAYOUT=$(FASTB_OUT)/final/$(TOP).def VIRUS_DIR=$(RESET_OUT)/virus \
 	  VIRUS_NETLIST=$(RESET_FINAL).v VIRUS_DESIGN=$(RESET_OUT)/design.json VIRUS_MODELS=$(RESET_SRC)/tb/models
+	@$(MAKE) --no-print-directory reset-eco-queue-reads
+
+# Share of the virus window's cycles in which each die's queue sends an entry, on release 1.6's netlist
+.PHONY: reset-eco-queue-reads
+reset-eco-queue-reads: reset-eco-design
+	@$(RESET_MAKE) virus-queue-reads test-virus-queue-reads VIRUS_DIR=$(RESET_OUT)/virus VIRUS_NETLIST=$(RESET_FINAL).v \
+	  VIRUS_DESIGN=$(RESET_OUT)/design.json VIRUS_MODELS=$(RESET_SRC)/tb/models
 
 # Virus against the other sustained runs, per tile, on this layout
 .PHONY: reset-eco-tiles
@@ -183,3 +190,13 @@ reset-eco-tiles:
 	@$(MAKE) --no-print-directory fast-tiles TILES_CONFIG=$(RESET_CONFIG) TILES_DEFINES="$(RESET_DEFINES)" \
 	  TILES_LAYOUT=$(RESET_FINAL).def TILES_VIRUS=$(RESET_SIGNOFF_RUN) \
 	  TILES_OUT=build/signoff/reset-eco-power TILES_WORK=$(GRADE_POWER_DIR)/reset-eco
+
+# Picture of the routed layout, drawn as release 1.5's, with a half-width copy for the README
+.PHONY: reset-eco-picture
+reset-eco-picture: $(RESET_OUT)/final/routed.png
+$(RESET_OUT)/final/routed.png: $(RESET_FINAL).odb flow/picture.tcl
+	@echo "reset-eco-picture: drawing $@"
+	@cd $(RESET_OUT)/final && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESET_FINAL).def PICTURE=$@ PICTURE_SPARES=1 \
+	  $(OPENROAD) $(FLOW_DIR)/picture.tcl > picture.log 2>&1 || { tail -n 20 picture.log; exit 1; }
+	@convert $@ -resize 1200x $(RESET_OUT)/final/routed-small.png
+	@echo "reset-eco-picture: $@ and routed-small.png"
