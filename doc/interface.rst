@@ -45,8 +45,10 @@ entry transfers at a rising edge of ``clk_core`` at which valid and ready are
 both high. Once the block raises ``die<d>_valid``, it holds the valid and the
 data until the entry transfers, unless a core reset intervenes. The front end
 may lower ``desc_valid`` before its beat transfers. ``desc_ready``
-and ``die<d>_valid`` depend only on registers. While the core is in reset,
-``desc_ready`` and every ``die<d>_valid`` are low.
+and ``die<d>_valid`` depend only on registers. From the cycle in which a core
+reset takes effect until it ends, ``desc_ready`` and every ``die<d>_valid``
+are low, so the last transfer before the reset falls at the second core edge
+after ``rst_core_n`` falls.
 
 Beat formats
 ------------
@@ -239,7 +241,10 @@ Releases
 --------
 
 Release 1.3 adds ``STATUS[1]`` and the revision field of ``ID``. You can tell
-the releases apart by the revision field.
+the releases apart by the revision field. Release 1.6 keeps the registers of
+release 1.3. In releases 1.2 to 1.5 each ``die<d>_valid`` falls one cycle
+after a core reset takes effect, so an entry that waits at a ready die
+transfers at the third core edge after ``rst_core_n`` falls.
 
 .. table:: Register values by release
 

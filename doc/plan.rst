@@ -364,6 +364,11 @@ valid low. The level is the write pointer less the read pointer.
 A released entry that was written at least two cycles earlier reaches the port
 register at the edge after the release pointer loads.
 
+``die<d>_valid`` is the port register's valid gated by the synchronized core
+reset. The reset clears the port register one edge after it takes effect, and
+the gate lowers the valid in the cycle between, so that no entry transfers
+there.
+
 Retire unit
 ~~~~~~~~~~~
 
@@ -435,8 +440,9 @@ after the pin falls and ends two edges after it rises.
    ``rst_reg_n``    the register side of the handshake         40 ns (four ``clk_reg`` cycles)
    ===============  =========================================  ==================================
 
-A core reset alone drops everything in flight, leaves the die ports with
-``die<d>_valid`` low and ``desc_ready`` low until it ends, and returns every
+A core reset alone drops everything in flight, lowers ``desc_ready`` and every
+``die<d>_valid`` in the cycle in which it takes effect and keeps them low
+until it ends, and returns every
 register to its reset value, except the handshake's acknowledge described
 under Registers. A request that the core side has not performed by the second
 core edge after ``rst_core_n`` falls is performed after the reset ends, because
@@ -532,7 +538,9 @@ each after a new draw header. The run checks these properties as it goes:
 
 The retire unit releases whole groups, so a queue that holds only entries of
 an unreleased group is not read. With two lanes each die takes four entries
-every eight cycles, so each queue is read in about half the cycles. Power is measured
+every eight cycles, so each queue is read in half the cycles of the window,
+and the requirement that every queue is read in every cycle is not met.
+Power is measured
 from the first entry of group 80 at die 0 to that of group 400
 (``virus_start_ns`` and ``virus_end_ns``), 2,560 cycles.
 

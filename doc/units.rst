@@ -185,7 +185,7 @@ die_queue
    ``read_pointer``     out  logic [10:0]                    entries sent, modulo 2048
    ``level``            out  logic [10:0]                    written and not sent
    ``sent``             out  logic                           pulse, an entry transferred
-   ``port_valid``       out  logic                           ``die<d>_valid``
+   ``port_valid``       out  logic                           ``die<d>_valid`` before the reset gate
    ``port_ready``       in   logic                           ``die<d>_ready``
    ``port_data``        out  logic [63:0]                    ``die<d>_data``
    ``busy``             out  logic
