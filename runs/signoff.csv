@@ -86,3 +86,26 @@ mcs-fast-b,setup_slack_ns,0.010906
 mcs-fast-b,synth_cells,93426
 mcs-fast-b,timed_endpoints,75020
 mcs-fast-b,wire_length_um,980807
+mcs-reset-eco,bench_cycles,3863
+mcs-reset-eco,bench_draw_per_group_meshlets_per_cycle,1
+mcs-reset-eco,bench_latency_excess_cycles,0
+mcs-reset-eco,bench_latency_excess_draw_ahead_cycles,0
+mcs-reset-eco,bench_latency_excess_single_draw_cycles,0
+mcs-reset-eco,bench_meshlets_per_lane_cycle,0.5
+mcs-reset-eco,bench_virus_end_ns,2502.49
+mcs-reset-eco,bench_virus_start_ns,797.535
+mcs-reset-eco,cell_area_um2,17449.7
+mcs-reset-eco,core_area_um2,45205.3
+mcs-reset-eco,die_area_um2,46656
+mcs-reset-eco,excepted_endpoints,1640
+mcs-reset-eco,exceptions,18
+mcs-reset-eco,hold_slack_ns,0.009791
+mcs-reset-eco,ir_drop_scaled_pct,2.32644
+mcs-reset-eco,logic_power_mw,114.318
+mcs-reset-eco,max_delays_ns,0.666
+mcs-reset-eco,period_ns,0.66667
+mcs-reset-eco,power_mw,229.728
+mcs-reset-eco,setup_slack_ns,0.012434
+mcs-reset-eco,synth_cells,92519
+mcs-reset-eco,timed_endpoints,75020
+mcs-reset-eco,wire_length_um,981317
