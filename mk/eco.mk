@@ -107,20 +107,21 @@ ECO_HIGH_RESETS := \
   '$(ECO_STATUS) in the first cycle after a register reset, bit 1 must be 0' \
   '$(ECO_STATUS) in the first register cycle after both resets, bit 1 must be 0'
 
-# Arguments: run name, RTL files, plusargs, expected messages after BENCH FAIL.
+# Arguments: run name, RTL files, plusargs, expected messages after BENCH FAIL, and optionally the check folder and
+# the bench files, release 1.3's unless given.
 define eco_bad_run
-	@mkdir -p $(ECO_CHECK_DIR)/$(1)
-	@printf '%s\n' $(abspath $(wildcard tb/models/*.sv) $(2) $(ECO_BENCH_FILES)) > $(ECO_CHECK_DIR)/$(1)/files.f
-	@echo "$(1): simulating the patched bench with $(3), log in $(ECO_CHECK_DIR)/$(1)/sim.log"
-	@start=$$SECONDS; timeout 600 $(call SIMULATE,$(ECO_CHECK_DIR)/$(1)/files.f,mcs_tb,1) $(3) +keep_going \
-	  > $(ECO_CHECK_DIR)/$(1)/sim.log 2>&1; status=$$?; \
+	@mkdir -p $(or $(5),$(ECO_CHECK_DIR))/$(1)
+	@printf '%s\n' $(abspath $(wildcard tb/models/*.sv) $(2) $(or $(6),$(ECO_BENCH_FILES))) > $(or $(5),$(ECO_CHECK_DIR))/$(1)/files.f
+	@echo "$(1): simulating the patched bench with $(3), log in $(or $(5),$(ECO_CHECK_DIR))/$(1)/sim.log"
+	@start=$$SECONDS; timeout 600 $(call SIMULATE,$(or $(5),$(ECO_CHECK_DIR))/$(1)/files.f,mcs_tb,1) $(3) +keep_going \
+	  > $(or $(5),$(ECO_CHECK_DIR))/$(1)/sim.log 2>&1; status=$$?; \
 	  echo "$(1): simulation exit $$status after $$((SECONDS - start)) s"; \
 	  missing=""; \
 	  for pattern in $(4); do \
-	    count=$$(grep -cE "^BENCH FAIL $$pattern" $(ECO_CHECK_DIR)/$(1)/sim.log); \
+	    count=$$(grep -cE "^BENCH FAIL $$pattern" $(or $(5),$(ECO_CHECK_DIR))/$(1)/sim.log); \
 	    if [ $$count -gt 0 ]; then echo "$(1): $$count times: $$pattern"; else missing="$$missing '$$pattern'"; fi; \
 	  done; \
-	  last=$$(grep '^BENCH ' $(ECO_CHECK_DIR)/$(1)/sim.log | tail -n 1); \
+	  last=$$(grep '^BENCH ' $(or $(5),$(ECO_CHECK_DIR))/$(1)/sim.log | tail -n 1); \
 	  echo "$(1): $${last%% (test*}"; \
 	  if [ $$status -ne 0 ] && [ $$status -ne 124 ] && [ -z "$$missing" ] \
 	      && echo "$$last" | grep -qE '^BENCH FAIL [0-9]+ register checks missed'; then \
@@ -153,7 +154,8 @@ ECO_BASE ?= $(OUT)/final/$(TOP)
 eco-layout: $(ECO_OUT)/final/$(TOP).odb
 
 $(ECO_OUT)/final/inputs.sha: $(ECO_BASE).odb FORCE
-	$(call stamp,$< $(ECO_BASE).v eco/status.tcl eco/find_nets.py $(POST_INPUTS),$(ECO_REPEATERS) $(ECO_TAP_REACH))
+	$(call stamp,$< $(ECO_BASE).v eco/status.tcl eco/route_touched.tcl eco/find_nets.py $(POST_INPUTS),$(ECO_REPEATERS) \
+	  $(ECO_TAP_REACH))
 
 $(ECO_OUT)/final/$(TOP).odb: $(ECO_OUT)/final/inputs.sha
 	@echo "eco-layout: running, log in $(ECO_OUT)/final/eco.log"

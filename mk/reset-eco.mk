@@ -87,7 +87,8 @@ reset-eco-layout:
 	@$(RESET_MAKE) $(RESET_OUT)/final/$(TOP).odb
 
 $(RESET_OUT)/final/inputs.sha: $(RESET_BASE).odb FORCE
-	$(call stamp,$< eco/reset.tcl $(POST_INPUTS),$(RESET_ECO_GATE) $(RESET_ECO_REPEATER) $(RESET_ECO_SPACING))
+	$(call stamp,$< eco/reset.tcl eco/route_touched.tcl $(POST_INPUTS),$(RESET_ECO_GATE) $(RESET_ECO_REPEATER) \
+	  $(RESET_ECO_SPACING))
 
 $(RESET_OUT)/final/$(TOP).odb: $(RESET_OUT)/final/inputs.sha
 	@echo "reset-eco-layout: running, log in $(RESET_OUT)/final/eco.log"
@@ -106,37 +107,17 @@ $(RESET_OUT)/final/$(TOP).gds: $(RESET_OUT)/final/$(TOP).odb flow/gds.sh
 	@echo "reset-eco-gds: done"
 
 # The patched bench on the RTL without the mend
-# Both resets runs must end in BENCH FAIL with every die's valid high at the third core edge after the pin fell.
+# Both resets runs must end in BENCH FAIL with every die's valid high at the third core edge after the pin fell,
+# through release 1.3's rule for its own patched bench.
 RESET_UNMENDED := 'die0_valid high at core edge 3 after rst_core_n fell' \
   'die1_valid high at core edge 3 after rst_core_n fell' \
   'die2_valid high at core edge 3 after rst_core_n fell' \
   'die3_valid high at core edge 3 after rst_core_n fell'
 
-# Arguments: run name, RTL files, plusargs, expected messages after BENCH FAIL.
-define reset_bad_run
-	@mkdir -p $(RESET_CHECK_DIR)/$(1)
-	@printf '%s\n' $(abspath $(wildcard $(RESET_SRC)/tb/models/*.sv) $(2) $(RESET_BENCH_FILES)) > $(RESET_CHECK_DIR)/$(1)/files.f
-	@echo "$(1): simulating the patched bench with $(3), log in $(RESET_CHECK_DIR)/$(1)/sim.log"
-	@start=$$SECONDS; timeout 600 $(call SIMULATE,$(RESET_CHECK_DIR)/$(1)/files.f,mcs_tb,1) $(3) +keep_going \
-	  > $(RESET_CHECK_DIR)/$(1)/sim.log 2>&1; status=$$?; \
-	  echo "$(1): simulation exit $$status after $$((SECONDS - start)) s"; \
-	  missing=""; \
-	  for pattern in $(4); do \
-	    count=$$(grep -cE "^BENCH FAIL $$pattern" $(RESET_CHECK_DIR)/$(1)/sim.log); \
-	    if [ $$count -gt 0 ]; then echo "$(1): $$count times: $$pattern"; else missing="$$missing '$$pattern'"; fi; \
-	  done; \
-	  last=$$(grep '^BENCH ' $(RESET_CHECK_DIR)/$(1)/sim.log | tail -n 1); \
-	  echo "$(1): $${last%% (test*}"; \
-	  if [ $$status -ne 0 ] && [ $$status -ne 124 ] && [ -z "$$missing" ] && echo "$$last" | grep -q '^BENCH FAIL'; then \
-	    echo "$(1): failed as expected"; \
-	  else \
-	    echo "$(1): not the expected failure (exit $$status, messages missing:$${missing:- none})"; exit 1; \
-	  fi
-endef
 
 test-reset-eco-bench: reset-eco-sources
-	$(call reset_bad_run,unmended_resets_1,$(ECO_RTL_FILES),+test=resets +seed=1,$(RESET_UNMENDED))
-	$(call reset_bad_run,unmended_resets_2,$(ECO_RTL_FILES),+test=resets +seed=2,$(RESET_UNMENDED))
+	$(call eco_bad_run,unmended_resets_1,$(ECO_RTL_FILES),+test=resets +seed=1,$(RESET_UNMENDED),$(RESET_CHECK_DIR),$(RESET_BENCH_FILES))
+	$(call eco_bad_run,unmended_resets_2,$(ECO_RTL_FILES),+test=resets +seed=2,$(RESET_UNMENDED),$(RESET_CHECK_DIR),$(RESET_BENCH_FILES))
 	@echo "test-reset-eco-bench: the patched bench failed on the unmended RTL as expected"
 
 # The project's own checks of the ECO layout
