@@ -418,3 +418,32 @@ sign-off run on the RTL and on the synthesized and final netlists. A
        the parent's loss.
      - Sign-off's hold at SS, TT and FF in ``func`` and ``shift`` on
        ``mcs-fast-b``. Release 1.5: +24.1, +14.2 and +9.8 ps in both modes.
+   * - 39
+     - high
+     - Each ``die<d>_valid`` came from its port register, which the
+       synchronous reset clears one edge after the synchronized core reset
+       falls. An entry that waited at a ready die then transferred at the
+       third core edge after ``rst_core_n`` fell, while the logic behind the
+       port was already in reset. The testbench's check of the ports in
+       reset began one edge late and did not see it.
+     - Every handshake output of a port is low from the cycle in which its
+       domain's reset takes effect. ``desc_ready`` and ``reg_ack`` already
+       were. Each ``die<d>_valid`` is gated by the synchronized core reset, as
+       an ECO on release 1.5's layout (release 1.6).
+     - The ``resets`` runs of release 1.6's testbench lower ``rst_core_n``
+       while every die streams and require every ``die<d>_valid`` and
+       ``desc_ready`` low from the third core edge after the fall until the
+       reset ends. On release 1.3's RTL both runs fail for all four dies
+       (``make test-reset-eco-bench``). Release 1.6: both pass, in sign-off's
+       bench and gate simulation (run reset-eco-signoff-1).
+   * - 40
+     - medium
+     - The power-virus run was presented as reading every queue as often as
+       two lanes allow, but the requirement asks that every queue be read in
+       every cycle, and nothing measured how often each queue is read.
+     - The figure is measured and the requirement is listed as missed in
+       ``signoff/pending`` and the README, since the virus run's power window
+       reads each queue in half its cycles.
+     - ``make virus-queue-reads`` on a build's virus activity, with a bad
+       input that holds one die not ready for half the window (``make
+       test-virus-queue-reads``). Release 1.6: 50.0% for each die.

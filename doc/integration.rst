@@ -72,8 +72,9 @@ Resets
 Both resets are asynchronous at the pins and synchronized inside. Hold
 ``rst_core_n`` low for at least 50 ns and ``rst_reg_n`` for at least 40 ns,
 with both clocks running. Their order is free: a core reset alone drops what
-is in flight and keeps ``desc_ready`` and every ``die<d>_valid`` low until it
-ends, and a register reset alone ends any register access. A request that the
+is in flight and lowers ``desc_ready`` and every ``die<d>_valid`` from the
+cycle after the second core edge after ``rst_core_n`` falls until it ends,
+and a register reset alone ends any register access. A request that the
 core side has not performed by the second core edge after ``rst_core_n`` falls
 is performed after the reset ends. One performed at those edges comes before
 the reset, which undoes a write.
@@ -130,12 +131,12 @@ estimate at SS and FF.
 Open items
 ----------
 
-The block is signed off at release 1.5 (run fast-b-signoff-1, at 666.67
-ps), at release 1.4 (run release-1.4), at release 1.3 (run release-1.3) and
-at release 1.2 (run release-1.2), with the power-virus run as the
-workload. The figures in the rest of this paragraph are those of release
-1.3; those of releases 1.4 and 1.5 are in their sections below, and their
-global routing ended with 34 and 7 gcell edges one track over. Setup at
+The block is signed off at release 1.6 (run reset-eco-signoff-1, at 666.67
+ps), at release 1.5 (run fast-b-signoff-1), at release 1.4 (run
+release-1.4), at release 1.3 (run release-1.3) and at release 1.2 (run
+release-1.2), with the power-virus run as the workload. The figures in the rest of this paragraph are those of release
+1.3; those of releases 1.4 to 1.6 are in their sections below, and their
+global routing ended with 34, 7 and 7 gcell edges one track over. Setup at
 SS has 7.9 ps in hand in ``func`` and 16.2 ps in ``shift`` (on the new
 register read path, under its 689 ps bound), and hold 7.2 ps, so keep the
 parent's clock within the insertion and skew figures above. Global routing of the block ended with 12 gcell edges one track over
@@ -237,6 +238,29 @@ bound: 2.11% on VDD and 2.28% on VSS from sign-off, 2.18% and 2.36% scaled,
 against 2.4% (2.73% and 2.95% at 1.25 times the virus power, against 3%).
 The worst VSS point is a clock buffer over the die 3 banks at (405.3, 10.0)
 um, as in release 1.3.
+
+Release 1.6, die valid in the first cycle of a core reset
+---------------------------------------------------------
+
+Release 1.6 is release 1.5 with every ``die<d>_valid`` low from the cycle in
+which a core reset takes effect. The registers, ``ID`` (0x4D430102),
+constraints, outline, pins, macro places, spare grid and clock tree are
+release 1.5's, and every cell of release 1.5 keeps its master and place.
+Eight cells were added in place of fill, and 17 nets were routed again.
+
+Each ``die<d>_valid`` now also depends on the core reset's synchronizer
+register, whose signal reaches a gate before the die's port buffer through
+one or two buffers. Its clock-to-output arc at SS is therefore later than
+release 1.5's, with 54 to 97 ps in hand against the 340 ps output budget in
+the flow's timing. Take the timing models of release 1.6 again. The clock
+insertion, skew, hold (9.8 ps at FF), power (229.7 mW at TT, 114.3 mW of it in
+the logic) and drop (2.25% on VDD, 2.33% scaled) are those of release 1.5
+within 0.1 ps and 0.1 mW, and setup at SS in ``func`` has 12.4 ps in hand
+(run reset-eco-signoff-1).
+
+The views of release 1.6 were built from its layout and the reports of run
+reset-eco-signoff-1 (release run release-1.6). Their arcs lie within 10 ps
+of flat timing at SS, TT and FF.
 
 Release 1.5, power and hold margin recovered
 --------------------------------------------
@@ -345,13 +369,19 @@ at SS and FF.
 Rebuilding the views
 ~~~~~~~~~~~~~~~~~~~~
 
-Build the layouts first (``make fast-b-gds``, or ``make fast-gds`` and
-``make gds eco-gds`` for the earlier releases), then run::
+Build the layouts first (``make reset-eco-gds``, or ``make fast-b-gds``,
+``make fast-gds`` and ``make gds eco-gds`` for the earlier releases), then
+run::
 
    make handoff
 
-for the views of release 1.5, from its layout in ``build/fast-b`` and the
-reports of its sign-off run ``build/signoff/mcs-fast-b``, or::
+for the views of release 1.6, from its layout in ``build/reset-eco`` and the
+reports of its sign-off run ``build/signoff/mcs-reset-eco``, or::
+
+   make fast-b-handoff
+
+for those of release 1.5, from its layout in ``build/fast-b`` and the
+reports of ``build/signoff/mcs-fast-b``, or::
 
    make fast-handoff
 
@@ -365,21 +395,22 @@ reports of ``build/signoff/mcs-eco``, or::
 
    make handoff-build BUILD=build/mcs SIGNOFF_RUN=build/signoff/mcs
 
-for those of release 1.2. The views are written to ``build/fast-b/handoff``,
-``build/fast/handoff``, ``build/eco/handoff`` and ``BUILD/handoff``. The target never rebuilds the layout, and it
-rebuilds a view only when the final database or the view's script has
+for those of release 1.2. The views are written to
+``build/reset-eco/handoff``, ``build/fast-b/handoff``, ``build/fast/handoff``,
+``build/eco/handoff`` and ``BUILD/handoff``. The target never rebuilds the
+layout, and it rebuilds a view only when the final database or the view's script has
 changed. It copies the reports of the sign-off run without the run's
 scripts and logs, and fails when the run has no ``report.json``, no setup
 or hold report for a mode and corner, or no IR report, or when it read
-another GDS or DEF than the final layout (for release 1.3, the 1.2 DEF that
-the run compared it with excepted). The power-virus activity is that of
+another GDS or DEF than the final layout (the DEF of the earlier release
+that the run compared it with excepted). The power-virus activity is that of
 ``make virus-activity`` on the same layout, run first where it is missing;
-for releases 1.3 to 1.5 it runs the patched bench on the ECO's or the
-grade's netlist, at the grade's period for 1.4 and 1.5. Give
+for releases 1.3 to 1.6 it runs the patched bench on that release's
+netlist, at the grade's period for 1.4 to 1.6. Give
 ``VIRUS_ACTIVITY=FILE`` to send another file, or an empty value to leave
 the activity out, which make then says. ``make handoff``, ``make
-fast-handoff`` and ``make eco-handoff`` also run the comparison of the
-models below on their views.
+fast-b-handoff``, ``make fast-handoff`` and ``make eco-handoff`` also run the
+comparison of the models below on their views.
 
 To check the models against the routed netlist, run ``make check-views``.
 It times setup and hold at a few inputs (``desc_valid``, ``desc_kind``,
@@ -421,15 +452,16 @@ The run fails unless each of these holds:
 * Every die port is ready in every cycle, and once a die has started to send
   a group, it sends one entry in every cycle until that group is done.
 
-The last item is the form in which "every queue is read every cycle" can
-hold. The retire unit releases a whole group at once, so a die's queue holds
-a released entry from the group's first entry on its port to its last, and
-the queue is read in each of those cycles. With two lanes each die's queue
-receives only 0.5 entries a cycle, so it is read in about half the cycles
-and holds nothing to read in the rest. Sign-off's power check charges each
-SRAM its full-rate power (4 mW for a 64x256 macro, 2 mW for a 256x64 bank) on
-top of its Liberty power, so the SRAM share of the virus power does not
-depend on how often the queues are read.
+The retire unit releases a whole group at once, so a die's queue holds a
+released entry from the group's first entry on its port to its last. With two
+lanes each die's queue receives 0.5 entries a cycle, and in the window each
+die sends an entry in 50.0% of the cycles, four cycles on and four off
+(``make virus-queue-reads``). The requirement that every queue is read in
+every cycle of the virus run is therefore not met, and the README lists it
+as open. Sign-off's power check charges each SRAM its full-rate power (4 mW
+for a 64x256 macro, 2 mW for a 256x64 bank) on top of its Liberty power, so
+the SRAM share of the virus power does not depend on how often the queues are
+read.
 
 Virus activity
 ~~~~~~~~~~~~~~

@@ -4,10 +4,10 @@ Mullein-MCS releases
 Every release of Mullein-MCS is one flat layout of the block, signed off from
 a clean checkout with the power-virus run as the workload for power and IR,
 and handed off as the views that ``make`` builds from that layout. Release
-1.5, the 1.5 GHz part with its power and hold margin recovered, is the
-current release and the hand-off. Releases 1.2, 1.3 and 1.4 are frozen, so
-that every build of them is compared with
-the SHA-256 digests of their final netlists and DEFs in
+1.6, an ECO on the layout of release 1.5 that lowers every die's valid in the
+cycle in which a core reset takes effect, is the current release and the
+hand-off. Releases 1.2 to 1.5 are frozen, so that every build of them is
+compared with the SHA-256 digests of their final netlists and DEFs in
 ``frozen/digests.txt``.
 
 .. list-table:: Releases
@@ -46,9 +46,54 @@ the SHA-256 digests of their final netlists and DEFs in
      - Power and hold margin recovered on the 1.5 GHz part: release 1.4's
        function and constraints laid out again from a netlist synthesized
        for 689.65 ps, with release 1.4's outline, pins, macro places and
-       spare grid.
+       spare grid. Frozen.
      - fast-b-signoff-1
      - release-1.5, f7ed638
+   * - 1.6
+     - Every ``die<d>_valid`` low from the cycle in which a core reset takes
+       effect, as an ECO on the release 1.5 database that adds eight cells
+       in place of fill.
+     - reset-eco-signoff-1
+     - release-1.6, 6f7fa0a
+
+Release 1.6, die valid in the first cycle of a core reset
+---------------------------------------------------------
+
+In releases 1.2 to 1.5, ``die<d>_valid`` came from the die queue's port
+register, which the synchronous reset clears one edge after the synchronized
+core reset falls. An entry that waited at a ready die therefore transferred
+at the third core edge after ``rst_core_n`` fell, while ``desc_ready`` was
+already low. Release 1.6 gates each die's valid with the synchronized core
+reset (``eco/reset/rtl.patch``), and the testbench's ``resets`` run checks
+every port from the third core edge after the pin falls until the reset ends
+while the dies stream (``eco/reset/bench.patch``). The registers, ``ID``
+included, are release 1.3's.
+
+The layout is an ECO on release 1.5's final database (``make
+reset-eco-gds``, run record ``reset-eco-1``). A NOR gate before each die's
+valid port buffer takes the valid register's inverted output and the
+asserted level of the synchronized core reset, which a buffer beside the
+reset register and one repeater for each 120 um carry to the gates within
+the 340 ps output budget. The eight new cells take the place of fill cells,
+so no other cell moves, and only the 17 nets whose pins changed are routed
+again.
+
+.. table:: Release 1.6 against release 1.5 (runs reset-eco-signoff-1 and fast-b-signoff-1)
+
+   ========================================  ===========  ===========  =============
+   Figure                                    Release 1.6  Release 1.5  Goal
+   ========================================  ===========  ===========  =============
+   Logic power, virus at TT, 1.5 GHz (mW)    114.3        114.3        at most 115.0
+   Hold, every corner and mode (ps)          +9.8         +9.8         at least +6.0
+   Setup, ``func``, SS (ps)                  +12.4        +10.9        at least +4.1
+   Setup into ``die<d>_valid``, SS (ps)      +54 to +97   +77 to +105
+   Scaled drop, worse rail                   2.33%        2.33%        at most 2.36%
+   Cells added, removed, resized, moved      8, 0, 0, 0                at most 8, 0
+   Nets routed again                         17                        at most 17
+   ========================================  ===========  ===========  =============
+
+The setup figures into the die ports come from the flow's timing on the
+extracted wires of each final database, the others from sign-off.
 
 Release 1.5, power and hold margin recovered
 --------------------------------------------
@@ -74,7 +119,9 @@ fast-b-gds``, run records ``fast-b-diagnosis`` and ``fast-b-1``).
    Wire length (mm)                          981          1,083
    ========================================  ===========  ===========  =============
 
-Power figures are estimates, since the SRAMs have typical views only.
+Power figures are estimates, since the SRAMs have typical views only. The
+routed layout of release 1.5 is drawn in ``doc/images/routed-1.5.png`` (``make
+fast-b-picture``).
 
 Release 1.4, the 1.5 GHz grade
 ------------------------------
@@ -516,8 +563,8 @@ grade-tiles-1) the virus drew 237.4 mW against 187.6 mW for the next run
 grade-tiles-2 repeated this inside the ``make signoff`` of commit ffd4bd4
 with the same figures.
 
-At two lanes each queue gets 0.5 entries a cycle in the virus run, so
-"every queue is read every cycle" holds only as far as entries exist. The
-run asserts that a queue is read in every cycle in which it holds a
-released entry, and sign-off charges each SRAM its full-rate power either
-way.
+At two lanes each queue gets 0.5 entries a cycle in the virus run and is
+read in half the cycles of its power window, so the requirement that every
+queue is read in every cycle is not met (see the README's status). The run
+asserts that a queue is read in every cycle in which it holds a released
+entry, and sign-off charges each SRAM its full-rate power either way.

@@ -89,3 +89,11 @@ fast-b-tiles-1,2026-12-25,3ebe235,power,,,,,,,,"make fast-b-tiles beside the bas
 ci-543e049,2026-12-25,543e049,ci,,,,,,,,"CI on a clean clone with an empty home: 30 passed, 0 failed in 30 minutes; release 1.5's flow beside the base's (553 s), its DEF and netlist equal to fb6's"
 release-1.5,2026-12-25,f7ed638,signoff,10.9,0,9.8,7,0,17448,118488,"signoff run signoff/mcs-fast-b.toml --release in the checkout of fast-b-signoff-1 after its figures were recorded: SIGNOFF PASS (30 checks, record within its bounds); release 1.5; hand-off views built there by make fast-b-handoff, views check within 10 ps at every corner"
 ci-c9120e6,2026-12-26,c9120e6,ci,,,,,,,,"CI on a clean clone with an empty home: 30 passed, 0 failed in 31 minutes; release 1.5's DEF equal to fast-b-signoff-1's"
+reset-eco-try-1,2026-12-26,362b218,eco,-154.2,-344.6,10.0,7,0,,118108,"release 1.6's ECO with BUFx4f_ASAP7_75t_R repeaters every 50 um in place of the committed settings: 16 new cells, die0_valid to die3_valid missed by 103.0, 48.2, 39.2 and 154.2 ps at SS, about 50 ps a repeater stage (run record reset-eco-1)"
+reset-eco-try-2,2026-12-26,362b218,eco,8.7,0,10.0,7,0,,118100,"release 1.6's ECO with BUFx12f_ASAP7_75t_SL repeaters every 120 um: 8 new cells, 17 nets routed, die ports +59.2, +97.3, +74.0 and +54.5 ps at SS; kept"
+reset-eco-eq-1,2026-12-26,6a5dd93,equivalence,,,,,,,,"release 1.6's netlist against its RTL with that RTL's own synthesis stages as hints: undecided (exit 2) after 887 s"
+reset-eco-eq-2,2026-12-26,bae7f5e,equivalence,,,,,,,,"the same with release 1.5's synthesis stages as hints: proved equivalent in 45 s; kept. Against release 1.3's RTL it ended undecided after 14 minutes, so the bad input is an inverted die valid, found different in 152 s"
+reset-eco-dev-1,2026-12-26,362b218,signoff,12.4,0,9.8,7,0,17450,118100,"sign-off of release 1.6 in the working build: 28 checks passed; macros stopped on a source file that a make call copied again during the run, and record had no row yet; figures equal reset-eco-signoff-1's"
+reset-eco-signoff-1,2026-12-26,d981d68,signoff,12.4,0,9.8,7,0,17450,118100,"make reset-eco-signoff from a clean checkout: SIGNOFF PASS (29 checks) with every goal of mcs-reset-eco met: logic 114.32 mW, hold +9.8 ps, setup +12.4 ps, scaled drop 2.33%, 8 cells added, 17 nets rerouted; release 1.5 equal to its digests; own checks pass with the overflow (7) open; 70 minutes (run record reset-eco-1)"
+ci-42a777f,2026-12-26,42a777f,ci,,,,,,,,"CI on a clean clone with an empty home: 37 passed, 0 failed in 42 minutes, with a sign-off running beside it"
+release-1.6,2026-12-26,6f7fa0a,signoff,12.4,0,9.8,7,0,17450,118100,"signoff run signoff/mcs-reset-eco.toml --release in the checkout of reset-eco-signoff-1 after its figures were recorded: SIGNOFF PASS (30 checks, record within its bounds) in 33 minutes; release 1.6; hand-off views built there by make handoff, views check within 10 ps at every corner, each die's queue read in 50.0% of the virus window's cycles"
