@@ -14,7 +14,7 @@ release-1.3 in ``eco-1``, and grade-0 to release-1.4, signoff-14, eco-signoff-3,
 simulators have records of their own names, and fb1 to fb6, recover,
 t-ecosynth, signoff-15, eco-signoff-4, grade-frozen-1, fast-b-signoff-1,
 fast-b-tiles-1, ci-543e049, ci-c9120e6 and release-1.5 are in
-``fast-b-1``, and reset-eco-try-1 to release-1.6 in ``reset-eco-1``. Figures come
+``fast-b-1``, and the runs from reset-eco-try-1 on in ``reset-eco-1``. Figures come
 from the run named in the row, at the commit it names.
 
 Columns: run, date, commit, stage reached, WNS (ps, ``func`` at SS), TNS (ps),

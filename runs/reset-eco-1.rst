@@ -134,15 +134,21 @@ same checkout after the figures were recorded (commit 6f7fa0a), gave
 SIGNOFF PASS with 30 checks, ``record`` within its bounds (25 of 25 items), in 33 minutes (run release-1.6). ``make handoff`` then built the views
 there in 5 minutes: the views check kept all 28 arcs within 10 ps of flat timing at SS, TT and FF and failed on the shifted model, and ``make reset-eco-queue-reads`` gave 50.0% for every die, with its bad input failing on die 2.
 
-CI on a clean clone of commit 42a777f with an empty home gave "ci: 37 passed,
-0 failed" in 42 minutes, with the sign-off running beside it.
+The virus against the other sustained runs, tile by tile (``make
+reset-eco-tiles``, run reset-eco-tiles-1, in the working build, whose final
+DEF equals the signed-off one), gave release 1.5's result: 229.7 mW against
+183.2 mW for the random runs, the most in 16 of 16 tiles of 54 um and in 59
+of 63 tiles of 27 um, with the same four tiles led by the random and
+throughput runs.
+
+CI on clean clones with an empty home gave "ci: 37 passed, 0 failed" at
+commit 42a777f in 42 minutes, with the sign-off running beside it, and at
+commit 34f70ee, after the ECO scripts came to share their routing, in 38
+minutes.
 
 What was not done
 -----------------
 
-- The virus against the other sustained runs, tile by tile, was not
-  measured again on release 1.6 (``make reset-eco-tiles``); release 1.5's
-  figures stand.
 - ``make signoff`` as a whole, with the base and release 1.3 signed off
   again, was not run at any commit of this change.
 - A window in which every queue is read in every cycle (queues filled with

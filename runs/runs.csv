@@ -97,3 +97,5 @@ reset-eco-dev-1,2026-12-26,362b218,signoff,12.4,0,9.8,7,0,17450,118100,"sign-off
 reset-eco-signoff-1,2026-12-26,d981d68,signoff,12.4,0,9.8,7,0,17450,118100,"make reset-eco-signoff from a clean checkout: SIGNOFF PASS (29 checks) with every goal of mcs-reset-eco met: logic 114.32 mW, hold +9.8 ps, setup +12.4 ps, scaled drop 2.33%, 8 cells added, 17 nets rerouted; release 1.5 equal to its digests; own checks pass with the overflow (7) open; 70 minutes (run record reset-eco-1)"
 ci-42a777f,2026-12-26,42a777f,ci,,,,,,,,"CI on a clean clone with an empty home: 37 passed, 0 failed in 42 minutes, with a sign-off running beside it"
 release-1.6,2026-12-26,6f7fa0a,signoff,12.4,0,9.8,7,0,17450,118100,"signoff run signoff/mcs-reset-eco.toml --release in the checkout of reset-eco-signoff-1 after its figures were recorded: SIGNOFF PASS (30 checks, record within its bounds) in 33 minutes; release 1.6; hand-off views built there by make handoff, views check within 10 ps at every corner, each die's queue read in 50.0% of the virus window's cycles"
+reset-eco-tiles-1,2026-12-26,6f7fa0a,power,,,,,,,,"make reset-eco-tiles on release 1.6's layout (working build, DEF equal to reset-eco-signoff-1's): virus 229.7 mW against 183.2 mW (random) to 159.6 mW (credits); leads 16 of 16 tiles of 54 um and 59 of 63 of 27 um, the tiles of fast-b-tiles-1 (estimates)"
+ci-34f70ee,2026-12-26,34f70ee,ci,,,,,,,,"CI on a clean clone with an empty home: 37 passed, 0 failed in 38 minutes, with the tile comparison running beside it"

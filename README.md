@@ -62,7 +62,7 @@ views. The tables of earlier releases are in [Releases](doc/releases.rst).
 | Power, virus run at TT at 1.5 GHz (estimate) | | 229.7 mW, of which 115.4 mW in the SRAMs and 26.8 mW in the clock | reset-eco-signoff-1 power | d981d68 |
 | Static IR drop at the virus power (estimate) | at most 2.4% (3% at 1.25 times) | 2.25% VDD (15.7 mV), 2.13% VSS (14.9 mV) | reset-eco-signoff-1 ir | d981d68 |
 | Drop scaled to the SRAMs' 1.5 GHz power, times 1.0345, worse rail (estimate) | at most 2.36% | 2.33% VDD, 2.21% VSS | reset-eco-signoff-1 goals (`ir_drop_scaled_pct`), own checks (`make fast-drop`) | d981d68 |
-| Virus power against the other sustained runs (estimate) | the virus draws the most current | on release 1.5's layout 229.7 mW against 183.2 mW (random draws); the most in 16 of 16 tiles of 54 um and 59 of 63 of 27 um (see Status); not measured again on release 1.6 | fast-b-tiles-1 (`make fast-b-tiles`) | 3ebe235 |
+| Virus power against the other sustained runs (estimate) | the virus draws the most current | 229.7 mW against 183.2 mW (random draws); the most in 16 of 16 tiles of 54 um and 59 of 63 of 27 um, the same tiles as on release 1.5 (see Status) | reset-eco-tiles-1 (`make reset-eco-tiles`) | 6f7fa0a |
 | Global-route overflow before detailed routing | none, and at most release 1.4's | 7 gcells, one track each, release 1.5's global route, since the ECO routes only its own nets (open, see Status) | reset-eco-signoff-1 own checks | d981d68 |
 | Router markers | none | 0 | reset-eco-signoff-1 own checks | d981d68 |
 | DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules) | reset-eco-signoff-1 | d981d68 |
@@ -104,8 +104,8 @@ Closed:
   `make fast-handoff` and `make fast-b-handoff` build their views. Releases
   1.2 to 1.4 rebuilt on this machine equal their committed digests, and
   release 1.5's digests were written from its rebuild here.
-- CI on a fresh clone of commit 42a777f with an empty home: "ci: 37 passed,
-  0 failed" in 42 minutes, with a sign-off running beside it.
+- CI on a fresh clone of commit 34f70ee with an empty home: "ci: 37 passed,
+  0 failed" in 38 minutes, with the tile comparison running beside it.
 
 Open:
 
@@ -125,13 +125,12 @@ Open:
   than in Verilator, which sign-off runs; the cause lies partly in the
   locked testbench, so it stands in `signoff/pending`
   ([simulators](runs/simulators.rst)).
-- On release 1.5's layout the virus leads every 54 um tile, but in 4 of 63
-  tiles of 27 um another sustained run draws more (the random runs by up to
-  38% in three tiles of 0.1 to 0.2 mW over the descriptor buffer, the
-  throughput run by 0.9% in one tile at the east edge), estimates from run
-  fast-b-tiles-1. The drop of those runs was not computed, and the
-  comparison was not run again on release 1.6's layout (`make
-  reset-eco-tiles`).
+- On release 1.6's layout, as on release 1.5's, the virus leads every 54 um
+  tile, but in 4 of 63 tiles of 27 um another sustained run draws more (the
+  random runs by up to 38% in three tiles of 0.1 to 0.2 mW over the
+  descriptor buffer, the throughput run by 0.9% in one tile at the east
+  edge), estimates from run reset-eco-tiles-1. The drop of those runs was
+  not computed.
 
 ## Documents
 
@@ -200,8 +199,8 @@ and failed:
 - the bump feed points against the power grid, and the hand-off timing
   models against flat timing with a model that must fail.
 
-A clean run on a fresh clone of commit 42a777f with an empty home gave "ci:
-37 passed, 0 failed" in 42 minutes, with a sign-off running beside it.
+A clean run on a fresh clone of commit 34f70ee with an empty home gave "ci:
+37 passed, 0 failed" in 38 minutes.
 
 Build targets (the flow's stages `synth`, `floorplan`, `tapcell`, `pdn`,
 `scan`, `place`, `cts`, `route`, `eco`, `final` and `gds` each rerun only
