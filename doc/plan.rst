@@ -883,6 +883,22 @@ order and outline. The floorplan check compares the macro places and the
 spare grid with release 1.4's, and release 1.4 is frozen like releases 1.2
 and 1.3 by the digests of its final netlist and DEF.
 
+Die valid at a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 gates each ``die<d>_valid`` with the synchronized core reset, as
+an ECO on release 1.5's final layout (``make reset-eco-gds``, run record
+``reset-eco-1``). The path from the reset register to a die port has the
+output budget: 666.67 ps less the 340 ps output delay and the 20 ps
+uncertainty, about 307 ps from the mean clock arrival. The reset register's
+own tree already reaches the die queues 600 to 780 ps after the edge at SS,
+so the ECO does not tap it. A ``BUFx12f`` beside the reset register drives
+one branch to each die, with an SLVT ``BUFx12f`` repeater for each 120 um,
+since an RVT ``BUFx4f`` stage costs about 50 ps at SS. Each branch ends in a
+``NOR2x2`` before the die's port buffer, fed by the valid register's
+``QN``. The new cells take the place of fill cells, so every other cell keeps
+its master and place, and release 1.5 is frozen by its digests.
+
 Size
 ----
 
