@@ -240,9 +240,9 @@ value. Bits outside the listed fields read 0 and ignore writes.
 Releases
 --------
 
-Release 1.3 adds ``STATUS[1]`` and the revision field of ``ID``. You can tell
-the releases apart by the revision field. Release 1.6 keeps the registers of
-release 1.3. In releases 1.2 to 1.5 each ``die<d>_valid`` falls one cycle
+Release 1.3 adds ``STATUS[1]`` and the revision field of ``ID``. The revision
+field tells release 1.2 from the later releases, which all read ``ID`` as
+0x4D430102. Release 1.6 keeps the registers of release 1.3. In releases 1.2 to 1.5 each ``die<d>_valid`` falls one cycle
 after a core reset takes effect, so an entry that waits at a ready die
 transfers at the third core edge after ``rst_core_n`` falls.
 
@@ -340,7 +340,8 @@ Where requests meet
                                                 comes before the reset, which undoes a
                                                 write
    A register request has been acknowledged     The register side takes the data held before
-   when ``rst_core_n`` is asserted              the reset. A write stays performed
+   when ``rst_core_n`` is asserted              the reset. A write is not performed
+                                                again
    ``rst_reg_n`` is asserted during a request   The request ends. A write that the core side
                                                 had performed stays performed. A request
                                                 still high when the reset ends is taken

@@ -1,7 +1,7 @@
 # Release 1.6: the die ports' valid in the cycle in which a core reset takes effect
-# Release 1.6 is a metal-only ECO on release 1.5's final layout. Its sources are release 1.3's patched sources with
-# the patches in eco/reset/ applied on top, and its constraints and design description are release 1.4's. The
-# layout rewires spare cells that release 1.5 placed and routes only the nets that it touched, in build/reset-eco.
+# Release 1.6 is an ECO on release 1.5's final layout. Its sources are release 1.3's patched sources with the
+# patches in eco/reset/ applied on top, and its constraints and design description are release 1.4's. The layout
+# adds eight cells in place of fill and routes only the nets that it touched, in build/reset-eco.
 
 RESET_BUILD ?= build/reset-eco
 RESET_OUT := $(abspath $(RESET_BUILD))

@@ -80,8 +80,8 @@ finish fast-b-flow $fast_pid $fast_start
 step fast-b-flow-check make fast-b-check-flow
 step fast-b-frozen make fast-b-check-frozen
 
-# Release 1.6, the ECO on release 1.5's layout: its flow check, and equivalence with its RTL and with release 1.3's
-# RTL, from which it must differ
+# Release 1.6, the ECO on release 1.5's layout: its flow check, and equivalence with its RTL, and a copy with one die
+# valid inverted that must fail
 step reset-eco-layout make reset-eco-synth reset-eco-gds
 step reset-eco-flow-check make reset-eco-check-flow
 step reset-eco-equivalence make reset-eco-equivalence
